@@ -22,8 +22,11 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell sg13g2_IOPadOut16mA -pin pad [all_inputs]
 set_load 10.0 [all_outputs]
 
-# Every port is timed against the scan clock at its pad.
-set_input_delay -clock clk -max 16.0 [all_inputs -no_clocks]
-set_input_delay -clock clk -min 2.0 [all_inputs -no_clocks]
-set_output_delay -clock clk -max 15.0 [all_outputs]
-set_output_delay -clock clk -min 0.0 [all_outputs]
+# Every port is timed against the scan clock, from the mean clock arrival at
+# the registers once the tree is built.
+source /opt/signoff/sdc.tcl
+set scan_reference [at_mean_arrival clk]
+set_input_delay {*}$scan_reference -max 16.0 [all_inputs -no_clocks]
+set_input_delay {*}$scan_reference -min 2.0 [all_inputs -no_clocks]
+set_output_delay {*}$scan_reference -max 15.0 [all_outputs]
+set_output_delay {*}$scan_reference -min 0.0 [all_outputs]
