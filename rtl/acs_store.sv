@@ -1,12 +1,13 @@
 // Metric store and predecessor read network of the ACS array
 //
-// Two banks of 64 entries {b1, b2, metric} swap roles at every step: the
-// array reads one and writes the other, and the first step of an interval
-// reads a start image instead. The read side turns the whole read
-// bank into a predecessor-aligned copy with two barrel rotations, rows by
-// s1' + p' and columns by the first destination column + p', so every unit
-// finds its 16 predecessors at fixed positions that depend only on the branch.
-// Writes land in groups of N entries, each group behind its own clock gate.
+// The array writes each step's metrics into the write bank, one group of N
+// entries per cycle, and the whole write bank is copied into the read bank
+// when the next step's tables are taken. The copy lands with the last
+// group's write, so that group comes straight from the write data. The read
+// side turns the read bank into a predecessor-aligned copy with two barrel
+// rotations, rows by s1' + p' and columns by the first destination column
+// + p', so every unit finds its 16 predecessors at fixed positions that depend
+// only on the branch. The first step of an interval reads a start image instead.
 module acs_store #(
   parameter  int N          = 4,
   localparam int GROUPS     = 64 / N,
@@ -14,7 +15,7 @@ module acs_store #(
 ) (
   input  logic                   clk,
   input  logic                   test_mode,
-  input  logic                   read_bank,
+  input  logic                   swap,
   input  logic                   start_enable,
   input  logic [7:0]             start_row,
   input  logic [7:0]             start_column,
@@ -27,37 +28,54 @@ module acs_store #(
   input  logic [N-1:0][15:0]     write_data
 );
 
-  logic [63:0][15:0] bank_word [2];
+  logic [63:0][15:0] write_word;
+  logic [63:0][15:0] read_word;
 
-  // banks, one clock gate per write group
-  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-    for (genvar group = 0; group < GROUPS; group++) begin : g_group
-      logic              enable;
-      logic              gclk;
-      logic [N-1:0][15:0] entry;
+  // write bank, one clock gate per group
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    logic               enable;
+    logic               gclk;
+    logic [N-1:0][15:0] entry;
 
-      assign enable = write_enable && (write_group == GROUP_BITS'(group)) && (read_bank != 1'(bank));
+    assign enable = write_enable && (write_group == GROUP_BITS'(group));
 
-      stcpm_clkgate u_cg (
-        .clk         (clk),
-        .enable      (enable),
-        .test_enable (test_mode),
-        .gclk        (gclk)
-      );
+    stcpm_clkgate u_cg (
+      .clk         (clk),
+      .enable      (enable),
+      .test_enable (test_mode),
+      .gclk        (gclk)
+    );
 
-      always_ff @(posedge gclk) begin
-        entry <= write_data;
-      end
-
-      assign bank_word[bank][group*N +: N] = entry;
+    always_ff @(posedge gclk) begin
+      entry <= write_data;
     end
+
+    assign write_word[group*N +: N] = entry;
   end
 
-  // bank select
+  // read bank
+  logic               read_clk;
+  logic               last_write;
+  logic [N-1:0][15:0] last_entry;
+
+  assign last_write = write_enable && (write_group == GROUP_BITS'(GROUPS - 1));
+  assign last_entry = last_write ? write_data : write_word[63 -: N];
+
+  stcpm_clkgate u_read_cg (
+    .clk         (clk),
+    .enable      (swap),
+    .test_enable (test_mode),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_word <= {last_entry, write_word[63-N:0]};
+  end
+
   logic [7:0][7:0][15:0] row_stage [4];
   logic [7:0][7:0][15:0] column_stage [4];
 
-  assign row_stage[0] = read_bank ? bank_word[1] : bank_word[0];
+  assign row_stage[0] = read_word;
 
   // row rotation: output row i is bank row (row_shift + i) mod 8
   for (genvar level = 0; level < 3; level++) begin : g_row

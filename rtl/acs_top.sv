@@ -3,9 +3,8 @@
 // A step reads the 64 destinations in order 8 s1' + s2', N per cycle, so the
 // N units of a cycle share s1'. Each read passes through an 8-stage pipeline
 // (read, branch sum, add, four compare levels, group minimum) and is written
-// to the other bank in the ninth cycle. The tables are read in the branch
-// sum stage, addressed by the destination of the read before, so their values
-// need no pipeline register. The next step's tables are taken in
+// to the other bank in the ninth cycle. The tables are read with the metrics
+// and registered for the branch sum stage. The next step's tables are taken in
 // the last write cycle, so back-to-back steps take 64/N + 8 cycles and a read
 // never sees a metric of its own step. The smallest new metric of a step is
 // tracked as it is written and becomes the next step's normalization.
@@ -96,7 +95,6 @@ module acs_top
   end
 
   // step settings, and the start state of an interval
-  logic       read_bank;
   logic       step_parity_read;
   logic       step_first_read;
   logic       step_last_read;
@@ -115,14 +113,12 @@ module acs_top
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_bank <= 1'b0;
       step_parity_read <= 1'b0;
       step_first_read <= 1'b0;
       step_last_read <= 1'b0;
       start_state <= '0;
       start_pi <= '0;
     end else if (take) begin
-      read_bank <= ~read_bank;
       step_parity_read <= tab_parity;
       step_first_read <= tab_first;
       step_last_read <= tab_last;
@@ -133,13 +129,12 @@ module acs_top
     end
   end
 
-  // table read port, one stage behind the metric read
-  logic [5:0] table_dest;
-
-  assign tab_s1 = table_dest[5:3];
+  // Table read port, in step with the metric read. The table store sits
+  // beside the correlator, so its multiplexers get a cycle of their own.
+  assign tab_s1 = read_dest[5:3];
 
   for (genvar unit = 0; unit < N; unit++) begin : g_port
-    assign tab_s2[unit*3 +: 3] = table_dest[2:0] | 3'(unit);
+    assign tab_s2[unit*3 +: 3] = read_dest[2:0] | 3'(unit);
   end
 
   // pipeline valid flags and stage clock gates
@@ -166,13 +161,11 @@ module acs_top
     );
   end
 
-  // table address, loaded with each read
-  always_ff @(posedge stage_clk[1] or negedge rst_n) begin
-    if (!rst_n) begin
-      table_dest <= '0;
-    end else begin
-      table_dest <= read_dest;
-    end
+  // L1 terms of the read, shared by the units
+  logic [16*TB-1:0] read_l1;
+
+  always_ff @(posedge stage_clk[1]) begin
+    read_l1 <= tab_l1;
   end
 
   // metric store
@@ -218,7 +211,7 @@ module acs_top
   ) u_store (
     .clk          (clk),
     .test_mode    (test_mode),
-    .read_bank    (read_bank),
+    .swap         (take),
     .start_enable (step_first_read),
     .start_row    (start_row_hit),
     .start_column (start_column_hit),
@@ -234,12 +227,24 @@ module acs_top
   // units
   logic [MB-1:0]             minimum;
   logic [MB-1:0]             minimum_read;
+  logic [MB-1:0]             best_metric;
   logic [N-1:0][MB-1:0]      unit_metric;
   logic [N-1:0][1:0]         unit_pi;
   logic [N-1:0][3:0]         unit_branch;
 
-  // the first step of an interval starts from metric 0, so nothing is subtracted
-  assign minimum_read = step_first_read ? '0 : minimum;
+  // The first step of an interval starts from metric 0, so nothing is
+  // subtracted. The value is registered with the read, from the minimum that
+  // the branch sum stage will see, because it fans out to every candidate.
+  // A step's minimum is loaded at the end of the next step's first read cycle.
+  always_ff @(posedge stage_clk[1]) begin
+    if (step_first_read) begin
+      minimum_read <= '0;
+    end else if (step_done) begin
+      minimum_read <= best_metric;
+    end else begin
+      minimum_read <= minimum;
+    end
+  end
 
   for (genvar unit = 0; unit < N; unit++) begin : g_unit
     acs_unit #(
@@ -249,7 +254,7 @@ module acs_top
       .rotated     (rotated),
       .tab_l2      (tab_l2[unit*16*TB +: 16*TB]),
       .tab_x       (tab_x[unit*16*TB +: 16*TB]),
-      .l1          (tab_l1),
+      .l1          (read_l1),
       .dest_row    (read_dest[5:3]),
       .dest_column (read_dest[2:0]),
       .parity      (step_parity_read),
@@ -308,7 +313,6 @@ module acs_top
   end
 
   // best state and the next step's minimum
-  logic [MB-1:0] best_metric;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -39,15 +39,19 @@ module acs_unit
     return (-move - 1) / 2;
   endfunction
 
-  // predecessor read
+  // predecessor read, with the L2 and X terms of the destination
   logic [15:0][MB-1:0] read_metric;
   logic [15:0][1:0]    read_pi;
+  logic [15:0][TB-1:0] read_l2;
+  logic [15:0][TB-1:0] read_x;
 
   always_ff @(posedge stage_clk[1]) begin
     for (int uv = 0; uv < 16; uv++) begin
       read_metric[uv] <= rotated[offset(1, uv) & 7][(UNIT + offset(2, uv)) & 7][MB-1:0];
       read_pi[uv]     <= rotated[offset(1, uv) & 7][(UNIT + offset(2, uv)) & 7][15:14];
     end
+    read_l2 <= tab_l2;
+    read_x <= tab_x;
   end
 
   // predecessor index, pi-bit carry and cross-term sign, registered with the
@@ -104,8 +108,8 @@ module acs_unit
 
       // conditional negation as invert plus a carry-in
       term1 = l1[uv] ^ {TB{negate1}};
-      term2 = tab_l2[uv] ^ {TB{negate2}};
-      term3 = tab_x[uv] ^ {TB{bx}};
+      term2 = read_l2[uv] ^ {TB{negate2}};
+      term3 = read_x[uv] ^ {TB{bx}};
       sum = MB'(6144) + MB'(term1) + MB'(term2) + MB'(term3) + MB'(negate1) + MB'(negate2) + MB'(bx);
 
       branch_sum[uv] <= sum;

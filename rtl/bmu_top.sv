@@ -353,11 +353,12 @@ module bmu_top
   end
 
   // issue of the slots of a step
+  logic                 steps_left;
   logic                 step_go;
   logic                 last_slot;
   logic [SLOT_BITS-1:0] issue_slot_next;
 
-  assign step_go = pass_active && (issue_step < step_total) && (fill[0] >= 4'd8) && (fill[1] >= 4'd8) && next_ready;
+  assign step_go = pass_active && steps_left && (fill[0] >= 4'd8) && (fill[1] >= 4'd8) && next_ready;
   assign issue = issuing || step_go;
   assign last_slot = &issue_slot;
   assign shift = advance_issue && issue && last_slot;
@@ -386,6 +387,30 @@ module bmu_top
       if (last_slot) begin
         issue_step <= issue_step + 1'b1;
       end
+    end
+  end
+
+  // Whether steps remain to be issued, registered from the next step count and
+  // total, because a compare in front of step_go reached the window selects.
+  logic [9:0] issue_step_next;
+  logic [9:0] step_total_next;
+
+  always_comb begin
+    issue_step_next = issue_step;
+    if (start_pass || abort) begin
+      issue_step_next = '0;
+    end else if (advance_issue && issue && last_slot) begin
+      issue_step_next = issue_step + 1'b1;
+    end
+  end
+
+  assign step_total_next = (!abort && start_pass) ? ivl_data_len[10:1] : step_total;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      steps_left <= 1'b0;
+    end else begin
+      steps_left <= issue_step_next < step_total_next;
     end
   end
 
@@ -832,24 +857,36 @@ module bmu_top
   end
 
   // Kappa products. Over a group they are cg_re XK_I, cg_im XK_Q, cg_re XK_Q and
-  // cg_im XK_I of branch uv = {tx, symbol, magnitude}, in that order.
+  // cg_im XK_I of branch uv = {tx, symbol, magnitude}, in that order. Both
+  // operands are selected a stage ahead, so the Booth product starts from flops.
+  // The first slot of a step takes the new conj(g1) g2, which is loaded at
+  // the same edge.
   logic [2:0]                kappa_branch;
   logic [LANES-1:0]          kappa_column;
+  logic signed [CG_BITS-1:0] kappa_cg_re;
+  logic signed [CG_BITS-1:0] kappa_cg_im;
   logic signed [7:0]         kappa_xk [LANES];
   logic signed [CG_BITS-1:0] kappa_cg [LANES];
   logic signed [KP_BITS-1:0] kappa_product [LANES];
 
-  assign kappa_branch = token[K_STAGE].slot[TX_BIT:MAGNITUDE_BIT];
+  assign kappa_branch = token[K_STAGE-1].slot[TX_BIT:MAGNITUDE_BIT];
+  assign kappa_cg_re = kappa_load ? next_cg_re : cg_re;
+  assign kappa_cg_im = kappa_load ? next_cg_im : cg_im;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      kappa_column[lane] = (lane == 1) || token_part[K_STAGE];
-      if (token[K_STAGE].slot[HALF_BIT] ^ kappa_column[lane]) begin
-        kappa_xk[lane] = XK_Q[{1'b0, kappa_branch}];
+      kappa_column[lane] = (lane == 1) || token_part[K_STAGE-1];
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (token[K_STAGE-1].slot[HALF_BIT] ^ kappa_column[lane]) begin
+        kappa_xk[lane] <= XK_Q[{1'b0, kappa_branch}];
       end else begin
-        kappa_xk[lane] = XK_I[{1'b0, kappa_branch}];
+        kappa_xk[lane] <= XK_I[{1'b0, kappa_branch}];
       end
-      kappa_cg[lane] = kappa_column[lane] ? cg_im : cg_re;
+      kappa_cg[lane] <= kappa_column[lane] ? kappa_cg_im : kappa_cg_re;
     end
   end
 
@@ -975,9 +1012,9 @@ module bmu_top
     return ((wrap8(q - parity) + 4 * j + 10) % 16) >= 8;
   endfunction
 
-  logic [ANGLES-1:0][3:0][TB-1:0] l_value;
-  logic [ANGLES-1:0][3:0][TB-1:0] l_held;
-  logic [7:0][3:0][TB-1:0]        l_sum;
+  logic signed [L_BITS-1:0] l_value [ANGLES][4];
+  logic signed [L_BITS-1:0] l_held [ANGLES][4];
+  logic [7:0][3:0][TB-1:0]  l_sum;
 
   for (genvar t = 0; t < ANGLES; t++) begin : g_l_position
     for (genvar j = 0; j < 4; j++) begin : g_l_column
@@ -1009,7 +1046,7 @@ module bmu_top
       assign first = part ? first_proj[j][Q1] : first_proj[j][Q0];
       // floor(-x / 128) = ~floor(x / 128) + 1 when x is a multiple of 128
       assign total = L_BITS'($signed(first)) + L_BITS'($signed(proj[t] ^ {PROJ_BITS{negate}})) + L_BITS'(negate && proj_exact[t]);
-      assign l_value[t][j] = saturate_sum(total);
+      assign l_value[t][j] = total;
     end
   end
 
@@ -1028,9 +1065,19 @@ module bmu_top
     x_held <= x_row;
   end
 
+  // The L sums are saturated after their register, because the sum and the
+  // saturation together did not fit the cycle.
+  logic [ANGLES-1:0][3:0][TB-1:0] l_saturated;
+
+  for (genvar t = 0; t < ANGLES; t++) begin : g_l_saturate
+    for (genvar j = 0; j < 4; j++) begin : g_l_column
+      assign l_saturated[t][j] = saturate_sum(l_held[t][j]);
+    end
+  end
+
   for (genvar s = 0; s < 8; s++) begin : g_l_row
     for (genvar j = 0; j < 4; j++) begin : g_l_column
-      assign l_sum[s][j] = l_held[wrap8(s + 4 * j + 2) % ANGLES][j];
+      assign l_sum[s][j] = l_saturated[wrap8(s + 4 * j + 2) % ANGLES][j];
     end
   end
 

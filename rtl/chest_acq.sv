@@ -324,23 +324,28 @@ module chest_acq
 
   // Transmitter 2 after the leak takes the exact power |C2|^2 in its top 16
   // bits, because the coarser max + min / 2 moved its peak at the rounding
-  // edge. Subtraction, squares and sum take one cycle each after the decision
-  // phase, and the window is updated in the cycle after them.
-  logic [2:0]         second_stage;
+  // edge. Subtraction, the two squares on one multiplier and the sum take a
+  // cycle each after the decision phase, and the window is updated in the
+  // cycle after them.
+  logic [3:0]         second_stage;
   logic               second_step;
   logic signed [12:0] corrected_re;
   logic signed [12:0] corrected_im;
+  logic signed [12:0] square_operand;
+  logic [24:0]        square;
   logic [24:0]        square_re;
   logic [24:0]        square_im;
   logic [15:0]        magnitude2;
   logic [15:0]        position2;
   logic [15:0]        position3;
   logic [15:0]        position4;
-  logic [2:0]         gclk_second;
+  logic [3:0]         gclk_second;
 
-  assign second_step = second_stage[2];
+  assign second_step = second_stage[3];
+  assign square_operand = second_stage[0] ? corrected_re : corrected_im;
+  assign square = 25'(square_operand * square_operand);
 
-  for (genvar k = 0; k < 3; k++) begin : g_second_cg
+  for (genvar k = 0; k < 4; k++) begin : g_second_cg
     stcpm_clkgate u_cg (
       .clk         (clk),
       .enable      ((k == 0) ? (phase == 4'd10) : second_stage[k-1]),
@@ -356,12 +361,15 @@ module chest_acq
   end
 
   always_ff @(posedge gclk_second[1]) begin
-    square_re <= 25'(corrected_re * corrected_re);
-    square_im <= 25'(corrected_im * corrected_im);
-    position3 <= position2;
+    square_re <= square;
   end
 
   always_ff @(posedge gclk_second[2]) begin
+    square_im <= square;
+    position3 <= position2;
+  end
+
+  always_ff @(posedge gclk_second[3]) begin
     magnitude2 <= 16'((26'(square_re) + 26'(square_im)) >> 10);
     position4 <= position3;
   end
@@ -460,7 +468,7 @@ module chest_acq
       countdown <= 3'd0;
       done <= 1'b0;
       found <= 1'b0;
-      second_stage <= 3'd0;
+      second_stage <= 4'd0;
       new_peak <= 1'b0;
       finish <= 1'b0;
     end else if (!enable) begin
@@ -468,13 +476,13 @@ module chest_acq
       countdown <= 3'd0;
       done <= 1'b0;
       found <= 1'b0;
-      second_stage <= 3'd0;
+      second_stage <= 4'd0;
       new_peak <= 1'b0;
       finish <= 1'b0;
     end else begin
       found <= second_step & finish;
-      second_stage <= {second_stage[1:0], phase == 4'd10};
-      // both flags wait for the window update three cycles after the decision
+      second_stage <= {second_stage[2:0], phase == 4'd10};
+      // both flags wait for the window update four cycles after the decision
       if (decide) begin
         new_peak <= better1;
       end else if (second_step) begin

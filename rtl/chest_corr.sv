@@ -172,36 +172,51 @@ module chest_corr
     .p_im      (res_im)
   );
 
-  // C and D accumulators behind one adder per part
-  logic               gclk_sum;
-  logic signed [25:0] sum_re;
-  logic signed [25:0] sum_im;
+  // C and D accumulators behind one adder per part. The accumulator of a
+  // product is read a cycle ahead into its addend. A sample's C and D products
+  // always follow each other, so the accumulator written in that cycle is
+  // never the one being read.
+  logic               gclk_addend;
+  logic signed [25:0] addend_re;
+  logic signed [25:0] addend_im;
   logic signed [25:0] next_re;
   logic signed [25:0] next_im;
 
-  always_comb begin
-    case (sum_flags[3:2])
-      2'b00: begin
-        sum_re = c1_re;
-        sum_im = c1_im;
-      end
-      2'b01: begin
-        sum_re = c2_re;
-        sum_im = c2_im;
-      end
-      2'b10: begin
-        sum_re = d1_re;
-        sum_im = d1_im;
-      end
-      default: begin
-        sum_re = d2_re;
-        sum_im = d2_im;
-      end
-    endcase
+  stcpm_clkgate u_cg_addend (
+    .clk         (clk),
+    .enable      (product_valid),
+    .test_enable (test_mode),
+    .gclk        (gclk_addend)
+  );
+
+  always_ff @(posedge gclk_addend) begin
+    if (product_flags[1]) begin
+      addend_re <= 26'sd0;
+      addend_im <= 26'sd0;
+    end else begin
+      case (product_flags[3:2])
+        2'b00: begin
+          addend_re <= c1_re;
+          addend_im <= c1_im;
+        end
+        2'b01: begin
+          addend_re <= c2_re;
+          addend_im <= c2_im;
+        end
+        2'b10: begin
+          addend_re <= d1_re;
+          addend_im <= d1_im;
+        end
+        default: begin
+          addend_re <= d2_re;
+          addend_im <= d2_im;
+        end
+      endcase
+    end
   end
 
-  assign next_re = (sum_flags[1] ? 26'sd0 : sum_re) + 26'(res_re);
-  assign next_im = (sum_flags[1] ? 26'sd0 : sum_im) + 26'(res_im);
+  assign next_re = addend_re + 26'(res_re);
+  assign next_im = addend_im + 26'(res_im);
 
   stcpm_clkgate u_cg_sum (
     .clk         (clk),

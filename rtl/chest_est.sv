@@ -154,16 +154,6 @@ module chest_est
   logic signed [20:0] lost_level;
   logic [10:0]        power;
 
-  // two scalers serve the gains in S_GAIN and the slopes in S_SLOPE_WAIT
-  logic signed [11:0] scaled1_re;
-  logic signed [11:0] scaled1_im;
-  logic signed [11:0] scaled2_re;
-  logic signed [11:0] scaled2_im;
-
-  assign scaled1_re = scale((state == S_GAIN) ? c1_re : d1_re, long_pilot);
-  assign scaled1_im = scale((state == S_GAIN) ? c1_im : d1_im, long_pilot);
-  assign scaled2_re = scale((state == S_GAIN) ? c2_re : d2_re, long_pilot);
-  assign scaled2_im = scale((state == S_GAIN) ? c2_im : d2_im, long_pilot);
   assign new_re = tx ? new2_re : new1_re;
   assign new_im = tx ? new2_im : new1_im;
   assign gain_magnitude = magnitude(new_re, new_im);
@@ -672,6 +662,28 @@ module chest_est
 
   assign busy = (state != S_IDLE);
 
+  // One leak subtraction serves both transmitters, gains and slopes. The
+  // slopes are scaled with the gains, so every operand comes from a flop.
+  logic               leak_gain;
+  logic signed [11:0] leaky_re;
+  logic signed [11:0] leaky_im;
+  logic signed [11:0] unleaked_re;
+  logic signed [11:0] unleaked_im;
+
+  assign leak_gain = (state == S_LEAK) | (state == S_LEAK_WAIT);
+
+  always_comb begin
+    case ({leak_gain, capture[0]})
+      2'b11:   {leaky_re, leaky_im} = {new2_re, new2_im};
+      2'b10:   {leaky_re, leaky_im} = {new1_re, new1_im};
+      2'b01:   {leaky_re, leaky_im} = {slope2_re, slope2_im};
+      default: {leaky_re, leaky_im} = {slope1_re, slope1_im};
+    endcase
+  end
+
+  assign unleaked_re = unleak(leaky_re, res_re);
+  assign unleaked_im = unleak(leaky_im, res_im);
+
   // data registers of the sequencer
   logic gclk_work;
 
@@ -703,29 +715,33 @@ module chest_est
     end else begin
       case (state)
         S_GAIN: begin
-          new1_re <= scaled1_re;
-          new1_im <= scaled1_im;
-          new2_re <= scaled2_re;
-          new2_im <= scaled2_im;
+          new1_re <= scale(c1_re, long_pilot);
+          new1_im <= scale(c1_im, long_pilot);
+          new2_re <= scale(c2_re, long_pilot);
+          new2_im <= scale(c2_im, long_pilot);
+          slope1_re <= scale(d1_re, long_pilot);
+          slope1_im <= scale(d1_im, long_pilot);
+          slope2_re <= scale(d2_re, long_pilot);
+          slope2_im <= scale(d2_im, long_pilot);
         end
         S_LEAK, S_LEAK_WAIT: begin
           if (res_valid && !capture[0]) begin
-            new1_re <= unleak(new1_re, res_re);
-            new1_im <= unleak(new1_im, res_im);
+            new1_re <= unleaked_re;
+            new1_im <= unleaked_im;
           end
           if (res_valid && capture[0]) begin
-            new2_re <= unleak(new2_re, res_re);
-            new2_im <= unleak(new2_im, res_im);
+            new2_re <= unleaked_re;
+            new2_im <= unleaked_im;
           end
         end
         S_SLOPE, S_SLOPE_WAIT: begin
           if (res_valid && !capture[0]) begin
-            slope1_re <= unleak(scaled1_re, res_re);
-            slope1_im <= unleak(scaled1_im, res_im);
+            slope1_re <= unleaked_re;
+            slope1_im <= unleaked_im;
           end
           if (res_valid && capture[0]) begin
-            slope2_re <= unleak(scaled2_re, res_re);
-            slope2_im <= unleak(scaled2_im, res_im);
+            slope2_re <= unleaked_re;
+            slope2_im <= unleaked_im;
           end
         end
         S_RATIO_WAIT: begin
@@ -815,12 +831,34 @@ module chest_est
     end
   end
 
-  // drift phasors: the rotated step m at first, then a first-order average
+  // Drift phasors: the rotated step m at first, then a first-order average.
+  // The difference to the average is registered when m is complete and the
+  // transmitter's phasor is updated in S_ROT, which always follows, because
+  // subtraction, shift and sum do not fit one cycle.
   logic signed [17:0] measured_re;
   logic signed [17:0] measured_im;
+  logic signed [17:0] drift_delta_re;
+  logic signed [17:0] drift_delta_im;
+  logic               drift_average;
+  logic signed [17:0] drift_next_re;
+  logic signed [17:0] drift_next_im;
 
   assign measured_re = 18'(acc_re >>> 7);
   assign measured_im = 18'(acc_im >>> 7);
+  assign drift_next_re = drift_average ? drift_re + (drift_delta_re >>> drift_shift) : drift_delta_re;
+  assign drift_next_im = drift_average ? drift_im + (drift_delta_im >>> drift_shift) : drift_delta_im;
+
+  always_ff @(posedge gclk_work or negedge rst_n) begin
+    if (!rst_n) begin
+      drift_delta_re <= 18'sd0;
+      drift_delta_im <= 18'sd0;
+      drift_average <= 1'b0;
+    end else if (state == S_M_WAIT && acc_done) begin
+      drift_delta_re <= q_valid[tx] ? measured_re - drift_re : measured_re;
+      drift_delta_im <= q_valid[tx] ? measured_im - drift_im : measured_im;
+      drift_average <= q_valid[tx];
+    end
+  end
 
   always_ff @(posedge gclk_work or negedge rst_n) begin
     if (!rst_n) begin
@@ -828,13 +866,13 @@ module chest_est
       drift1_im <= 18'sd0;
       drift2_re <= 18'sd0;
       drift2_im <= 18'sd0;
-    end else if (state == S_M_WAIT && acc_done) begin
+    end else if (state == S_ROT) begin
       if (!tx) begin
-        drift1_re <= q_valid[0] ? drift1_re + ((measured_re - drift1_re) >>> drift_shift) : measured_re;
-        drift1_im <= q_valid[0] ? drift1_im + ((measured_im - drift1_im) >>> drift_shift) : measured_im;
+        drift1_re <= drift_next_re;
+        drift1_im <= drift_next_im;
       end else begin
-        drift2_re <= q_valid[1] ? drift2_re + ((measured_re - drift2_re) >>> drift_shift) : measured_re;
-        drift2_im <= q_valid[1] ? drift2_im + ((measured_im - drift2_im) >>> drift_shift) : measured_im;
+        drift2_re <= drift_next_re;
+        drift2_im <= drift_next_im;
       end
     end
   end
@@ -868,10 +906,11 @@ module chest_est
   end
 
   // Block m takes g = g_k + (((g'_(k+1) - g_k) alpha) >>> 16) per part, with
-  // alpha = ((P/2 + 2m) R) >>> 4. One 13 x 16 product is split into two
-  // 13 x 8 halves, one part at a time.
+  // alpha = ((P/2 + 2m) R) >>> 4. The product for alpha is summed from three
+  // 4-bit digits of P/2 + 2m while the gains are read. Each part's 13 x 16
+  // product is taken as two 13 x 8 halves on one multiplier.
   typedef enum logic [2:0] {
-    G_IDLE, G_READ1, G_READ2, G_LOAD2, G_ALPHA, G_PRODUCT, G_SUM
+    G_IDLE, G_READ1, G_READ2, G_LOAD2, G_ALPHA, G_LOW, G_HIGH, G_SUM
   } gain_state_t;
 
   gain_state_t gain_state;
@@ -881,12 +920,16 @@ module chest_est
   logic signed [11:0] base_gain [4];
   logic [15:0]        alpha;
   logic [10:0]        alpha_weight;
+  logic [3:0]         alpha_digit;
+  logic [17:0]        alpha_partial;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [24:0]        alpha_full;
+  logic [19:0]        alpha_sum;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]         next_part;
   logic signed [11:0] next_rotated_part;
   logic signed [12:0] delta;
+  logic [7:0]         alpha_byte;
+  logic signed [20:0] half_product;
   logic signed [20:0] product_low;
   logic signed [20:0] product_high;
   logic signed [28:0] product;
@@ -922,9 +965,12 @@ module chest_est
         end
         G_ALPHA: begin
           part <= 2'd0;
-          gain_state <= G_PRODUCT;
+          gain_state <= G_LOW;
         end
-        G_PRODUCT: begin
+        G_LOW: begin
+          gain_state <= G_HIGH;
+        end
+        G_HIGH: begin
           gain_state <= G_SUM;
         end
         G_SUM: begin
@@ -933,7 +979,7 @@ module chest_est
             gain_valid <= 1'b1;
             gain_state <= G_IDLE;
           end else begin
-            gain_state <= G_PRODUCT;
+            gain_state <= G_LOW;
           end
         end
         default: begin
@@ -965,26 +1011,44 @@ module chest_est
   end
 
   assign alpha_weight = 11'(pilot_half) + {target, 1'b0};
-  assign alpha_full = alpha_weight * interp_scale;
+
+  always_comb begin
+    case (gain_state)
+      G_READ1: alpha_digit = alpha_weight[3:0];
+      G_READ2: alpha_digit = alpha_weight[7:4];
+      default: alpha_digit = {1'b0, alpha_weight[10:8]};
+    endcase
+  end
+
+  assign alpha_partial = alpha_digit * interp_scale;
+  assign alpha_byte = (gain_state == G_HIGH) ? alpha[15:8] : alpha[7:0];
+  assign half_product = delta * $signed({1'b0, alpha_byte});
   assign product = (29'(product_high) <<< 8) + 29'(product_low);
 
   always_ff @(posedge gclk_interp) begin
     case (gain_state)
+      G_READ1: begin
+        alpha_sum <= 20'(alpha_partial);
+      end
       G_READ2: begin
         base_gain[0] <= ram_rdata[27:16];
         base_gain[1] <= ram_rdata[11:0];
+        alpha_sum <= alpha_sum + (20'(alpha_partial) << 4);
       end
       G_LOAD2: begin
         base_gain[2] <= ram_rdata[27:16];
         base_gain[3] <= ram_rdata[11:0];
+        alpha_sum <= alpha_sum + (20'(alpha_partial) << 8);
       end
       G_ALPHA: begin
-        alpha <= alpha_full[19:4];
+        alpha <= alpha_sum[19:4];
         delta <= 13'(next_rotated_part) - 13'(base_gain[next_part]);
       end
-      G_PRODUCT: begin
-        product_low <= delta * $signed({1'b0, alpha[7:0]});
-        product_high <= delta * $signed({1'b0, alpha[15:8]});
+      G_LOW: begin
+        product_low <= half_product;
+      end
+      G_HIGH: begin
+        product_high <= half_product;
       end
       G_SUM: begin
         interp_gain[part] <= 12'(base_gain[part] + 12'(product >>> 16));

@@ -168,7 +168,6 @@ module acs_tb
   // stimulus
   initial begin
     int delay;
-    int bank;
     $readmemh({CASES, "/acs_steps.hex"}, stimulus);
     $readmemh({CASES, "/acs_expect.hex"}, expected);
     steps = int'(stimulus[0]);
@@ -217,11 +216,10 @@ module acs_tb
       errors++;
     end
 
-    // final metrics in the bank written last
-    bank = dut.read_bank ? 0 : 1;
+    // final metrics in the write bank
     for (int state = 0; state < 64; state++) begin
-      if (dut.u_store.bank_word[bank][state] !== expected[steps * 65 + state]) begin
-        $display("ERROR: final entry of state %0d is %h, expected %h", state, dut.u_store.bank_word[bank][state], expected[steps * 65 + state]);
+      if (dut.u_store.write_word[state] !== expected[steps * 65 + state]) begin
+        $display("ERROR: final entry of state %0d is %h, expected %h", state, dut.u_store.write_word[state], expected[steps * 65 + state]);
         errors++;
       end
     end
