@@ -223,12 +223,20 @@ for {set chain 0} {$chain < 4} {incr chain} {
   set members {}
   while {$net ne "NULL"} {
     set next ""
+    set lockup ""
     foreach reached [buffered $net] {
       foreach iterm [$reached getITerms] {
         if {[[$iterm getMTerm] getName] eq "SCD"} {
           set next [$iterm getInst]
+        } elseif {[[$iterm getMTerm] getName] eq "D" && [string match sg13g2_dllrq* [[[$iterm getInst] getMaster] getName]]} {
+          set lockup [$iterm getInst]
         }
       }
+    }
+    # a lockup latch between clock domains is passed, not counted
+    if {$next eq "" && $lockup ne ""} {
+      set net [[$lockup findITerm Q] getNet]
+      continue
     }
     if {$next eq "" || [llength $members] > 100000} break
     lappend members $next

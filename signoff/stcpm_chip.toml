@@ -44,6 +44,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low and leaves scan_in unread"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latches where a scan chain passes from one clock source to another, placed by the scan stitching"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "adc_rst_n", "host_rst_n"]
