@@ -2,11 +2,15 @@
 
 SIGNOFF_CONFIG = signoff/stcpm_chip.toml
 
-.PHONY: all ci tables vectors model bench function early
+.PHONY: all ci tables vectors model bench function early signoff
 
 all: place
 
 include flow/Makefile.inc
+-include flow/Makefile.route.inc
+-include flow/Makefile.finish.inc
+-include flow/Makefile.report.inc
+-include tests/Makefile.inc
 
 # generated constants and vectors, committed with their generators
 tables:
@@ -22,9 +26,9 @@ model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
 
-# the bench, its mutants and the lock, as the landing check runs them
+# the bench with its coverage and mutants, and the lock, as the landing check runs them
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
 
 # constraints and taps on the placed database
 early: $(FLOW_BUILD)/3_place.odb
@@ -32,3 +36,14 @@ early: $(FLOW_BUILD)/3_place.odb
 
 # the landing check
 ci: function place early check-floorplan
+
+# Full sign-off from a clean checkout: the layout to GDS, the sign-off command
+# in full, and our own scripts. Every step runs, and the target fails at the
+# end if any of them failed.
+signoff: gds handoff
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full || status=1; \
+	for target in check-floorplan scan-sim xprop-sim power clock-report; do \
+	  $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	exit $$status

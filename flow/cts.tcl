@@ -1,0 +1,90 @@
+# stcpm_chip clock tree, timing repair and post-tree timing
+set flow_dir [file dirname [file normalize [info script]]]
+set build_dir $::env(STCPM_BUILD)
+set mode $::env(STCPM_MODE)
+
+# A shift session only reports on the finished tree.
+if {$mode eq "func"} {
+  read_db $build_dir/3_place.odb
+} else {
+  read_db $build_dir/4_cts.odb
+}
+source $flow_dir/corners.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
+
+if {$mode eq "func"} {
+  read_sdc $flow_dir/stcpm_func.sdc
+
+  # tree
+  # The kit's fanout limit of 8 holds on clock nets as well, so leaf clusters
+  # stay at 8 sinks and the root gets buffers every 100 um. Non-default rules
+  # stay off because repair_timing stops on them afterwards (ODB-0445), and
+  # dummy loads stay off because the builder finds no master for them here
+  # (CTS-0118).
+  repair_clock_inverters
+  clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+    -sink_clustering_buffer sg13g2_buf_4 -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 200 -balance_levels -apply_ndr none -dont_use_dummy_load -repair_clock_nets
+}
+
+# propagated clocks
+# The port budgets count from the mean register clock arrival, which exists
+# only once the tree is built, so the SDC is read again now.
+set ::clock_tree_built 1
+read_sdc $flow_dir/stcpm_$mode.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+if {$mode eq "func"} {
+  detailed_placement
+
+  # repair
+  # scan_en is left free while repairing, so that the scan paths between
+  # neighbouring flops get hold repair too. Their setup at the core period is
+  # far from critical.
+  unset_case_analysis [get_ports scan_en]
+  estimate_parasitics -placement
+  repair_design
+  repair_timing -setup -setup_margin 0.0 -max_iterations $::env(STCPM_REPAIR_ITERATIONS) -verbose
+  repair_timing -hold -hold_margin $::env(STCPM_HOLD_MARGIN) -verbose
+  set_case_analysis 0 [get_ports scan_en]
+
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
+  write_db $build_dir/4_cts.odb
+}
+
+# reports
+estimate_parasitics -placement
+set report $build_dir/4_cts_$mode.rpt
+report_clock_skew -setup > $report
+report_clock_latency >> $report
+
+# Register clock spread of the core domain at the slow corner, flops only
+if {$mode eq "func"} {
+  set arrivals {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set arrivals [lsort -real $arrivals]
+  set spread [format "clk register arrivals: %d flops, %.3f to %.3f ns, spread %.3f ns" \
+    [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+  puts $spread
+  set file [open $report a]
+  puts $file $spread
+  close $file
+}
+
+report_tns -max -digits 3 >> $report
+report_wns -max -digits 3 >> $report
+report_tns -min -digits 3 >> $report
+report_wns -min -digits 3 >> $report
+report_checks -path_delay max -group_path_count 10 -format end -digits 3 >> $report
+report_checks -path_delay min -group_path_count 10 -format end -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_tns -max -digits 3
+report_wns -max -digits 3
+report_tns -min -digits 3
+report_wns -min -digits 3

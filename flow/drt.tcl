@@ -1,0 +1,40 @@
+# stcpm_chip filler cells, detailed routing and antenna repair
+set flow_dir [file dirname [file normalize [info script]]]
+set build_dir $::env(STCPM_BUILD)
+
+read_db $build_dir/5_1_grt.odb
+source $flow_dir/corners.tcl
+if {![grt::have_routes]} {
+  error "$build_dir/5_1_grt.odb holds no global route"
+}
+
+# fillers
+# Decap cells are left out because they break M1.b on this kit. Fillers go in
+# before detailed routing, so the router sees their Metal1.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+
+# detailed route
+set drc_report $build_dir/5_route_drc.rpt
+detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
+
+# antennas
+# Each repair costs another detailed route, so at most three rounds are run.
+set rounds 0
+while {[check_antennas -report_file $build_dir/5_route_antennas.rpt] > 0 && $rounds < 3} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+  detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
+  incr rounds
+}
+set antennas [check_antennas -report_file $build_dir/5_route_antennas.rpt]
+
+# Router violations are counted from its final report, which holds one
+# "violation type" line for each.
+set file [open $drc_report]
+set violations [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+puts "detailed route: $violations violations, $antennas antenna violations after $rounds repair rounds"
+
+global_connect
+write_db $build_dir/5_route.odb

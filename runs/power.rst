@@ -1,0 +1,95 @@
+Power, skew and clock gating before routing
+============================================
+
+We measure power on a gate netlist written from the database. The chip testbench runs on that netlist in Verilator, with cell models read from the typical Liberty by Yosys, hand models for the clock gates and pads, and the PDK's SRAM models. A wrapper opens a SAIF window in the steady state of each run, and OpenROAD reads it with the placement estimate (or a SPEF) at the typical corner, which is the corner that the sign-off power check uses. Every run is driven only through the pads, and no run failed inside its window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - window
+     - simulation
+   * - ``+test=workload``
+     - data frames 5 to 17, three pilot intervals (237.5 to 418.8 us)
+     - 164 s, 2.6 us/s
+   * - ``+test=idle``
+     - 20 to 300 us of acquisition
+     - 38 s, 7.8 us/s
+   * - ``+test=quarter``
+     - data frames 3 to 9, three pilot intervals (503.4 to 908.4 us)
+     - 114 s, 8.0 us/s
+
+Building the simulator takes about 16 minutes at three threads. The window opens at the same times as in the RTL bench, within one core cycle.
+
+Results on the placed database
+------------------------------
+
+The figures come from ``build/p1/3_place.odb`` (current RTL, N = 2, no clock tree) with placement parasitics. Every pin that the tool counts is annotated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - standard cells (mW)
+     - SRAMs (mW)
+     - pads (mW)
+     - share of full load
+   * - workload
+     - 104.39
+     - 0.21
+     - 4.14
+     - 1.000
+   * - idle
+     - 21.08
+     - 0.02
+     - 3.92
+     - 0.202 (limit 0.20)
+   * - quarter
+     - 39.34
+     - 0.04
+     - 3.91
+     - 0.377 (limit 0.40)
+
+The sample-rate share is C = (Q - 0.25) / 0.75 - I = -0.033, so quarter rate costs a little less than the plan's model predicts. Idle misses its limit by 0.2 points, and ``make power`` fails on it::
+
+    FAIL idle standard-cell power is 20.2% of full load, at most 20% allowed
+
+Sequential cells carry most of it (17.7 of 21.1 mW in idle), because capture and estimation stay clocked in acquisition. The database has no clock tree yet, so the tree's buffers, which toggle in idle too, will raise the idle share further.
+
+Clock tree
+----------
+
+``make clock-report`` on ``build/route/4_cts.odb`` (placement parasitics, slow corner) gives::
+
+    clk arrival: earliest 1.695 ns at u_core.u_ctl.u_fifo.ovf_prev_q$_DFF_PN0_/CLK
+    clk arrival: latest 5.552 ns at u_core.u_bmu.u_store.active_x[36]$_DFF_P_/CLK
+    core-domain skew 3.857 ns (limit 0.600)
+    flops behind clock gates: 22032 of 22104 (99.67%, limit 95%)
+
+The tree builder's own report on that database has the same spread (1.52 to 5.53 ns). The correlator store's flops sit behind two levels of gates and are not balanced against the free branches, so the skew limit is missed by 3.3 ns. Gating is met, and the 72 ungated flops are on the core, ADC and host clock roots. No SDC sets ``set_max_transition -clock_path`` today, so the slew check has no limit to hold.
+
+Bad inputs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bad input
+     - result
+   * - ``power-bad``
+     - idle and workload activity swapped
+     - fails, idle 495.3% and quarter 186.7% of full load
+   * - ``clock-report-bad``
+     - copy with the ACS array's 73 gates bypassed and ``u_core.u_acs.active`` clocked from the pad
+     - fails, skew 5.310 ns and 77.81% gated
+   * - clock-path slew
+     - copy of the func SDC with ``set_max_transition 0.15 -clock_path [all_clocks]``
+     - fails, 732 of 34,659 tree pins over, worst 0.954 ns
+
+The slew case ran by hand on ``build/route/4_cts.odb``, from a scratch folder holding ``clock_report.tcl`` and the edited SDCs.
+
+Not done
+--------
+
+Power has not run on a clock tree or on the routed netlist with its SPEF, because ``build/stcpm_chip/final.odb`` does not exist yet. Macro power is small in the SRAMs' Liberty (0.2 mW at full load) and has not been checked against the datasheet. The skew and slew figures rest on placement parasitics.
