@@ -3,6 +3,8 @@ Mutants
 
 Run ``signoff run signoff/stcpm_chip.toml --only mutants`` on the bench with the weak, loop and watchdog tests (out folder ``build/mut3b``). It caught 24 of 30 mutants in the general draw (one more proved equivalent) and 18 of 20 in control logic; the bars are 26 and 14. Before those tests the same draw caught 18 and 17.
 
+After the timing changes to the ACS array, the correlator and the estimator, ``make function`` (out folder ``build/signoff_function``) caught 25 of 30 in the general draw (one more proved equivalent) and 18 of 20 in control logic. The estimator's saturation mutant is no longer drawn; the other survivors below are unchanged.
+
 The tests added for the survivors:
 
 .. list-table::
