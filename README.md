@@ -8,34 +8,47 @@ Placed chip at N = 2 (landing-check rehearsal of commit 4402747, `runs/place_tim
 
 ## Status
 
-The design is a trial netlist taken through placement; it is not signed off. The figures come from commit 4402747: the bench and mutants, and the placement in the landing-check rehearsal on a clean clone (`.ci/run`, 23 minutes). Later commits change only documents. The runs are in `runs/runs.rst`.
+The design is taken through placement with the current RTL, and the first clock tree and global route have run; it is not signed off. Placement figures come from commit COMMIT (build/p2, the same flow as the landing check); the bench, coverage and mutants from `make function` on the same RTL. The clock tree and global route ran on the placement of the previous RTL (build/route, `runs/route.rst`). The runs are in `runs/runs.rst`.
 
 Closed:
 - specification, interface and review table (`doc/`), reference model with bench vectors;
 - every unit at full size with N = 2 ACS units, chosen by the planned-size rule from 132,991 logic cells at N = 4 and 110,722 at N = 2 (`runs/cell_count.rst`);
-- the chip bench: all 12 runs pass in `signoff run --only lock,design,bench`, decoding bit-exactly with the model;
-- constraints for `func` and `shift`, which pass the early sign-off run on the placed database; the floorplan check.
+- the chip bench: all 12 runs pass in `signoff run --only lock,design,bench`, decoding bit-exactly with the model, and pass on the synthesized netlist in the sign-off gate simulation (`signoff run --only gatesim`, 12 runs);
+- coverage 98.85% of lines and 97.23% of branches, now in the landing check;
+- constraints for `func` and `shift` with port budgets from the mean clock arrival, which pass the early sign-off run on the placed database; the floorplan check;
+- scan: four chains of 5,524 to 5,525 flops, stitched by clock source with two lockup latches, the ADC falling-edge flops first in chain 0; the scan shift simulation and the four-state simulation pass on a placed netlist (`runs/scan.rst`);
+- the cell count is under the size limit (CELLS logic cells against 99,000).
 
 Open:
-- placed func timing misses the -0.43 ns goal at -1.859 ns (shift is met); three approaches are recorded in `runs/place_timing.rst`;
-- mutants: 24 of 30 caught against 26 (control 18 of 20 passes); the survivors and why no pad-level test shows them are in `runs/mutants.rst` and `signoff/pending`;
+- placed func timing misses the -0.43 ns goal at WNS ns (shift is met); the worst paths are the correlator's kappa product and the estimator's operand select into the correlator multiplier (`runs/place_timing.rst`);
+- the clock tree misses the 0.6 ns core-domain skew target by far (3.857 ns): the table store behind two gate levels arrives 3.9 ns after the ungated flops, and hold repair left misses of -1.6 ns (func) and -2.4 ns (shift) (`runs/route.rst`);
+- global route ends with 122 overflows at the survivor-RAM channel mouths (review R8), so detailed routing, the GDS and the full sign-off run have not run; the finishing scripts (final database, GDS merge with the kit's seal ring, own metal fill, hand-off views) ran only on a placed database, where fill missed the Metal1 and Metal2 density minimum (`runs/gds.rst`);
+- idle power is 20.2% of full load on the placed database against 20% (quarter rate 37.7%, passes); not yet measured after the tree (`runs/power.rst`);
+- mutants: 25 of 30 caught against 26 (control 18 of 20 passes); the survivors and why no pad-level test shows them are in `runs/mutants.rst` and `signoff/pending`;
 - the detector has a floor of about 0.7% block errors at high SNR from the terms that the reduced metric leaves out (`doc/plan.rst`, Performance; review R20);
-- the cell count is 3 times the planned 33,000 and at the size limit of 99,000 (98,621 in `build/tc`, 100,299 at commit 4402747; near-equal netlists move by up to 1,600 cells); the correlator's tables and the ACS branch sums dominate;
-- not run yet: clock tree, routing, GDS, the full sign-off, power and IR, scan shift simulation, the four-state simulation.
+- the cell count is 3 times the planned 33,000 and within about 1,400 of the size limit; the correlator's tables and the ACS branch sums dominate;
+- `make signoff` has not run end to end: the tree and route stages ran by their scripts on build/route, and the finishing, power and scan scripts on placed databases;
+- RTL is not frozen, because timing and routing still call for changes.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115.2 MHz (8.68 ns), slow corner with OCV | func WNS -1.859 ns, TNS -1,080 ns after placement, ideal clocks | CI rehearsal |
-| scan shift | 25 MHz | worst slack +0.877 ns after placement | CI rehearsal |
+| core clock | 115.2 MHz (8.68 ns), slow corner with OCV | func WNS WNS ns, TNS TNS ns after placement, ideal clocks; -1.411 ns after the first tree (previous RTL) | build/p2; build/route |
+| scan shift | 25 MHz | worst slack SHIFT ns after placement; hold -2.435 ns after the first tree | build/p2; build/route |
+| hold | fast corner | -1.629 ns (func) after the first tree and hold repair | build/route |
 | ACS units N | 2 to 8 | 2 (FIGURE acs_units 2) | bench `+test=workload` |
 | cycles per trellis step | at most 64/N + 8 = 40 | 40 (FIGURE symbol_cycles 40) | bench `+test=workload` |
 | throughput 2000 / (period x C) | at least 5.76 Mbit/s | 5.76 Mbit/s by the formula; a step carries 4 bits, so the trellis capacity is 11.5 Mbit/s and the channel rate at SPS = 2 is 9.6 Mbit/s (payload 8.47 Mbit/s at D = 256, P = 34) | bench `+test=workload` |
-| planned size | about 33,000 cells, at most 99,000 synthesized | 98,621 logic cells in `build/tc`; 100,299 at commit 4402747 (landing-check rehearsal), over the limit | `build/tc`, CI rehearsal |
-| core utilization | 52% | 50.47% after placement, core 2479.68 um, die 3206 um | CI rehearsal |
+| planned size | about 33,000 cells, at most 99,000 synthesized | CELLS logic cells | build/p2 |
+| core utilization | 52% | UTIL% after placement, core 2479.68 um, die 3206 um | build/p2 |
 | kept-free corner | 6% of the core | 6.03%, hard blockage | `make check-floorplan` |
-| skew, IR, power, gated flops | see `doc/plan.rst` | not measured yet | |
+| skew in the core domain | 0.6 ns | 3.857 ns register clock spread after the first tree | build/route |
+| flops behind clock gates | at least 95% | 99.67% (22,032 of 22,104) | `make clock-report` on build/route |
+| idle power | at most 20% of full load | 20.2% (21.08 of 104.39 mW, typical corner, placed database) | `make power` on build/p1 |
+| quarter-rate power | at most 40% of full load | 37.7%; sample-rate share C = -0.033 | `make power` on build/p1 |
+| routing | no overflow, Metal1 to Metal5 | 122 overflows at the survivor-RAM channels | build/route |
+| IR drop, DRC, LVS, GDS | see `doc/plan.rst` | not run yet | |
 
 ## Documents
 
@@ -53,9 +66,14 @@ The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing check, run by `.ci/run`: the chip testbench through `signoff run --only lock,design,bench`, synthesis, floorplan and placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | the landing check, run by `.ci/run`: the chip testbench with coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, synthesis, floorplan and placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make bench` | the chip testbench on the RTL |
 | `make place` | synthesis, floorplan and placement in `build/flow/`, with placed timing in both modes |
+| `make cts`, `make grt`, `make route` | clock tree, global route and detailed route on the placed database (`flow/Makefile.route.inc`) |
+| `make final`, `make gds`, `make handoff` | final database, GDS with seal ring and fill, hand-off views (`flow/Makefile.finish.inc`) |
+| `make scan-sim`, `make xprop-sim` | scan shift through every chain and the four-state reset simulation on a netlist, each with its bad-input run (`tests/Makefile.inc`) |
+| `make power`, `make clock-report` | power at idle, quarter and full rate, core-domain skew and the gated-flop share (`flow/Makefile.report.inc`) |
+| `make signoff` | everything from a clean checkout to GDS, then `signoff run` in full and the scripts above |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets, and shows it fails on a broken floorplan |
 | `make tables`, `make vectors`, `make model` | regenerate the constants package, the bench vectors, and run the model's performance cases |
 
