@@ -48,3 +48,16 @@ The landing-check rehearsal on a clean clone of commit 4402747 (the capture read
     u_core.u_bmu.kappa_product[14]$_DFF_P_/D (sg13g2_sdfrbpq_1)    8.047    9.838   -1.791 (VIOLATED)
 
 The target of -0.43 ns is missed by 1.4 ns at best. Three approaches ran: RTL replication and early selects alone, the area script with timing repair (-1.103 ns, but 13% over the size limit), and the default script with timing repair. Not run: clock tree, routing, hold and the fast corner.
+
+Re-timing and sharing
+---------------------
+
+The ACS tables are now registered with the metric read, the kappa operands a stage ahead, and the estimator and acquisition share their multipliers and squarer over more cycles. A run of these changes before the correlator's accumulator change (``/var/cache`` scratch copy, ``make place`` at four threads) gave 97,641 cells and -1.216 ns, TNS -152.6 ns. The committed RTL with the new scan stitching (build/p2, eight threads) gave 96,827 cells and -1.784 ns, TNS -447.5 ns, with shift met::
+
+    u_core.u_chest.u_corr.u_cmul.ri_low[8]$_DFF_P_/D (sg13g2_sdfrbpq_1)    8.040    9.823   -1.784 (VIOLATED)
+    u_core.u_chest.u_est.product_low[12]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)    8.048    9.465   -1.418 (VIOLATED)
+    u_core.u_chest.u_est.acc_re[38]$_DFF_P_/D (sg13g2_sdfrbpq_1)    8.048    9.413   -1.365 (VIOLATED)
+    u_core.u_bmu.u_cross.y3[17]$_DFF_P_/D (sg13g2_sdfrbpq_1)    8.023    9.382   -1.359 (VIOLATED)
+    u_core.u_acs.g_unit[1].u_unit.branch_sum[96]$_DFF_P_/D (sg13g2_sdfrbpq_1)    8.056    9.407   -1.350 (VIOLATED)
+
+TNS fell from -1,080 to -447 ns, but the worst path moved to the estimator's operand select into the shared correlator multiplier, and the spread between the two runs (-1.2 and -1.8 ns) is as large as the gain. The layout picture shows why: part of the estimator is placed in the south-east corner, far from the correlator's multiplier that it feeds. The goal of -0.43 ns stays missed; three approaches have now been tried (early selects and replication, the area script, and this re-timing with sharing).

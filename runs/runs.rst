@@ -71,4 +71,23 @@ Every flow run that decided something, newest last. Timing is the slow corner wi
      - 2479.68
      - ``place_timing.rst``
 
-Other records: ``mutants.rst`` (mutant draw and survivors).
+   * - build/p2, commit 60021e7 (RTL re-timing and sharing, scan by clock source)
+     - placement with repair
+     - 2
+     - 96,827
+     - -1.784
+     - -447.5
+     - met
+     - 2479.68
+     - ``place_timing.rst``, ``scan.rst``
+   * - build/route, placement of build/p1 (RTL of commit 4402747)
+     - clock tree, global route (overflow)
+     - 2
+     - 100,299
+     - -1.411 (hold -1.629)
+     - -360.4
+     - -0.059 (hold -2.435)
+     - 2479.68
+     - ``route.rst``
+
+Other records: ``mutants.rst`` (mutant draw and survivors), ``power.rst`` (power, skew and gating scripts), ``gds.rst`` (finishing scripts on a placed database).

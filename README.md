@@ -4,11 +4,11 @@ stcpm is the detector chip of a dual-transmitter telemetry receiver. It takes 8-
 
 ![placed chip](runs/place.png)
 
-Placed chip at N = 2 (landing-check rehearsal of commit 4402747, `runs/place_timing.rst`): survivor RAMs on the east edge below the kept-free corner (pink), sample buffers and gain RAM in the south-west, ACS array (red) in the centre, correlator (orange), estimator (teal), capture (blue), survivor memory (purple), control (green); grey cells carry no unit name (ties, repair buffers, scan logic).
+Placed chip at N = 2 (build/p2, commit 60021e7): survivor RAMs on the east edge below the kept-free corner (pink), sample buffers and gain RAM in the south-west, ACS array (red) east of the centre, correlator (orange) in the centre, estimator (teal), capture (blue), survivor memory (purple), control (green); grey cells carry no unit name (ties, repair buffers, scan logic). Part of the estimator is placed in the south-east, far from the rest of it and from the correlator's multiplier that it shares, which is where the worst path runs.
 
 ## Status
 
-The design is taken through placement with the current RTL, and the first clock tree and global route have run; it is not signed off. Placement figures come from commit COMMIT (build/p2, the same flow as the landing check); the bench, coverage and mutants from `make function` on the same RTL. The clock tree and global route ran on the placement of the previous RTL (build/route, `runs/route.rst`). The runs are in `runs/runs.rst`.
+The design is taken through placement with the current RTL, and the first clock tree and global route have run; it is not signed off. Placement figures come from commit 60021e7 (build/p2, the flow of the landing check; later commits add scripts and documents only); the bench, coverage and mutants from `make function` on the same RTL. The clock tree and global route ran on the placement of the previous RTL (build/route, `runs/route.rst`). The runs are in `runs/runs.rst`.
 
 Closed:
 - specification, interface and review table (`doc/`), reference model with bench vectors;
@@ -17,16 +17,16 @@ Closed:
 - coverage 98.85% of lines and 97.23% of branches, now in the landing check;
 - constraints for `func` and `shift` with port budgets from the mean clock arrival, which pass the early sign-off run on the placed database; the floorplan check;
 - scan: four chains of 5,524 to 5,525 flops, stitched by clock source with two lockup latches, the ADC falling-edge flops first in chain 0; the scan shift simulation and the four-state simulation pass on a placed netlist (`runs/scan.rst`);
-- the cell count is under the size limit (CELLS logic cells against 99,000).
+- the cell count is under the size limit (96,827 logic cells against 99,000).
 
 Open:
-- placed func timing misses the -0.43 ns goal at WNS ns (shift is met); the worst paths are the correlator's kappa product and the estimator's operand select into the correlator multiplier (`runs/place_timing.rst`);
+- placed func timing misses the -0.43 ns goal at -1.784 ns, TNS -447.5 ns (shift is met); the worst paths are the estimator's operand select into the correlator's multiplier (-1.78 ns), the estimator's interpolation product and accumulator (-1.4 ns), and the cross-term, acquisition and ACS branch-sum paths (-1.35 ns) (`runs/place_timing.rst`);
 - the clock tree misses the 0.6 ns core-domain skew target by far (3.857 ns): the table store behind two gate levels arrives 3.9 ns after the ungated flops, and hold repair left misses of -1.6 ns (func) and -2.4 ns (shift) (`runs/route.rst`);
 - global route ends with 122 overflows at the survivor-RAM channel mouths (review R8), so detailed routing, the GDS and the full sign-off run have not run; the finishing scripts (final database, GDS merge with the kit's seal ring, own metal fill, hand-off views) ran only on a placed database, where fill missed the Metal1 and Metal2 density minimum (`runs/gds.rst`);
 - idle power is 20.2% of full load on the placed database against 20% (quarter rate 37.7%, passes); not yet measured after the tree (`runs/power.rst`);
 - mutants: 25 of 30 caught against 26 (control 18 of 20 passes); the survivors and why no pad-level test shows them are in `runs/mutants.rst` and `signoff/pending`;
 - the detector has a floor of about 0.7% block errors at high SNR from the terms that the reduced metric leaves out (`doc/plan.rst`, Performance; review R20);
-- the cell count is 3 times the planned 33,000 and within about 1,400 of the size limit; the correlator's tables and the ACS branch sums dominate;
+- the cell count is 3 times the planned 33,000 and within about 2,200 of the size limit; the correlator's tables and the ACS branch sums dominate;
 - `make signoff` has not run end to end: the tree and route stages ran by their scripts on build/route, and the finishing, power and scan scripts on placed databases;
 - RTL is not frozen, because timing and routing still call for changes.
 
@@ -34,14 +34,14 @@ Open:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115.2 MHz (8.68 ns), slow corner with OCV | func WNS WNS ns, TNS TNS ns after placement, ideal clocks; -1.411 ns after the first tree (previous RTL) | build/p2; build/route |
-| scan shift | 25 MHz | worst slack SHIFT ns after placement; hold -2.435 ns after the first tree | build/p2; build/route |
+| core clock | 115.2 MHz (8.68 ns), slow corner with OCV | func WNS -1.784 ns, TNS -447.5 ns after placement, ideal clocks; -1.411 ns after the first tree (previous RTL) | build/p2; build/route |
+| scan shift | 25 MHz | met after placement; hold -2.435 ns after the first tree | build/p2; build/route |
 | hold | fast corner | -1.629 ns (func) after the first tree and hold repair | build/route |
 | ACS units N | 2 to 8 | 2 (FIGURE acs_units 2) | bench `+test=workload` |
 | cycles per trellis step | at most 64/N + 8 = 40 | 40 (FIGURE symbol_cycles 40) | bench `+test=workload` |
 | throughput 2000 / (period x C) | at least 5.76 Mbit/s | 5.76 Mbit/s by the formula; a step carries 4 bits, so the trellis capacity is 11.5 Mbit/s and the channel rate at SPS = 2 is 9.6 Mbit/s (payload 8.47 Mbit/s at D = 256, P = 34) | bench `+test=workload` |
-| planned size | about 33,000 cells, at most 99,000 synthesized | CELLS logic cells | build/p2 |
-| core utilization | 52% | UTIL% after placement, core 2479.68 um, die 3206 um | build/p2 |
+| planned size | about 33,000 cells, at most 99,000 synthesized | 96,827 logic cells | build/p2 |
+| core utilization | 52% | 50.74% after placement, core 2479.68 um, die 3206 um | build/p2 |
 | kept-free corner | 6% of the core | 6.03%, hard blockage | `make check-floorplan` |
 | skew in the core domain | 0.6 ns | 3.857 ns register clock spread after the first tree | build/route |
 | flops behind clock gates | at least 95% | 99.67% (22,032 of 22,104) | `make clock-report` on build/route |
