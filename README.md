@@ -8,7 +8,7 @@ Placed chip at N = 2 (build/p2, commit 60021e7): survivor RAMs on the east edge 
 
 ## Status
 
-The design is taken through placement with the current RTL, and the first clock tree and global route have run; it is not signed off. Placement figures come from commit 60021e7 (build/p2, the flow of the landing check; later commits add scripts and documents only); the bench, coverage and mutants from `make function` on the same RTL. The clock tree and global route ran on the placement of the previous RTL (build/route, `runs/route.rst`). The runs are in `runs/runs.rst`.
+The design is taken through placement with the current RTL, and the first clock tree and global route have run; it is not signed off. Placement figures come from commit 60021e7 (build/p2, the flow of the landing check; later commits add scripts and documents only), and the landing-check rehearsal on a clean clone of commit 3a91196 (`.ci/run` with an empty HOME, 29 minutes) gave the same 96,827 cells and -1.784 ns; the bench, coverage and mutants from `make function` on the same RTL. The clock tree and global route ran on the placement of the previous RTL (build/route, `runs/route.rst`). The runs are in `runs/runs.rst`.
 
 Closed:
 - specification, interface and review table (`doc/`), reference model with bench vectors;
