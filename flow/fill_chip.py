@@ -110,23 +110,32 @@ def shapes_near(number, box):
 
 
 def fill_leftover(region, number):
-    pieces = region.sized(-um(0.225))
-    pieces = pieces.sized(-um(0.5)).sized(um(0.5))
-    if pieces.is_empty():
+    # Squares of 1 um at a 1.45 um pitch, each wholly inside what the cells
+    # left free less 0.225 um, so every shape meets the fill width (1.0 um)
+    # and space (0.42 um) rules on its own. Bars cut from the free area and
+    # sized back met them only piece by piece: pieces that grew into each
+    # other formed notched polygons under 1 um wide.
+    allowed = region.sized(-um(0.225)).merged()
+    side = um(1.0)
+    pitch = um(1.45)
+    squares = pya.Region()
+    for polygon in allowed.each():
+        box = polygon.bbox()
+        if box.width() < side or box.height() < side:
+            continue
+        candidates = pya.Region()
+        y = box.bottom
+        while y + side <= box.top:
+            x = box.left
+            while x + side <= box.right:
+                candidates.insert(pya.Box(x, y, x + side, y + side))
+                x += pitch
+            y += pitch
+        squares += candidates.inside(pya.Region(polygon))
+    if squares.is_empty():
         return 0
-    box = pieces.bbox()
-    grid = pya.Region()
-    x = box.left
-    while x < box.right:
-        grid.insert(pya.Box(x, box.bottom, x + um(0.45), box.top))
-        x += um(4.5)
-    y = box.bottom
-    while y < box.top:
-        grid.insert(pya.Box(box.left, y, box.right, y + um(0.45)))
-        y += um(4.5)
-    pieces = (pieces - grid).sized(-um(0.5)).sized(um(0.5))
-    top.shapes(layer(number, 22)).insert(pieces)
-    return pieces.count()
+    top.shapes(layer(number, 22)).insert(squares)
+    return squares.count()
 
 
 def fill_tiles(label, area, pitch_x, pitch_y, keep_out, passes, leftover=None):
