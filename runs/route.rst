@@ -228,3 +228,13 @@ First pass
 ----------
 
 The first pass ran on build/p1 (previous RTL, 100,299 cells). Its tree had 200 um root spacing, level balancing and no delay chains, with a 3.857 ns register spread. Its global route at 0.65 and 0.5 overflowed by 122 and stopped, so no detailed route ran.
+
+Causes read on the final layout of build/p4
+-------------------------------------------
+
+Read in OpenSTA on the final database with the hand-off SPEF of the slow corner (one corner loaded), the endpoints, nets and shapes behind the open sign-off items of build/p4, before build/p6 was started:
+
+- Setup: 1,501 endpoints miss, 775 of them by less than 0.5 ns and 117 by more than 2 ns. The worst (-5.428 ns) runs from ``u_acs.write_group[3]`` through ``sg13g2_buf_1`` and ``nand2_1`` stages, each driving 0.27 to 0.51 pF, into the read word's select. The net of its first buffer, ``net30052``, spreads its five pins over 620.6 um and was estimated at 0.107 pF of wire on placement parasitics; routed, it runs 1,553.6 um, mostly on Metal4 and Metal5 round the survivor RAM column from one channel to the other, and extracts to 0.344 pF. The global route's own parasitics had already read -3.522 ns (TNS -819 ns) against -2.281 ns after the tree, but the repair at global route ran on placement parasitics and did not see it.
+- Clock slew: the worst register clock pins sit on leaf nets whose sinks lie far apart: ``clknet_3_1_0_u_core.u_acs.u_store.g_group[8].gclk`` carries 0.324 pF of wire from a ``buf_8`` at (2204, 1552) to registers at (2192, 2323) and (1901, 2100), 389 ps at the typical corner. Delay chains of the latency balance end likewise far from their sinks (0.597 ns at the slow corner on placement parasitics). The nine fan-out misses are root buffers of small gated nets that drive 32 tree buffers each.
+- Wells: the drc check of build/signoff_full found 523 NW.b1 faults (PWell under 1.8 um between NWells of different nets) and 84 nBuLay faults (NBL.c, NBL.d), all along the two back-to-back SRAM pairs, where the bit-cell wells of both arrays meet, and along the 1 um row halo, where a cell's NWell comes 1.04 um from the SRAM's.
+- Fill: 157 Metal2 and 250 Metal3 fill shapes under 1 um wide and 63 and 79 pairs under 0.42 um apart, all on leftover pieces that had grown into each other when sized back (seen in the drc check's filler rules and again in a KLayout width and space count on the refilled GDS; none after the fix of commit 6d9c5f3).

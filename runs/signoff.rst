@@ -55,3 +55,32 @@ LVS and the fill over the pads
 ------------------------------
 
 The four faults of lvs are 286, 129, 511 and 336 places in ``sg13g2_IOPadIn``, ``sg13g2_IOPadOut16mA``, ``sg13g2_IOPadIOVdd`` and ``sg13g2_IOPadVdd`` where "a wire touches its inner Metal2". They are Metal2 fill: the fill script kept 1 um from the Metal2 that it found in the pad cells, but read only each pad cell's own shapes and not those of its sub-cells or its pin shapes. A short KLayout count on the final GDS found 1,318 fill shapes within 0.42 um of pad Metal2. The script now takes every Metal2 shape inside a pad outline (drawing and pin), and the same count on a GDS filled with it from the same merged layout finds none of 88,089 fill shapes over the pads, and its Metal2 covers 37.9% of the die by the same script (37.97% in the density deck before the fix). That GDS has not gone through the density deck or a sign-off run.
+
+Second full run: refilled GDS
+-----------------------------
+
+``signoff run signoff/stcpm_chip.toml --record -j 7`` ran again on the final database of build/p4 with a GDS refilled by the fill script of commit 6d9c5f3 (``make gds``: no density marker, Metal2 37.64%), from a clean worktree of that commit (build/signoff_full2, 3 hours, most of it in drc). It is the first run in which every check finished; ``runs/signoff.csv`` holds its figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure or cause
+   * - lock, design, size, bench, crossings, equiv, placement, coverage, grid, parasitics, corners, power, exceptions, constrained, macros, ir, gatesim, goals
+     - pass
+     - 18 checks
+   * - lvs
+     - pass
+     - every item passed; the run failed only on the pending row left from the first run, which is now removed
+   * - drc
+     - fail
+     - 135 NW.b1, 67 NBL.d and 17 NBL.c faults where rows stand 1 um from the SRAMs; 866 recommended-rule markers (Pad.fR, metal exit length at the bond pads) lie inside the kit's cells and are not counted; the filler-rule deck found none of the 559 fill width and space markers that it had found in the unfinished first run
+   * - slack, electrical, clocks, sdc, antenna, routing, structure, rtl, mutants
+     - open, as in the first run
+     - figures in ``signoff/pending``; rtl now reads 2,669 differing registers against 1,591
+   * - frozen, rebuilt, levels, faults, record
+     - not applicable
+     - nothing listed; the record was written, not compared
+
+The verdict is SIGNOFF FAIL (drc, and lvs on its stale pending row). The wells faults follow from the floorplan and are what build/p6 changes (``route.rst``).
