@@ -127,3 +127,23 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - acquisition correlates all 64 reference samples, and transmitter 2 is searched only beside transmitter 1's peak after the pilots' leakage is removed
      - bench ``idle``
+   * - R24
+     - back-to-back SRAMs and rows 1 um from the SRAMs break the wells rules: 135 NW.b1, 67 NBL.d and 17 NBL.c faults in the drc check of build/p4, and more inside the SRAMs' cells along the abutments
+     - serious
+     - a 4 um gap between back-to-back SRAMs and a 4 um row halo around every SRAM
+     - ``make check-floorplan`` (channel and row halo items, the halo item seen to fail on a row 1 um from an SRAM); the drc check of the next full sign-off
+   * - R25
+     - timing repair on placement parasitics missed the detours round the survivor RAM column: routed nets up to 2.5 times their pins' spread, 5.7 ns slews and -5.4 ns setup in build/p4
+     - serious
+     - repair after global routing runs on the global route's parasitics
+     - global route and sign-off slack of build/p6
+   * - R26
+     - clock leaf nets of the metric store with sinks hundreds of um apart: up to 390 ps of clock slew at the typical corner against 150 ps
+     - moderate
+     - spread leaf nets are cut into groups within 120 um of their driver, each with its own buffer
+     - clocks check of the next full sign-off
+   * - R27
+     - port budgets counted from the mean register arrival, where the specification's budgets hold at the pad
+     - moderate
+     - every port is timed against its clock's edge at the pad; in shift every input changes after the falling edge
+     - sdc check of the next full sign-off

@@ -115,9 +115,17 @@ Port timing
    * - ``out_d``, ``out_valid``
      - rising ``out_clk`` at the pin
      - change at most 15 ns before the edge and at least 0 ns after it; sampled by the receiver on the rising edge of ``out_clk``
+   * - every input in shift
+     - falling ``clk``
+     - changes in the low phase of ``clk``: valid 16 ns after the falling edge, held 2 ns after it
+   * - every output in shift
+     - rising ``clk``
+     - changes at most 15 ns before the next rising edge and at least 0 ns after the edge
    * - all outputs
      -
      - 10 pF board load
+
+Every reference is the clock's edge at its pad. The clock trees' latency lies inside the chip and is not part of the budgets.
 
 Host port
 ---------

@@ -293,6 +293,10 @@ The core tree is built on the placed design with clusters of at most 8 sinks, th
 
 We therefore delay the early branches after the tree is built. Every sink that arrives more than 0.2 ns before the latest one needs the difference. Each tree node takes the smallest need among the sinks below it, less what its ancestors already take, and a chain of delay cells goes in ahead of the node. Sinks hung directly on a node whose other branches are later get a chain of their own. Three passes leave a spread of 0.48 ns at the slow corner, for about 830 cells. The price is latency: the registers are clocked about 6 ns after the pad, so the 5% derate costs each path between branches that split near the root up to 0.6 ns, and hold repair has to cover it.
 
+Where a gated net's registers lie far apart, as in the ACS array's metric store, the builder cannot keep its clusters to 60 um, and a balance chain can end far from its sinks. On the tree of build/p4 such leaf nets carried up to 0.34 pF, and 116 register clock pins of the metric store saw up to 390 ps of slew at the typical corner against 150 ps. After the tree, and again after the balance, the sinks of every leaf net that reach more than 120 um from their driver are cut into groups no wider than 120 um, and each group that reaches past 120 um from the driver gets a buffer of its own at its centre.
+
+Ports are timed against their clock's edge at the pad, as the board sees them: the ADC data on both edges of ``adc_clk``, the host port on ``host_clk``, the outputs on the forwarded ``out_clk``, and in shift every input on the falling and every output on the rising edge of ``clk``. The tree's latency then lies inside the chip's own paths. Before the tree is built the clocks are ideal, so a shift input, which the tester changes 16 ns after the falling edge, reaches the registers' rising edge without the 6 ns that the tree will add; shift timing at placement is therefore read from its register-to-register paths, and its port paths only after the tree.
+
 Test
 ~~~~
 
@@ -304,7 +308,7 @@ Floorplan
 
 The floorplan follows the data flow from west to east. The core is square and sized so that the standard cells and the seven SRAMs fill 52% of it, the kept-free corner included. The cell area is taken after scan replacement with the tie cells, plus 4% for the buffers that placement adds. The pad ring takes 320 um on each side (seal-ring offset 70 um, bond pad 70 um, pad cell 180 um), and the core starts 43 um further in, which leaves room for the core ring and the wires to the pads. The 16 pads of a side sit at one pitch in the order of the chip's RTL.
 
-The kit's SRAMs are wide (256x64 is 784.48 x 118.78 um, 512x32 is 416.64 x 191.34 um, 256x32 is 416.64 x 118.78 um), so they form two stacks against the core edge. The survivor RAMs make a column on the east edge directly below the kept-free corner: ram0 and ram1, and ram2 and ram3, face a shared 100 um channel with their pin edges, and the two pairs sit back to back, so both channels open west towards the traceback and the ACS array. The sample buffers and the gain RAM stack on the west edge from the south-west corner, next to the capture unit and the estimator: sbuf0 with its pins up, a 60 um channel, sbuf1 with its pins down, and the gain RAM back to back on sbuf1 with its pins up. No SRAM is turned by 90 degrees and every one touches the core edge. The channels keep their rows for the SRAMs' registers, ties and buffers, and a soft blockage 60 um wide over each channel mouth keeps the placer from crowding the opening through which the channel's nets leave. The survivor channels are also held to 30% cell density, and an 80 um strip in front of each survivor mouth, 50 um longer than the channel at both ends, to 50%. Without these partial blockages the placer filled the lower channel to 88% near its mouth and packed the ACS array against it, and the global route after the clock tree overflowed there.
+The kit's SRAMs are wide (256x64 is 784.48 x 118.78 um, 512x32 is 416.64 x 191.34 um, 256x32 is 416.64 x 118.78 um), so they form two stacks against the core edge. The survivor RAMs make a column on the east edge directly below the kept-free corner: ram0 and ram1, and ram2 and ram3, face a shared 100 um channel with their pin edges, and the two pairs sit back to back 4 um apart, so both channels open west towards the traceback and the ACS array. The sample buffers and the gain RAM stack on the west edge from the south-west corner, next to the capture unit and the estimator: sbuf0 with its pins up, a 60 um channel, sbuf1 with its pins down, and the gain RAM back to back on sbuf1, 4 um above it, with its pins up. The SRAMs' wells reach their outline, and the bit-cell wells of two abutting arrays count as separate nets: on the layout of build/p4, with abutting pairs and rows 1 um from the SRAMs, the wells deck marked 523 NWell spacing faults (NW.b1, 1.8 um) and 84 nBuLay faults (NBL.c 3.2 um, NBL.d 2.2 um) along every abutment and halo, of which the drc check counts the 219 outside the SRAMs' own cells, and the Metal2 deck marked 1,938 spacing faults (M2.b) along the two abutments, inside the SRAMs' cells. The 4 um gap and a row halo of 4 um around every SRAM lie past the widest of these rules. No SRAM is turned by 90 degrees and every one touches the core edge. The channels keep their rows for the SRAMs' registers, ties and buffers, and a soft blockage 60 um wide over each channel mouth keeps the placer from crowding the opening through which the channel's nets leave. The survivor channels are also held to 30% cell density, and an 80 um strip in front of each survivor mouth, 50 um longer than the channel at both ends, to 50%. Without these partial blockages the placer filled the lower channel to 88% near its mouth and packed the ACS array against it, and the global route after the clock tree overflowed there.
 
 The north-east corner is a square of 6% of the core area, its side rounded up to a whole row. It has a hard placement blockage and obstructions on Metal1 to Metal5, and its rows are removed, so only the TopMetal grid passes over it. Signal pads face open core edge, and supply pads take the slots in front of the SRAMs and the corner; with one pad pitch this holds while the core side is at least 1.71 mm.
 

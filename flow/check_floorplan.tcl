@@ -106,8 +106,9 @@ foreach inst $macros {
   result "edge $name" $touch "does not touch the core edge"
 }
 
-# channels: SRAMs stacked in one column either abut back to back or face each
-# other with their pin edges across a channel wide enough for their nets
+# channels: SRAMs stacked in one column either stand back to back, 4 to 8 um
+# apart for the wells rules with no row between them, or face each other with
+# their pin edges across a channel wide enough for their nets
 set channel_width [dict create RM_IHPSG13_1P_256x64_c2_bm_bist 100.0 RM_IHPSG13_1P_512x32_c2_bm_bist 60.0 RM_IHPSG13_1P_256x32_c2_bm_bist 60.0]
 foreach lower $macros {
   foreach upper $macros {
@@ -125,11 +126,28 @@ foreach lower $macros {
     set gap [um [expr {[$high yMin] - [$low yMax]}]]
     set need [tcl::mathfunc::max [dict get $channel_width [[$lower getMaster] getName]] [dict get $channel_width [[$upper getMaster] getName]]]
     set facing [expr {[$lower getOrient] in {MX R180} && [$upper getOrient] in {R0 MY}}]
-    set back_to_back [expr {$gap == 0 && [$lower getOrient] in {R0 MY} && [$upper getOrient] in {MX R180}}]
+    set back_to_back [expr {$gap >= 4.0 && $gap <= 8.0 && [$lower getOrient] in {R0 MY} && [$upper getOrient] in {MX R180}}]
     set ok [expr {$back_to_back || ($facing && $gap >= $need)}]
     result "channel [$lower getName] [$upper getName]" $ok [format "%.1f um, pins %s/%s" $gap [$lower getOrient] [$upper getOrient]]
   }
 }
+
+# rows stop 4 um from every SRAM, past the wells rules' widest spacing
+set near_rows 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - [ord::microns_to_dbu 4.0]}]
+  set y0 [expr {[$box yMin] - [ord::microns_to_dbu 4.0]}]
+  set x1 [expr {[$box xMax] + [ord::microns_to_dbu 4.0]}]
+  set y1 [expr {[$box yMax] + [ord::microns_to_dbu 4.0]}]
+  foreach row [$block getRows] {
+    set r [$row getBBox]
+    if {[$r xMin] < $x1 && [$r xMax] > $x0 && [$r yMin] < $y1 && [$r yMax] > $y0} {
+      incr near_rows
+    }
+  }
+}
+result "row halo" [expr {$near_rows == 0}] "$near_rows rows within 4 um of an SRAM"
 
 # pads: each side as in the pad table, and no signal pad in front of an SRAM or
 # the kept-free corner

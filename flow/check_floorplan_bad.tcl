@@ -1,4 +1,4 @@
-# Known faults: a turned SRAM, a cell in the kept-free corner, a signal pad before an SRAM
+# Known faults: a turned SRAM, a cell in the kept-free corner, a signal pad before an SRAM, a row in an SRAM's halo
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
@@ -21,3 +21,8 @@ $supply setPlacementStatus PLACED
 set signal_place [$signal getLocation]
 $signal setLocation {*}[$supply getLocation]
 $supply setLocation {*}$signal_place
+
+# a row 1 um above the second SRAM, inside the wells halo
+set row [lindex [$block getRows] 0]
+set sram_box [[$block findInst [lindex $srams 1]] getBBox]
+odb::dbRow_create $block halo_fault_row [$row getSite] [$sram_box xMin] [expr {[$sram_box yMax] + 1000}] R0 HORIZONTAL 10 [[$row getSite] getWidth]

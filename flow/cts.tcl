@@ -25,11 +25,18 @@ if {$mode eq "func"} {
   clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
     -sink_clustering_buffer sg13g2_buf_4 -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 200 -apply_ndr none -dont_use_dummy_load -repair_clock_nets
+
+  source $flow_dir/dead_cells.tcl
+  remove_dead_copies
+
+  # spread leaves
+  source $flow_dir/clock_split.tcl
+  estimate_parasitics -placement
+  split_clock_leaves 120 sg13g2_buf_4
 }
 
 # propagated clocks
-# The port budgets count from the mean register clock arrival, which exists
-# only once the tree is built, so the SDC is read again now.
+# The SDC is read again with the tree built, as the sign-off reads it.
 set ::clock_tree_built 1
 read_sdc $flow_dir/stcpm_$mode.sdc
 set_propagated_clock [all_clocks]
@@ -45,6 +52,9 @@ if {$mode eq "func"} {
     balance_clock_latency clk 0.2 0.1
     report_clock_spread clk
   }
+  # the balance's delay chains can end far from their sinks
+  split_clock_leaves 120 sg13g2_buf_4
+  report_clock_spread clk
   detailed_placement
 
   # repair
@@ -62,6 +72,7 @@ if {$mode eq "func"} {
   repair_timing -hold -hold_margin $::env(STCPM_HOLD_MARGIN) -verbose
   set_case_analysis 0 [get_ports scan_en]
 
+  remove_dead_copies
   detailed_placement
   optimize_mirroring
   check_placement -verbose

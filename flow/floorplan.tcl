@@ -104,6 +104,30 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 }
 connect_by_abutment
 place_bondpad -bond bondpad_70x70 u_pad_* -offset {5.0 -70.0}
+
+# The bond pad carries its terminal on every layer from Metal2 to TopMetal2.
+# Each port's pin goes on its Metal5 shape, since no signal net, ports
+# included, may lie above Metal5; bonding still lands on TopMetal2.
+set metal5 [$tech findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {SIGNAL CLOCK}} continue
+  foreach bpin [$bterm getBPins] {
+    set moved {}
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+        lappend moved [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {$moved eq ""} continue
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    foreach rect $moved {
+      odb::dbBox_create $bpin $metal5 {*}$rect
+    }
+    $bpin setPlacementStatus $status
+  }
+}
 remove_io_rows
 
 # SRAMs
@@ -131,6 +155,13 @@ proc place_macro_at {inst x y orient} {
 set corner_side [expr {ceil(sqrt(0.06) * $core_side / 3.78) * 3.78}]
 set survivor_channel 100.0
 set sample_channel 60.0
+# The SRAMs' wells reach their outline, and their bit-cell wells 1.66 um apart
+# count as separate nets once two arrays abut: the wells deck then finds
+# NWell and nBuLay spacing faults (NW.b1 1.8 um, NBL.d 2.2 um, NBL.c 3.2 um)
+# along every abutment and along the 1 um row halo. Back-to-back SRAMs keep a
+# gap and rows stop further out, both past the widest of these rules.
+set pair_gap 4.0
+set macro_halo 4.0
 
 set survivor [macros_of RM_IHPSG13_1P_256x64_c2_bm_bist]
 set survivor_width [ord::dbu_to_microns [[[lindex $survivor 0] getMaster] getWidth]]
@@ -139,7 +170,7 @@ set top [expr {$core_side - $corner_side}]
 set x [expr {$core_side - $survivor_width}]
 set ram3_y [expr {$top - $survivor_height}]
 set ram2_y [expr {$ram3_y - $survivor_channel - $survivor_height}]
-set ram1_y [expr {$ram2_y - $survivor_height}]
+set ram1_y [expr {$ram2_y - $survivor_height - $pair_gap}]
 set ram0_y [expr {$ram1_y - $survivor_channel - $survivor_height}]
 place_macro_at [lindex $survivor 3] $x $ram3_y R0
 place_macro_at [lindex $survivor 2] $x $ram2_y MX
@@ -151,7 +182,7 @@ set gain [macros_of RM_IHPSG13_1P_256x32_c2_bm_bist]
 set sample_width [ord::dbu_to_microns [[[lindex $samples 0] getMaster] getWidth]]
 set sample_height [ord::dbu_to_microns [[[lindex $samples 0] getMaster] getHeight]]
 set sbuf1_y [expr {$sample_height + $sample_channel}]
-set gain_y [expr {$sbuf1_y + $sample_height}]
+set gain_y [expr {$sbuf1_y + $sample_height + $pair_gap}]
 place_macro_at [lindex $samples 0] 0 0 MX
 place_macro_at [lindex $samples 1] 0 $sbuf1_y R0
 place_macro_at [lindex $gain 0] 0 $gain_y MX
@@ -202,7 +233,7 @@ foreach low_y [list [expr {$ram0_y + $survivor_height}] [expr {$ram2_y + $surviv
 # rows
 # cut_rows stops rows at the SRAMs only, so rows are shortened by hand at the
 # kept-free corner, which then gets no Metal1 rails either.
-cut_rows -halo_width_x 1.0 -halo_width_y 1.0
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 lassign $corner corner_x corner_y
 foreach row [$block getRows] {
   set box [$row getBBox]

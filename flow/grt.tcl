@@ -14,6 +14,15 @@ set ::clock_tree_built 1
 read_sdc $flow_dir/stcpm_$mode.sdc
 set_propagated_clock [all_clocks]
 
+proc hold_repair {} {
+  if {[catch {repair_timing -hold -hold_margin $::env(STCPM_HOLD_MARGIN) -max_buffer_percent 0.5 -verbose} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    puts "hold repair: stopped at the buffer count ($message)"
+  }
+}
+
 if {$mode eq "func"} {
   # layers and capacity
   # The tracks on the cells' grid come from the floorplan. Every net of a
@@ -55,21 +64,39 @@ if {$mode eq "func"} {
   }
 
   # repair
-  # On global-route parasitics the resizer routes the changed nets again after
-  # every repeater, and in this congested route that runs the maze router each
-  # time: repair_design alone had not finished after 50 minutes. Design rules
-  # and hold are therefore repaired on placement parasitics, inside one
-  # incremental route that takes up every changed net at its end.
-  global_route -start_incremental
-  estimate_parasitics -placement
+  # Around the SRAM columns routed wires ran up to 2.5 times their pins'
+  # spread: in build/p4 a write-group buffer of the ACS array drove 1,554 um
+  # of wire for 621 um of spread (0.35 pF on a sg13g2_buf_1). Repair on
+  # placement parasitics did not see it, and routing left slews of 5.7 ns and
+  # -5.4 ns of setup. Design rules, setup and hold are therefore repaired on
+  # the global route's parasitics, as the stock flow does: each repair runs
+  # outside an incremental route, and one incremental route with legalization
+  # follows it. Inside an incremental route the resizer legalized the whole
+  # design after every few buffers (56 buffers in 25 minutes in build/p6).
+  estimate_parasitics -global_routing
   unset_case_analysis [get_ports scan_en]
   # test_mode reaches every clock gate's test pin and is constant in both
   # modes, so it is left free too, or its net is never buffered.
   unset_case_analysis [get_ports test_mode]
   repair_design
   set_case_analysis 0 [get_ports test_mode]
-  repair_timing -hold -hold_margin $::env(STCPM_HOLD_MARGIN) -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental {*}$congestion_options -congestion_report_file $congestion
+
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0.0 -max_iterations $::env(STCPM_REPAIR_ITERATIONS) -verbose
+  # Hold repair ends at 0.5% of the design's cells in new buffers (about 760):
+  # in build/p6 it stopped gaining at -0.024 ns against its margin after 270
+  # buffers and went on adding ten buffers a row for no change, and it does
+  # not stop at -max_iterations. Reaching that count is an error of the
+  # resizer (RSZ-0060); the stage reports it and goes on, and what is left
+  # shows in the stage's hold report.
+  hold_repair
   set_case_analysis 0 [get_ports scan_en]
+  source $flow_dir/dead_cells.tcl
+  remove_dead_copies
+  global_route -start_incremental
   detailed_placement
   check_placement -verbose
   global_route -end_incremental {*}$congestion_options -congestion_report_file $congestion
@@ -89,14 +116,14 @@ if {$mode eq "func"} {
 # from them into the core's synchronizers miss hold. They are repaired with
 # the shift constraints, and the route is updated around the new buffers.
 if {$mode eq "shift"} {
-  global_route -start_incremental
-  estimate_parasitics -placement
-  repair_timing -hold -hold_margin $::env(STCPM_HOLD_MARGIN) -verbose
-  detailed_placement
+  estimate_parasitics -global_routing
+  hold_repair
   set congestion_options {}
   if {[info exists ::env(STCPM_GRT_ALLOW_CONGESTION)] && $::env(STCPM_GRT_ALLOW_CONGESTION)} {
     set congestion_options -allow_congestion
   }
+  global_route -start_incremental
+  detailed_placement
   global_route -end_incremental {*}$congestion_options -congestion_report_file $build_dir/5_1_grt_congestion_shift.rpt
   check_placement -verbose
   write_guides $build_dir/5_1_grt.guide

@@ -30,24 +30,21 @@ set_disable_timing -from A1 -to X [get_cells {u_core.u_adc_clkmux.u_cell u_core.
 set_driving_cell -lib_cell sg13g2_IOPadOut16mA -pin pad [all_inputs]
 set_load 10.0 [all_outputs]
 
-# Port budgets count from the mean clock arrival at the registers once the
-# tree is built, and from the ideal clock before it.
-source /opt/signoff/sdc.tcl
-set adc_reference [at_mean_arrival adc_clk]
-set host_reference [at_mean_arrival host_clk]
-set core_reference [at_mean_arrival clk]
+# Port budgets count from the clock's edge at its pad, as the board sees it.
+# The tree's latency then lies inside the chip's own paths, and the flow
+# repairs the hold time that it takes from an input.
 
 # ADC port, I on the rising and Q on the falling edge
 set adc_data [get_ports {adc_d[*]}]
-set_input_delay {*}$adc_reference -max 20.0 $adc_data
-set_input_delay {*}$adc_reference -min 2.0 $adc_data
-set_input_delay {*}$adc_reference -clock_fall -add_delay -max 20.0 $adc_data
-set_input_delay {*}$adc_reference -clock_fall -add_delay -min 2.0 $adc_data
+set_input_delay -clock adc_clk -max 20.0 $adc_data
+set_input_delay -clock adc_clk -min 2.0 $adc_data
+set_input_delay -clock adc_clk -clock_fall -add_delay -max 20.0 $adc_data
+set_input_delay -clock adc_clk -clock_fall -add_delay -min 2.0 $adc_data
 
 # host port
 set host_data [get_ports {host_d[*] host_valid}]
-set_input_delay {*}$host_reference -max 16.0 $host_data
-set_input_delay {*}$host_reference -min 2.0 $host_data
+set_input_delay -clock host_clk -max 16.0 $host_data
+set_input_delay -clock host_clk -min 2.0 $host_data
 
 # output port, against the forwarded clock
 set out_data [get_ports {out_d[*] out_valid}]
@@ -67,8 +64,8 @@ set_multicycle_path -hold -start 3 -from [get_clocks clk] -to [get_clocks out_cl
 # this mode: one core period and no hold check.
 set_max_delay 8.68 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
-set_output_delay {*}$core_reference -max 15.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_reference -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -max 15.0 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
 
 # Asynchronous resets are released through stcpm_rst_sync in each domain, so
 # only a bound of one core period is kept and hold is not checked.

@@ -22,24 +22,12 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell sg13g2_IOPadOut16mA -pin pad [all_inputs]
 set_load 10.0 [all_outputs]
 
-# Every port is timed against the scan clock, from the mean clock arrival at
-# the registers once the tree is built.
-source /opt/signoff/sdc.tcl
-set scan_reference [at_mean_arrival clk]
-set scan_data [get_ports {scan_in[*]}]
-set other_inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {![string match scan_in* [get_full_name $port]]} {
-    lappend other_inputs $port
-  }
-}
-set_input_delay {*}$scan_reference -max 16.0 $other_inputs
-set_input_delay {*}$scan_reference -min 2.0 $other_inputs
-
-# The tester changes scan_in in the low phase of clk, because chain 0 starts
-# with falling-edge flops: launched after the rising edge, a bit would reach
-# them half a period early and the chain would shift one cycle short.
-set_input_delay {*}$scan_reference -clock_fall -max 16.0 $scan_data
-set_input_delay {*}$scan_reference -clock_fall -min 2.0 $scan_data
-set_output_delay {*}$scan_reference -max 15.0 [all_outputs]
-set_output_delay {*}$scan_reference -min 0.0 [all_outputs]
+# Every port is timed against the scan clock's edge at its pad. The tester
+# changes every input in the low phase of clk, after its falling edge: chain 0
+# starts with falling-edge flops, so a scan bit launched after the rising edge
+# would reach them half a period early and the chain would shift one cycle
+# short, and no input then races the rising edge through the tree's latency.
+set_input_delay -clock clk -clock_fall -max 16.0 [all_inputs -no_clocks]
+set_input_delay -clock clk -clock_fall -min 2.0 [all_inputs -no_clocks]
+set_output_delay -clock clk -max 15.0 [all_outputs]
+set_output_delay -clock clk -min 0.0 [all_outputs]
