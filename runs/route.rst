@@ -238,3 +238,30 @@ Read in OpenSTA on the final database with the hand-off SPEF of the slow corner 
 - Clock slew: the worst register clock pins sit on leaf nets whose sinks lie far apart: ``clknet_3_1_0_u_core.u_acs.u_store.g_group[8].gclk`` carries 0.324 pF of wire from a ``buf_8`` at (2204, 1552) to registers at (2192, 2323) and (1901, 2100), 389 ps at the typical corner. Delay chains of the latency balance end likewise far from their sinks (0.597 ns at the slow corner on placement parasitics). The nine fan-out misses are root buffers of small gated nets that drive 32 tree buffers each.
 - Wells: the drc check of build/signoff_full found 523 NW.b1 faults (PWell under 1.8 um between NWells of different nets) and 84 nBuLay faults (NBL.c, NBL.d), all along the two back-to-back SRAM pairs, where the bit-cell wells of both arrays meet, and along the 1 um row halo, where a cell's NWell comes 1.04 um from the SRAM's.
 - Fill: 157 Metal2 and 250 Metal3 fill shapes under 1 um wide and 63 and 79 pairs under 0.42 um apart, all on leftover pieces that had grown into each other when sized back (seen in the drc check's filler rules and again in a KLayout width and space count on the refilled GDS; none after the fix of commit 6d9c5f3).
+
+build/p6: the flow of commit 9ddee0a
+------------------------------------
+
+The same netlist (build/p2's synthesis, 96,827 logic cells) through the changed floorplan and stages. Floorplan and placement: rows stop 4 um from every SRAM, the back-to-back pairs stand 4 um apart, the signal ports sit on the bond pads' Metal5; ``make check-floorplan`` passes on the placed database. Placed timing at the slow corner: func -1.524 ns (TNS -215.2 ns, build/p4 -1.440 and -214.7); shift -5.365 ns, which is the reset and scan input paths timed against an ideal clock: with the ports now referred to the pad's edge and the shift inputs changing 16 ns after the falling edge, they need the tree's 6 ns of latency, which exists only after the tree.
+
+Clock tree (func session, 6 threads, 21 minutes): the tree builder's unused copy of the host clock mux was removed; 863 leaf nets reaching more than 120 um from their driver or carrying more than 8 sinks got 1,591 buffers before the balance and 7 more after it; the balance took 2,125 delay cells and left a register spread of 0.476 ns at the slow corner (0.457 ns in build/p4). On placement parasitics the worst register clock pin slew at the slow corner fell from 0.597 ns to 0.175 ns when an earlier form of the same splitting (spread only) ran on the tree of build/p4. Setup after the tree -2.341 ns (TNS -129.8 ns), hold -0.912 ns on the host data inputs, which now count from the pad's edge.
+
+Global route: no overflow (Metal2 at 66.5% of its tracks, ``congestion.png``). The repair on the global route's parasitics took five tries, all with 6 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - what happened
+   * - repair inside one incremental route
+     - the resizer legalized the whole design after every few buffers: 56 buffers in 25 minutes; stopped
+   * - each repair outside the incremental route, as the stock flow runs it
+     - design rules in a minute (157 buffers for 60 slew and 81 capacitance misses), setup from -3.403 to -1.813 ns in 16 minutes; hold repair reached -0.024 ns against its 0.1 ns margin after 270 buffers, then added ten buffers a row with no change; stopped after 550 rows
+   * - hold repair with ``-max_iterations 300``
+     - the limit did not stop it; stopped
+   * - hold repair with ``-max_buffer_percent 0.5``
+     - stopped at 764 buffers with RSZ-0060, which is an error and ended the session before the database was written
+   * - the same, with RSZ-0060 caught and reported
+     - finished in 45 minutes; 222 antenna diodes
+   
+Timed at the end of the func session on the global route's parasitics: setup -1.905 ns (TNS -337.4 ns), hold -0.028 ns (TNS -0.101 ns); build/p4 had read -3.522 ns and -0.325 ns at the same point. The shift session (3 minutes) met setup, but its hold repair also stopped at its buffer count with -4.339 ns left on the falling-edge capture flops at the head of chain 0: ``adc_d`` into ``q_fall[*]`` D, a path that scan_en leaves unselected in shift but that the timer checks, and ``scan_in[0]`` into ``q_fall[0]`` SCD (-3.543 ns), which is the chain's real first shift. Changed 2 ns after the falling edge at the pad, these inputs race the flops' own falling edge, which reaches them about 8 ns after the pad's through the test clock mux and the ADC tree. The hold repair spent its buffers on other endpoints and did not touch these paths. They need a delay line on those nine inputs or another input edge for them; that and the detailed route of build/p6 are the next steps.

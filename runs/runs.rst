@@ -152,5 +152,14 @@ Every flow run that decided something, newest last. Timing is the slow corner wi
      - met (hold -0.038)
      - 2479.68
      - ``route.rst``
+   * - build/p6, flow of commit 9ddee0a: wells halo and gap, pad-edge port budgets, split clock leaves, repair on global-route parasitics
+     - placement (-1.524 ns), clock tree (spread 0.476 ns, 1,598 split buffers), global route with no overflow and repair on its own parasitics; not yet detail-routed
+     - 2
+     - 96,827
+     - -1.524 placed; -2.341 after the tree; -1.905 at global route (hold -0.028)
+     - -215.2 placed; -337.4 at global route
+     - -5.365 placed with ideal clocks (shift inputs before the tree's latency exists); met at global route, hold -4.339 into the falling-edge chain head
+     - 2479.68
+     - ``route.rst``
 
 Other records: ``mutants.rst`` (mutant draw and survivors), ``power.rst`` (power, skew and gating scripts), ``gds.rst`` (finishing scripts on a placed database).
