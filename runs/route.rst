@@ -265,3 +265,5 @@ Global route: no overflow (Metal2 at 66.5% of its tracks, ``congestion.png``). T
      - finished in 45 minutes; 222 antenna diodes
    
 Timed at the end of the func session on the global route's parasitics: setup -1.905 ns (TNS -337.4 ns), hold -0.028 ns (TNS -0.101 ns); build/p4 had read -3.522 ns and -0.325 ns at the same point. The shift session (3 minutes) met setup, but its hold repair also stopped at its buffer count with -4.339 ns left on the falling-edge capture flops at the head of chain 0: ``adc_d`` into ``q_fall[*]`` D, a path that scan_en leaves unselected in shift but that the timer checks, and ``scan_in[0]`` into ``q_fall[0]`` SCD (-3.543 ns), which is the chain's real first shift. Changed 2 ns after the falling edge at the pad, these inputs race the flops' own falling edge, which reaches them about 8 ns after the pad's through the test clock mux and the ADC tree. The hold repair spent its buffers on other endpoints and did not touch these paths. They need a delay line on those nine inputs or another input edge for them; that and the detailed route of build/p6 are the next steps. In a scratch session on the global-route database of build/p6 (placement parasitics, not kept), six ``sg13g2_dlygate4sd3_1`` in front of ``q_fall[0]`` SCD took its shift hold from -3.247 to +0.037 ns at the slow corner and from -0.390 to +1.021 ns at the fast one, with 23 ns of setup left.
+
+A delay line at the chain head as a stage step (trial, not kept): the shift session of the global-route stage first put ``sg13g2_dlygate4sd3_1`` cells, one at a time, in front of every endpoint more than 0.5 ns short of hold, until it held with the 0.1 ns margin at both corners on placement parasitics. On a copy of the global-route database of build/p6 (build/p6t) it found the nine chain-head endpoints and gave them 66 cells, leaving hold between +0.114 ns (``q_fall[6]`` D) and +0.588 ns, at about 2.5 minutes an endpoint. The session then stopped with EST-0005 at the global-route parasitics for the hold repair, since the database read afresh carried no global route once cells had been added. The step goes into the stage once it runs inside the incremental route.
