@@ -44,18 +44,27 @@ ci: function
 
 # Full sign-off from a clean checkout: the layout to GDS, the sign-off command
 # in full, and our own scripts on the final database with its extracted
-# parasitics (typical corner for power, slow for the clock tree). Every step
-# runs, and the target fails at the end if any of them failed.
+# parasitics (typical corner for power and IR, slow for the clock tree). The
+# sign-off command runs on four cores beside our scripts, since with every
+# core it held more memory than the machine has. Every step runs, and the
+# target fails at the end if any of them failed.
+SIGNOFF_JOBS = 4
+SIGNOFF_OUT = build/signoff_full
 SIGNOFF_SCRIPTS = check-floorplan \
 	"scan-sim SCAN_ODB=$(FINISH_BUILD)/final.odb" \
 	"xprop-sim SCAN_ODB=$(FINISH_BUILD)/final.odb" \
 	"power REPORT_SPEF=$(FINISH_HANDOFF)/stcpm_chip_typ_1p20V_25C.spef" \
+	"ir-report REPORT_SPEF=$(FINISH_HANDOFF)/stcpm_chip_typ_1p20V_25C.spef" \
 	"clock-report REPORT_SPEF=$(FINISH_HANDOFF)/stcpm_chip_slow_1p08V_125C.spef"
 
 signoff: gds handoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full || status=1; \
+	( signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
+	  echo $$? > $(SIGNOFF_OUT).rc ) & \
 	for target in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
+	wait; \
+	cat $(SIGNOFF_OUT).log; \
+	[ "$$(cat $(SIGNOFF_OUT).rc)" = 0 ] || status=1; \
 	exit $$status

@@ -19,7 +19,7 @@ set_propagated_clock [all_clocks]
 source $flow_dir/chains.tcl
 
 proc hold_repair {} {
-  if {[catch {repair_timing -hold -hold_margin $::env(STCPM_HOLD_MARGIN) -max_buffer_percent 0.5 -verbose} message]} {
+  if {[catch {repair_timing -hold -hold_margin $::env(STCPM_HOLD_MARGIN) -max_buffer_percent 1.0 -verbose} message]} {
     if {![string match *RSZ-0060* $message]} {
       error $message
     }
@@ -105,13 +105,13 @@ if {$mode eq "func"} {
     estimate_parasitics -global_routing
   }
   repair_timing -setup -setup_margin $::env(STCPM_SETUP_MARGIN) -skip_buffering -max_iterations $::env(STCPM_REPAIR_ITERATIONS) -verbose
-  # Hold repair ends at 0.5% of the design's cells in new buffers (about
-  # 770), and it does not stop at -max_iterations. In build/p6 and build/p7g
-  # it stopped gaining at -0.024 ns against its margin after 270 buffers; at
-  # a cap of 0.3% build/p8 stopped with -0.137 ns left on the host FIFO's
-  # scan inputs, so the cap is back at 0.5%. Reaching that count is an error
-  # of the resizer (RSZ-0060); the stage reports it and goes on, and what is
-  # left shows in the stage's hold report.
+  # Hold repair ends at 1% of the design's cells in new buffers (about
+  # 1,500), and it does not stop at -max_iterations. At 0.3% build/p8
+  # stopped with -0.137 ns left on the host FIFO's scan inputs, and at 0.5%
+  # build/p11 stopped at its 748 buffers with 1,300 endpoints inside the
+  # margin and -0.061 ns left. Reaching that count is an error of the resizer
+  # (RSZ-0060); the stage reports it and goes on, and what is left shows in
+  # the stage's hold report.
   # With both corners in one session the forwarded out_clk takes the slow
   # corner's latency at the fast corner too, so its output ports read about
   # 0.25 ns short of hold here, where a session with the fast corner alone

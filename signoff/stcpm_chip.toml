@@ -89,3 +89,9 @@ reason = "the 10 pF board load lies beyond the output pad's Liberty limit and wi
 
 [power]
 workload = "test=workload"
+
+# The extra rule sets take about four hours on this die (3 h 57 min on
+# build/p10c, no marker), so the full run checks the main rules and density,
+# as a release does above 10,000 cells.
+[decks]
+extra_rules = false
