@@ -226,7 +226,7 @@ The total is half of build/p10c's and the estimator is gone from the list, but t
 Design rules on build/p10c
 --------------------------
 
-The drc check ran on its own on build/p10c's GDS (build/signoff_p10c_drc, four cores). When the session's runs had to end, every deck but one had finished, and none of them reports a fault that the check counts:
+The drc check ran on its own on build/p10c's GDS (build/signoff_p10c_drc, four cores). The run went on after the session's other runs had stopped and finished in 14,203 s, of which the maximum rule set took 13,602 s on its own. No deck reports a fault that the check counts:
 
 .. list-table::
    :header-rows: 1
@@ -235,11 +235,19 @@ The drc check ran on its own on build/p10c's GDS (build/signoff_p10c_drc, four c
      - markers
    * - wells (NWell and nBuLay tables)
      - 0 (build/p4: 135 NW.b1, 67 NBL.d, 17 NBL.c at the 1 um SRAM halo)
-   * - front end (Activ, Cont, GatPoly and the rest), density, five of the six extra rule sets
+   * - front end (Activ, Cont, GatPoly and the rest), density, the six extra rule sets
      - 0
    * - back end
      - 866, all Pad.fR (507 on Metal2, 103 on TopMetal2, 64 on TopMetal1, 64 on Metal5 and the rest on the other metals), the recommended rules inside the kit's pad cells, which the check does not count
-   * - the first extra rule set
-     - still running after 2 h 20 min, so the check has no verdict
+
+The check itself failed only on its pending row, which nothing failed under any more, and the row is removed:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 14203 s
+           fail pending/*: nothing fails under the pending row stcpm_chip:drc: remove the row
+           note: not counted: 866 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
+Because the extra rule sets take about four hours on this die, ``make signoff`` runs the main rules and density only (``extra_rules = false`` in the sign-off configuration), which is what a release checks above 10,000 cells. The extra rule sets were last run on build/p10c, with the result above.
 
 The 4 um halo and the 4 um gap between back-to-back SRAMs (review R24) clear the wells faults of build/p4.

@@ -15,7 +15,7 @@ On build/p10c, 23 checks pass, among them bench, coverage, equiv, gatesim, struc
 - slack: func setup -1.273 ns at the slow corner on 459 endpoints (TNS -152 ns), led by the channel-estimation unit's multiplier and the ACS store's group-gate enables; hold -0.083 ns (slow), -0.063 ns (typical) and -0.076 ns (fast) in func on 11 to 59 scan inputs, and -0.276 ns in shift at the head of chain 0;
 - electrical: 58 slew and 45 capacitance misses at the slow corner, 25 capacitance misses at the typical corner on survivor-RAM data outputs (111.6 fF against 64 fF);
 - rtl: 25 of 23,342 registers differ from the RTL (2,669 on build/p4);
-- drc: no verdict yet; every deck but one extra rule set had finished with no counted marker, the wells faults of build/p4 among them, when the runs ended (build/signoff_p10c_drc); the 866 Pad.fR markers inside the kit's pad cells are recommended rules that the check does not count;
+- drc: passes with no counted marker in every deck, the six extra rule sets and the wells included (build/signoff_p10c_drc, 14,203 s); the 866 Pad.fR markers inside the kit's pad cells are recommended rules that the check does not count. `make signoff` runs the main rules and density only, as a release does above 10,000 cells, since the extra rule sets take about four hours on this die;
 - known functional weaknesses: the detector's floor of about 0.7% block errors at high SNR (design plan, Performance; review R20), and acquisition can put transmitter 2 on the grid point beyond its start, from which the timing loop needs more than the long case's four intervals to pull in, so the bench's long and noisy cases accept the model's decisions for each start (`model/gen_vectors.py`);
 - our own scripts: core-domain skew 1.193 ns against 0.6 ns, idle power 22.5% against 20% (over a window now wholly in acquisition, `runs/power.rst`); quarter rate 31.7%, IR drop 1.217% (VDD) and 1.192% (VSS) at 1.25 times full load against 2%, scan shift and the four-state simulation pass.
 
@@ -65,7 +65,7 @@ Figures of build/p10c come from its sign-off runs and our scripts on its final d
 | density | the kit's density rules | no marker (Activ 39.17%, Metal2 37.51%, Metal5 54.51%) | `make gds` on build/p10c |
 | scan chains | four, balanced | chains of 5,839 to 5,840 flops shift through, scan_out low in func | `make scan-sim` on build/p10c's final database |
 | control outputs after reset | never unknown | every output known | `make xprop-sim` on build/p10c's final database |
-| DRC, LVS | no marker, every pin on its net | LVS passes; DRC without a verdict: no counted marker in every deck that finished (wells 0, against 219 wells faults on build/p4), one extra rule set still running; 866 Pad.fR markers inside the kit's pad cells, which are recommended rules and not counted | build/signoff_p10c_b, build/signoff_p10c_drc (`runs/closure.rst`) |
+| DRC, LVS | no marker, every pin on its net | both pass; DRC with no counted marker in any deck, extra rule sets included (wells 0, against 219 wells faults on build/p4); 866 Pad.fR markers inside the kit's pad cells, which are recommended rules and not counted | build/signoff_p10c_b, build/signoff_p10c_drc (`runs/closure.rst`) |
 | mutants | at least 26 of 30 | 26 of 30 on the RTL of commit bfa83c2 (25 of 30 on build/p10c's RTL) | landing-check rehearsal; build/signoff_p10c_b (`runs/mutants.rst`) |
 
 ## Documents
