@@ -1,6 +1,8 @@
 // Cross terms Re{kappa e^(+j pi 2d/16)} of one branch at the rows d, before the
 // shift by 7, from the multiples 3 and 11 of both parts. With four rows the unit
-// covers d = 0..3 and, after a turn, d = 4..7 of the same kappa.
+// covers d = 0..3 and, after a turn, d = 4..7 of the same kappa. The operand is
+// registered first and its multiples a cycle later, so the sums follow the
+// inputs by two cycles.
 module bmu_cross #(
   parameter int IN_BITS  = 16,
   parameter int SUM_BITS = IN_BITS + 8,
@@ -16,13 +18,15 @@ module bmu_cross #(
   localparam int SB = SUM_BITS;
   localparam int XB = IN_BITS + 1;
 
-  // A turn reloads the registers with j kappa = (-im, re), because
+  // A turn reloads the operand with j kappa = (-im, re), because
   // Re{kappa e^(j pi (2d + 8)/16)} = Re{j kappa e^(j pi 2d/16)}. The inputs are
   // not used in that cycle.
   logic signed [XB-1:0] x_next;
   logic signed [XB-1:0] y_next;
+  logic signed [XB-1:0] x_operand;
+  logic signed [XB-1:0] y_operand;
 
-  // multiples of both parts
+  // both parts and their multiples
   logic signed [XB-1:0] x;
   logic signed [XB-1:0] y;
   logic signed [XB+1:0] x3;
@@ -37,17 +41,22 @@ module bmu_cross #(
     assign x_next = XB'(re);
     assign y_next = XB'(im);
   end else begin : g_turn
-    assign x_next = turn ? -y : XB'(re);
-    assign y_next = turn ? x : XB'(im);
+    assign x_next = turn ? -y_operand : XB'(re);
+    assign y_next = turn ? x_operand : XB'(im);
   end
 
   always_ff @(posedge clk) begin
-    x <= x_next;
-    y <= y_next;
-    x3 <= (XB+2)'(x_next) + ((XB+2)'(x_next) <<< 1);
-    y3 <= (XB+2)'(y_next) + ((XB+2)'(y_next) <<< 1);
-    x11 <= (XB+4)'(x_next) + ((XB+4)'(x_next) <<< 1) + ((XB+4)'(x_next) <<< 3);
-    y11 <= (XB+4)'(y_next) + ((XB+4)'(y_next) <<< 1) + ((XB+4)'(y_next) <<< 3);
+    x_operand <= x_next;
+    y_operand <= y_next;
+  end
+
+  always_ff @(posedge clk) begin
+    x <= x_operand;
+    y <= y_operand;
+    x3 <= (XB+2)'(x_operand) + ((XB+2)'(x_operand) <<< 1);
+    y3 <= (XB+2)'(y_operand) + ((XB+2)'(y_operand) <<< 1);
+    x11 <= (XB+4)'(x_operand) + ((XB+4)'(x_operand) <<< 1) + ((XB+4)'(x_operand) <<< 3);
+    y11 <= (XB+4)'(y_operand) + ((XB+4)'(y_operand) <<< 1) + ((XB+4)'(y_operand) <<< 3);
   end
 
   // 127 = 128 - 1, 117 = 128 - 11, 90 = 8 * 11 + 2, 49 = 16 * 3 + 1

@@ -84,7 +84,7 @@ module bmu_top
 
   // pipeline stages: w products, kappa products, projection load, table sums, table write
   localparam int W_STAGE = 2 + GROUP;
-  localparam int K_STAGE = 3 + SHARE;
+  localparam int K_STAGE = 2 + SHARE;
   localparam int P_STAGE = W_STAGE + 1 + SHARE;
   localparam int LAST = 5 + 3 * SHARE;
   localparam int WRITE = LAST + 1;
@@ -1031,8 +1031,13 @@ module bmu_top
     kappa_second_im <= KAPPA_BITS'(kappa_sum[3] >>> 7);
   end
 
-  // X rows of the branch, saturated at the write stage
+  // X rows of the branch, saturated at the write stage. bmu_cross takes two
+  // cycles to its sums, and K_STAGE is chosen so that they meet the L sums at LAST.
   localparam int X_STAGE = K_STAGE + 1 + GROUP;
+
+  if (X_STAGE + 2 != LAST) begin : g_x_stage_error
+    $error("X rows reach stage %0d, the L sums stage %0d", X_STAGE + 2, LAST);
+  end
 
   logic signed [X_SUM_BITS-1:0] x_sum [ANGLES];
 
