@@ -182,3 +182,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - the correlator's gated nets split into local gates with the same enables: the active tables by table and column, the staging tables by column and slot part, the pipeline by section (223 to 324 gates); the ACS array keeps its gates, since split there the subgates spread and its upper tree came out later; the depth above the unit gates is left to the tree stage
      - run record "Clock gates and their gated nets": gate probe on build/p10 and on three new placements, the tree alone on each, unit benches at N = 2, 4 and 8 and all 12 chip bench runs
+   * - R35
+     - global route of build/p11 misses func setup by 1.505 ns (TNS -66.4 ns), led by the correlator's cross terms (``u_bmu.u_cross.y11``, ``x11``): the token's half bit reaches the kappa select through 1.25 ns of buffers, and the select, the turn negation and the 21-bit sum x + 2x + 8x follow in the same cycle, 9.29 ns of data captured on the X-row gate 0.54 ns before the launch
+     - serious
+     - the cross unit registers its operand and forms the multiples 3 and 11 from that register a cycle later (34 flops), and the kappa products move one stage earlier, so the X rows still meet the L sums at the same stage and the tables and the unit's latency are unchanged; 97,483 logic cells and 2,511,004 um2 of cells in the frozen outline
+     - ``make unit`` at N = 2, 4 and 8, with a cycle trace of the unit bench that matches the RTL before on every output; all 12 chip bench runs, whose output matches the RTL before; unit synthesis (run record "Cross-term setup paths"); global route of the next layout

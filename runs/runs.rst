@@ -282,4 +282,4 @@ The runs of the closure work (``closure.rst``), with the stage reached, slow-cor
      - n/a
      - core 2479.68 um, die 3206 um
 
-Other records: ``bench.rst`` (bench checks), ``mutants.rst`` (mutant draw and survivors), ``power.rst`` (power, skew and gating scripts), ``gds.rst`` (finishing scripts on a placed database).
+Other records: ``bench.rst`` (bench checks), ``cross_timing.rst`` (the cross-term register stage, synthesis and benches only), ``mutants.rst`` (mutant draw and survivors), ``power.rst`` (power, skew and gating scripts), ``gds.rst`` (finishing scripts on a placed database).

@@ -19,7 +19,7 @@ On build/p10c, 23 checks pass, among them bench, coverage, equiv, gatesim, struc
 - known functional weaknesses: the detector's floor of about 0.7% block errors at high SNR (design plan, Performance; review R20), and acquisition can put transmitter 2 on the grid point beyond its start, from which the timing loop needs more than the long case's four intervals to pull in, so the bench's long and noisy cases accept the model's decisions for each start (`model/gen_vectors.py`);
 - our own scripts: core-domain skew 1.193 ns against 0.6 ns, idle power 22.5% against 20% (over a window now wholly in acquisition, `runs/power.rst`); quarter rate 31.7%, IR drop 1.217% (VDD) and 1.192% (VSS) at 1.25 times full load against 2%, scan shift and the four-state simulation pass.
 
-Since build/p10c, the RTL pipelines the channel-estimation unit (review R33, placed func +0.032 ns against -0.371 ns), puts local clock gates on the correlator's spread gated nets (one gate per table column, staging column and pipeline section), and fixes a rate request that a second rate packet could leave pending forever (review R32). The flow buffers every SRAM data output in placement, repairs setup at global route with a margin of 0.3 ns measured on build/p10c, and has the post-route repair as a stage (`make eco`), whose two runs on build/p10c were rejected by its own check: they cleared most electrical misses and the fast corner's func hold, but the design-rule repair's small buffers lost 0.2 to 0.4 ns of setup, on the traceback's read and then on the ACS array's broadcast nets. build/p11 carries all of these but the last gate revision (RTL of commit acc0e38) through placement, tree and global route: the latest register before balance moved from 6.19 to 5.69 ns, the tree stage needed 5,782 hold buffers against 7,825, and global route ended with no overflow at -1.505 ns and TNS -66.4 ns against -1.134 ns and -124.7 ns on build/p10c. The worst paths are now the branch-metric unit's cross products, which need a register stage like the estimator's, and the traceback's read of the survivor RAMs. build/p11 is not detail-routed yet (`runs/closure.rst`).
+Since build/p10c, the RTL pipelines the channel-estimation unit (review R33, placed func +0.032 ns against -0.371 ns), puts local clock gates on the correlator's spread gated nets (one gate per table column, staging column and pipeline section), and fixes a rate request that a second rate packet could leave pending forever (review R32). The flow buffers every SRAM data output in placement, repairs setup at global route with a margin of 0.3 ns measured on build/p10c, and has the post-route repair as a stage (`make eco`), whose two runs on build/p10c were rejected by its own check: they cleared most electrical misses and the fast corner's func hold, but the design-rule repair's small buffers lost 0.2 to 0.4 ns of setup, on the traceback's read and then on the ACS array's broadcast nets. build/p11 carries all of these but the last gate revision (RTL of commit acc0e38) through placement, tree and global route: the latest register before balance moved from 6.19 to 5.69 ns, the tree stage needed 5,782 hold buffers against 7,825, and global route ended with no overflow at -1.505 ns and TNS -66.4 ns against -1.134 ns and -124.7 ns on build/p10c. The worst paths are now the branch-metric unit's cross products, which have since taken a register stage like the estimator's (review R35), and the traceback's read of the survivor RAMs. build/p11 is not detail-routed yet (`runs/closure.rst`).
 
 Closed:
 - specification, interface, integration notes and review table (`doc/`), reference model with bench vectors;
@@ -36,7 +36,7 @@ Closed:
 
 ## RTL freeze
 
-The RTL is frozen at commit e82efb7, the RTL of build/p2 and build/r2. At 52% utilization it gives a square core of 2479.68 x 2479.68 um and a die of 3206 x 3206 um (10,278,436 um2, pad ring and seal ring included), the outline that can join the limits as a goal on die_area_um2. Later RTL changes need a reason from a report, a review finding or a failing test. Commit 7408028 changed only the synthesis settings, so that every RTL register stays its own flop for the rtl check (97,594 logic cells against 96,827); the core and die stay the same (build/p9). Commit daf9d9f added only a simulation check to `stcpm_core` (review R30), inside a block that synthesis leaves out. Commits 5d7938a, e302282 and f790686 pipeline the channel-estimation unit for the setup paths that led global route on build/p10c (review R33, `runs/estimator_timing.rst`): 97,317 logic cells, the same core and die, and 211 cycles of estimation after a pilot, within Delta. Commits 7c417cc to 10d7ef8 (merged at bfa83c2 and after it) give the correlator's spread gated nets local clock gates with the same enables, with the tree report of build/p10 as their reason (review R34, 223 to 324 gates, `runs/clock_gates.rst`, `runs/closure.rst`); on their own they synthesized to 98,201 logic cells and one floorplan step more, while merged with the pipelined estimator the cells fit the frozen outline, and commit 53fce50 makes the rate request one cycle per packet after the bench found it stuck (review R32).
+The RTL is frozen at commit e82efb7, the RTL of build/p2 and build/r2. At 52% utilization it gives a square core of 2479.68 x 2479.68 um and a die of 3206 x 3206 um (10,278,436 um2, pad ring and seal ring included), the outline that can join the limits as a goal on die_area_um2. Later RTL changes need a reason from a report, a review finding or a failing test. Commit 7408028 changed only the synthesis settings, so that every RTL register stays its own flop for the rtl check (97,594 logic cells against 96,827); the core and die stay the same (build/p9). Commit daf9d9f added only a simulation check to `stcpm_core` (review R30), inside a block that synthesis leaves out. Commits 5d7938a, e302282 and f790686 pipeline the channel-estimation unit for the setup paths that led global route on build/p10c (review R33, `runs/estimator_timing.rst`): 97,317 logic cells, the same core and die, and 211 cycles of estimation after a pilot, within Delta. Commits 7c417cc to 10d7ef8 (merged at bfa83c2 and after it) give the correlator's spread gated nets local clock gates with the same enables, with the tree report of build/p10 as their reason (review R34, 223 to 324 gates, `runs/clock_gates.rst`, `runs/closure.rst`); on their own they synthesized to 98,201 logic cells and one floorplan step more, while merged with the pipelined estimator the cells fit the frozen outline, and commit 53fce50 makes the rate request one cycle per packet after the bench found it stuck (review R32). Commit 0448a35 registers the correlator's cross-term operand a cycle ahead of its multiples and moves the kappa products a stage earlier, for the cross-term paths that led global route on build/p11 (review R35, run record "Cross-term setup paths"): 97,483 logic cells and 2,511,004 um2 of cells, the same core and die, and the same tables at the same cycles.
 
 ## Targets and results
 
