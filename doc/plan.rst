@@ -181,7 +181,7 @@ The host port, the packets, registers and frames are in the interface document. 
 Throughput and sizing
 ---------------------
 
-A step takes 64/N + 8 cycles and covers two symbols. At SPS the samples of one interval arrive in 12 SPS (D + P) core cycles. The pilot pass and estimation of one block take at most Delta = 8 (P - 2) + 240 cycles (four samples of the two transmitters per pilot symbol, two cycles each, and up to 211 cycles of estimation after the last sample); the data pass takes (D/2 + 1)(64/N + 8) cycles. The design rule is that one interval is processed in at most 98% of its cycles:
+A step takes 64/N + 8 cycles and covers two symbols. At SPS the samples of one interval arrive in 12 SPS (D + P) core cycles. The pilot pass and estimation of one block take at most Delta = 8 (P - 2) + 240 cycles (four samples of the two transmitters per pilot symbol, two cycles each, and up to 227 cycles of estimation after the last sample); the data pass takes (D/2 + 1)(64/N + 8) cycles. The design rule is that one interval is processed in at most 98% of its cycles:
 
     (D/2 + 1)(64/N + 8) + Delta <= 0.98 x 12 SPS (D + P)
 

@@ -1,4 +1,4 @@
-// Pipelined complex product a * conj(b), two register stages
+// Pipelined complex product a * conj(b), three register stages
 module chest_cmul #(
   parameter int A_BITS = 12,
   localparam int P_BITS = A_BITS + 9
@@ -17,22 +17,26 @@ module chest_cmul #(
 );
 
   logic                       operand_valid;
+  logic                       product_valid;
   logic                       gclk_operand;
   logic                       gclk_product;
+  logic                       gclk_sum;
 
   // stage valids
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_valid <= 1'b0;
+      product_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
       operand_valid <= in_valid;
-      out_valid <= operand_valid;
+      product_valid <= operand_valid;
+      out_valid <= product_valid;
     end
   end
 
   // The callers select the operands through deep multiplexers, so the
-  // operands are registered first and the products start from flops.
+  // operands are registered before any product is formed.
   logic signed [A_BITS-1:0] x_re;
   logic signed [A_BITS-1:0] x_im;
   logic signed [7:0]        y_re;
@@ -52,7 +56,12 @@ module chest_cmul #(
     y_im <= b_im;
   end
 
-  // products and sums
+  // products on the low and high nibble of b, real and imaginary pairs summed
+  logic signed [A_BITS+4:0] re_low;
+  logic signed [A_BITS+4:0] re_high;
+  logic signed [A_BITS+4:0] im_low;
+  logic signed [A_BITS+4:0] im_high;
+
   stcpm_clkgate u_cg_product (
     .clk         (clk),
     .enable      (operand_valid),
@@ -61,8 +70,23 @@ module chest_cmul #(
   );
 
   always_ff @(posedge gclk_product) begin
-    p_re <= x_re * y_re + x_im * y_im;
-    p_im <= x_im * y_re - x_re * y_im;
+    re_low <= x_re * $signed({1'b0, y_re[3:0]}) + x_im * $signed({1'b0, y_im[3:0]});
+    re_high <= x_re * $signed(y_re[7:4]) + x_im * $signed(y_im[7:4]);
+    im_low <= x_im * $signed({1'b0, y_re[3:0]}) - x_re * $signed({1'b0, y_im[3:0]});
+    im_high <= x_im * $signed(y_re[7:4]) - x_re * $signed(y_im[7:4]);
+  end
+
+  // sums
+  stcpm_clkgate u_cg_sum (
+    .clk         (clk),
+    .enable      (product_valid),
+    .test_enable (test_mode),
+    .gclk        (gclk_sum)
+  );
+
+  always_ff @(posedge gclk_sum) begin
+    p_re <= (P_BITS'(re_high) <<< 4) + P_BITS'(re_low);
+    p_im <= (P_BITS'(im_high) <<< 4) + P_BITS'(im_low);
   end
 
 endmodule

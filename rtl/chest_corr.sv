@@ -112,8 +112,10 @@ module chest_corr
   end
 
   // flags {slope, tx, first, last} follow the multiplier stages
+  logic       operand_valid;
   logic       product_valid;
   logic       sum_valid;
+  logic [3:0] operand_flags;
   logic [3:0] product_flags;
   logic [3:0] sum_flags;
   logic       magnitude_valid;
@@ -125,8 +127,10 @@ module chest_corr
       sample_tx <= 1'b0;
       sample_first <= 1'b0;
       sample_last <= 1'b0;
+      operand_valid <= 1'b0;
       product_valid <= 1'b0;
       sum_valid <= 1'b0;
+      operand_flags <= 4'd0;
       product_flags <= 4'd0;
       sum_flags <= 4'd0;
       pass_done <= 1'b0;
@@ -139,8 +143,10 @@ module chest_corr
         sample_first <= first;
         sample_last <= smp_last;
       end
-      product_valid <= sample_valid | slope_valid;
-      product_flags <= {slope_valid, sample_tx, sample_first, sample_last};
+      operand_valid <= sample_valid | slope_valid;
+      operand_flags <= {slope_valid, sample_tx, sample_first, sample_last};
+      product_valid <= operand_valid;
+      product_flags <= operand_flags;
       sum_valid <= product_valid;
       sum_flags <= product_flags;
       pass_done <= sum_valid & sum_flags[3] & sum_flags[2] & sum_flags[0];

@@ -976,6 +976,8 @@ module chest_est
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]         next_part;
   logic signed [11:0] next_rotated_part;
+  logic signed [11:0] rotated_operand;
+  logic signed [11:0] base_operand;
   logic signed [12:0] delta;
   logic [7:0]         alpha_byte;
   logic signed [20:0] half_product;
@@ -1045,10 +1047,11 @@ module chest_est
     .gclk        (gclk_interp)
   );
 
-  // parts in the order gain1 I, gain1 Q, gain2 I, gain2 Q. The difference of
+  // Parts in the order gain1 I, gain1 Q, gain2 I, gain2 Q. The difference of
   // a part is formed in the cycle before its product, in G_ALPHA for the
-  // first part and in G_SUM of the part before for the others.
-  assign next_part = (gain_state == G_ALPHA) ? 2'd0 : part + 2'd1;
+  // first part and in G_SUM of the part before for the others, from operands
+  // selected in the cycle before that.
+  assign next_part = (gain_state == G_LOAD2) ? 2'd0 : part + 2'd1;
 
   always_comb begin
     case (next_part)
@@ -1081,11 +1084,13 @@ module chest_est
         base_gain[3] <= ram_rdata[11:0];
         alpha_digit <= {1'b0, alpha_weight[10:8]};
         alpha_sum <= alpha_sum + (20'(alpha_partial) << 4);
+        rotated_operand <= next_rotated_part;
+        base_operand <= base_gain[next_part];
       end
       G_ALPHA: begin
         alpha <= alpha_total[19:4];
         alpha_byte <= alpha_total[11:4];
-        delta <= 13'(next_rotated_part) - 13'(base_gain[next_part]);
+        delta <= 13'(rotated_operand) - 13'(base_operand);
       end
       G_LOW: begin
         product_low <= half_product;
@@ -1093,11 +1098,13 @@ module chest_est
       end
       G_HIGH: begin
         product_high <= half_product;
+        rotated_operand <= next_rotated_part;
+        base_operand <= base_gain[next_part];
       end
       G_SUM: begin
         interp_gain[part] <= 12'(base_gain[part] + 12'(product >>> 16));
         alpha_byte <= alpha[7:0];
-        delta <= 13'(next_rotated_part) - 13'(base_gain[next_part]);
+        delta <= 13'(rotated_operand) - 13'(base_operand);
       end
       default: begin
       end

@@ -204,7 +204,7 @@ module chest_tb;
 
     // estimation cycles after the last pilot sample, as the buffer fit assumes
     if (!$value$plusargs("latency_max=%d", latency_max)) begin
-      latency_max = 211;
+      latency_max = 227;
     end
 
     runs = int'(cfg[0]);
