@@ -168,7 +168,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - the shift session of the tree stage puts delay cells in front of each mux's test input, which only test_mode selects, until the middle of its domain's port registers lies within 0.15 ns of the mean
      - shift session of the tree stage of build/p10b; clocks check of the next full sign-off
    * - R32
-     - global route of build/p10c misses func setup by 1.134 ns (TNS -124.7 ns), led by the estimation unit: the estimator's state decode, two operand selects and a partial product of the shared multiplier in one cycle, the result shift select, shift and 40-bit sum of the chunk accumulator in another, each with about 0.9 ns of skew from the estimator's clock branch; 223 of the 358 endpoints below zero in a probe on the route's guides are in this unit
+     - global route of build/p10c misses func setup by 1.134 ns (TNS -124.7 ns), led by the estimation unit: the estimator's state decode, two operand selects and a partial product of the shared multiplier in one cycle, the result shift select, shift and 40-bit sum of the chunk accumulator in another, each with about 0.6 ns of skew from the estimator's clock branch; 150 of the 314 endpoints below zero are in this unit
      - serious
-     - the multiplier registers its operands and keeps a latency of two, the accumulator registers the shifted result ahead of the sum, and the pilot search, interpolator, drift update, lost test, timing-error step and sample power take their selects a cycle ahead; the scale division overlaps the phase-step search, so estimation takes 211 cycles after the last pilot sample (218 before) and Delta holds; 97,317 logic cells, core unchanged
-     - ``make unit-chest`` with its bound seen to fail one cycle short; all 12 bench runs; placement of commit f790686 (``runs/estimator_timing.rst``); global route of the next layout
+     - the multiplier registers its operands and has three stages, the accumulator registers the shifted result ahead of the sum, and the pilot search, interpolator, drift update, lost test, timing-error step and sample power take their selects a cycle ahead; the scale division overlaps the phase-step search, so estimation takes 227 cycles after the last pilot sample (218 before) and Delta holds; 97,231 logic cells, core unchanged. At global route the unit's worst path gains about 0.5 ns and it still misses by 0.68 ns, so the split of the 40-bit sum and the pilot search's adder tree stay open
+     - ``make unit-chest`` with its bound seen to fail one cycle short; all 12 bench runs; placement, tree and global route of commits f790686 and 117f894 (``runs/estimator_timing.rst``)

@@ -206,13 +206,22 @@ Every flow run that decided something, newest last. Timing is the slow corner wi
      - met at global route (hold met, 66 delay-line cells)
      - 2479.68
      - ``route.rst``
-   * - build/flow, ``make place`` at commit f790686: the channel-estimation unit pipelined (design review R32)
-     - synthesis, placement
+   * - build/flow_v4, ``make place``, ``cts`` and ``grt`` at commit f790686: the channel-estimation unit pipelined, two-stage multiplier (design review R32)
+     - synthesis, placement, clock tree, global route with no overflow
      - 2
      - 97,317
-     - +0.032
-     - 0
-     - +1.293
+     - +0.032 placed; -0.008 after the tree (hold -1.066); -0.905 at global route (hold -0.021)
+     - 0 placed; -0.008 after the tree; -65.4 at global route
+     - +1.293 placed; met at global route
+     - 2479.68
+     - ``estimator_timing.rst``
+   * - build/flow, ``make place``, ``cts`` and ``grt`` at commit 117f894: three-stage multiplier and the interpolator's difference operands
+     - synthesis, placement, clock tree, global route with no overflow
+     - 2
+     - 97,231
+     - -0.304 placed; -0.127 after the tree (hold -0.898); -0.799 at global route (hold -0.133)
+     - -1.1 placed; -1.1 after the tree; -61.7 at global route
+     - +1.257 placed; setup met at global route, hold -0.050
      - 2479.68
      - ``estimator_timing.rst``
 

@@ -28,7 +28,7 @@ Closed:
 - 99.69% of flops behind clock gates.
 
 Open (each with its figure in `signoff/pending`):
-- setup in func on a routed layout: -5.55 ns at the slow corner on build/p4, 1,530 endpoints, on the ACS store's write-group broadcast; at global route on its own parasitics build/p6 (and build/p7g) read -1.905 ns, build/p8, with the placement repair of commit 425af68, -1.083 ns (TNS -132.2 ns), and build/p10b -1.134 ns (TNS -124.7 ns), on the estimator's correlator multiplier and accumulators, which commit f790686 pipelines (review R32) and which no tree or route has yet carried; not yet read on a routed layout after the placement repair;
+- setup in func on a routed layout: -5.55 ns at the slow corner on build/p4, 1,530 endpoints, on the ACS store's write-group broadcast; at global route on its own parasitics build/p6 (and build/p7g) read -1.905 ns, build/p8, with the placement repair of commit 425af68, -1.083 ns (TNS -132.2 ns), and build/p10b -1.134 ns (TNS -124.7 ns), on the estimator's correlator multiplier and accumulators, which commit 117f894 pipelines (review R32): its global route reads -0.799 ns (TNS -61.7 ns) with the estimation unit at -0.68 ns and hold -0.133 ns in func, -0.050 ns in shift; not yet read on a routed layout after the placement repair;
 - hold on build/p4: -0.378 ns (slow), -0.151 ns (fast), about 160 endpoints in each mode; recovery -0.065 ns on 16 reset pins; at global route build/p7g reads -0.028 ns in func and -0.025 ns in shift (delay lines at the chain head, from -4.339 ns), build/p8 -0.137 ns in func with the hold repair capped at 0.3% of the cells, build/p10b -0.247 ns in func on `out_valid`, `out_d[2]` and `out_d[3]` against the forwarded `out_clk` after 769 hold buffers (cap 0.5%), a reading of the two-corner session that a session with the fast corner alone puts at +7.0 ns, and met in shift;
 - electrical: 214 slew, 112 capacitance and 9 fan-out misses at the slow corner on build/p4, not reported on build/p7g;
 - clocks: register clock at the shift ports 1.668 ns from the mean against 1.2 ns on the falling-edge ADC flops (build/p7g; the clock slew item passes there); the tree stage of commit 9f7fdf6 delays the test clock inputs, which brings both test-clocked domains within -0.922 and +0.800 ns of the mean on build/p10b's tree at placement parasitics (review R31), not yet read by the clocks check; core-domain skew on build/p4's final layout 1.484 ns against 0.6 ns;
@@ -40,7 +40,7 @@ Open (each with its figure in `signoff/pending`):
 
 ## RTL freeze
 
-The RTL is frozen at commit e82efb7, the RTL of build/p2 and build/r2. At 52% utilization it gives a square core of 2479.68 x 2479.68 um and a die of 3206 x 3206 um (10,278,436 um2, pad ring and seal ring included), the outline that can join the limits as a goal on die_area_um2. Later RTL changes need a reason from a report, a review finding or a failing test. Commit 7408028 changed only the synthesis settings, so that every RTL register stays its own flop for the rtl check (97,594 logic cells against 96,827); the core and die stay the same (build/p9). Commit daf9d9f added only a simulation check to `stcpm_core` (review R30), inside a block that synthesis leaves out. Commits 5d7938a, e302282 and f790686 pipeline the channel-estimation unit for the setup paths that led global route on build/p10c (review R32, `runs/estimator_timing.rst`): 97,317 logic cells, the same core and die, and 211 cycles of estimation after a pilot, within Delta.
+The RTL is frozen at commit e82efb7, the RTL of build/p2 and build/r2. At 52% utilization it gives a square core of 2479.68 x 2479.68 um and a die of 3206 x 3206 um (10,278,436 um2, pad ring and seal ring included), the outline that can join the limits as a goal on die_area_um2. Later RTL changes need a reason from a report, a review finding or a failing test. Commit 7408028 changed only the synthesis settings, so that every RTL register stays its own flop for the rtl check (97,594 logic cells against 96,827); the core and die stay the same (build/p9). Commit daf9d9f added only a simulation check to `stcpm_core` (review R30), inside a block that synthesis leaves out. Commits 5d7938a, e302282, f790686 and 117f894 pipeline the channel-estimation unit for the setup paths that led global route on build/p10c (review R32, `runs/estimator_timing.rst`): 97,231 logic cells, the same core and die, and 227 cycles of estimation after a pilot, within Delta. At global route its layout (build/flow, commit 117f894) reads -0.799 ns (TNS -61.7 ns), now led by the traceback and the branch-metric unit, with the estimation unit's worst path at -0.68 ns.
 
 ## Targets and results
 
@@ -53,7 +53,7 @@ The RTL is frozen at commit e82efb7, the RTL of build/p2 and build/r2. At 52% ut
 | ACS units N | 2 to 8 | 2 (FIGURE acs_units 2) | bench `+test=workload` |
 | cycles per trellis step | at most 64/N + 8 = 40 | 40 (FIGURE symbol_cycles 40) | bench `+test=workload` |
 | throughput 2000 / (period x C) | at least 5.76 Mbit/s | 5.76 Mbit/s by the formula; a step carries 4 bits, so the trellis capacity is 11.5 Mbit/s and the channel rate at SPS = 2 is 9.6 Mbit/s (payload 8.47 Mbit/s at D = 256, P = 34) | bench `+test=workload` |
-| planned size | about 33,000 cells, at most 99,000 synthesized | 97,317 logic cells at commit f790686 (97,594 at commit 7408028, 96,827 before it) | build/p9; `runs/estimator_timing.rst` |
+| planned size | about 33,000 cells, at most 99,000 synthesized | 97,231 logic cells at commit 117f894 (97,594 at commit 7408028, 96,827 before it) | build/p9; `runs/estimator_timing.rst` |
 | core utilization | 52% | 51.87% at global placement, core 2479.68 um, die 3206 um | build/p4 |
 | kept-free corner | 6% of the core | 6.03%, hard blockage | `make check-floorplan` |
 | skew in the core domain | 0.6 ns | 1.484 ns on the final layout (slow SPEF); 0.457 ns after the tree | `make clock-report` on build/p4 |
