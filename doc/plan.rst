@@ -320,4 +320,4 @@ The north-east corner is a square of 6% of the core area, its side rounded up to
 
 The core ring on TopMetal1 and TopMetal2 is joined to the pads. Stripes run on TopMetal1 (vertical) and TopMetal2 (horizontal) at 75.6 um, and Metal1 follow-pins feed the rows. Metal5 carries horizontal stripes only over the SRAMs, where they cross the SRAMs' Metal4 supply pins, so Metal5 stays free for signals elsewhere. Signals route on Metal2 to Metal5.
 
-At N = 2 the floorplan gives a core of 2479.68 um and a die of 3206 um (``runs/place_timing.rst``); the architecture's first estimate of 1.7 mm and 2.42 mm assumed about 33,000 cells.
+At N = 2 the floorplan gives a core of 2479.68 um and a die of 3206 um (``runs/place_timing.rst``); the architecture's first estimate of 1.7 mm and 2.42 mm assumed about 33,000 cells. Since RTL freeze this outline is an input of the floorplan, because the size rule rounds to whole steps of 30.24 um and a synthesis a few hundred um2 larger would move the core a step. The floorplan stops when the cells and SRAMs no longer fill the frozen core to 52% within 2 points (the netlist of commit 117f894 with the cross-term stage: 52.01%).

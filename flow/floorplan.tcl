@@ -36,9 +36,22 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The core is square, on the site and row grid (0.48 x 3.78 um, so steps of 30.24 um).
-set core_side [expr {ceil(sqrt(($cell_area * $growth + $macro_area) / $utilization) / 30.24) * 30.24}]
-puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, core side %.2f um" $cell_area $macro_area $core_side]
+# The core is square, on the site and row grid (0.48 x 3.78 um, so steps of
+# 30.24 um). Since RTL freeze the outline is given (STCPM_CORE_SIDE), because
+# the side derived from the cell area jumps a whole step when synthesis moves
+# the area by a few hundred um2. The cells must then still fit the target
+# utilization within 2 points.
+set derived_side [expr {ceil(sqrt(($cell_area * $growth + $macro_area) / $utilization) / 30.24) * 30.24}]
+set core_side $derived_side
+if {[info exists ::env(STCPM_CORE_SIDE)] && $::env(STCPM_CORE_SIDE) ne ""} {
+  set core_side $::env(STCPM_CORE_SIDE)
+}
+set expected [expr {100.0 * ($cell_area * $growth + $macro_area) / ($core_side * $core_side)}]
+puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, expected utilization %.2f %%, derived side %.2f um, core side %.2f um" \
+  $cell_area $macro_area $expected $derived_side $core_side]
+if {abs($expected - 100.0 * $utilization) > 2.0} {
+  error [format "cells and SRAMs take %.2f %% of the %.2f um core, %.0f %% +- 2 wanted" $expected $core_side [expr {100.0 * $utilization}]]
+}
 
 # die
 # Pad ring: seal-ring offset 70, bond pad 70 and pad cell 180 um. The core
