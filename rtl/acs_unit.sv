@@ -39,6 +39,25 @@ module acs_unit
     return (-move - 1) / 2;
   endfunction
 
+  // tx-2 pi-bit carry of a branch at one column and next parity
+  function automatic logic carry2_of(input int column_value, input int parity_value, input int uv);
+    logic [3:0] sum;
+    sum = 4'(column_value) + 4'(parity_value) + 4'(offset(2, uv));
+    return sum[3];
+  endfunction
+
+  // whether the unit's own column bits fix that carry for every input
+  function automatic logic carry2_fixed(input int uv);
+    for (int c = 0; c < 8; c++) begin
+      for (int p = 0; p < 2; p++) begin
+        if (carry2_of((c | UNIT) & 7, p, uv) != carry2_of(UNIT & 7, 0, uv)) begin
+          return 1'b0;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
   // predecessor read, with the L2 and X terms of the destination
   logic [15:0][MB-1:0] read_metric;
   logic [15:0][1:0]    read_pi;
@@ -79,7 +98,19 @@ module acs_unit
     for (int uv = 0; uv < 16; uv++) begin
       cross_sign[uv] <= path2[uv][2:0] < path1[uv][2:0];
       carry1[uv] <= path1[uv][3];
-      carry2[uv] <= path2[uv][3];
+    end
+  end
+
+  // A carry that the unit's column fixes (branches 8 and 10 of unit 1 at
+  // N = 2) is a constant, not a flop. Synthesis drops a flop with a constant
+  // input even under keep, and the netlist would then lack an RTL register.
+  for (genvar uv = 0; uv < 16; uv++) begin : g_carry2
+    if (carry2_fixed(uv)) begin : g_fixed
+      assign carry2[uv] = carry2_of(UNIT & 7, 0, uv);
+    end else begin : g_flop
+      always_ff @(posedge stage_clk[1]) begin
+        carry2[uv] <= path2[uv][3];
+      end
     end
   end
 

@@ -179,13 +179,45 @@ module chest_acq
   // Bank tail 8b+7 meets reference sample 56 - 8b + group in the cycle of
   // that group. The signs are looked up a cycle ahead, on the line's clock,
   // so that the sums start from flops.
-  logic [1:0] turn1 [BANKS];
-  logic [1:0] turn2 [BANKS];
+  logic [BANKS-1:0][1:0] turn1;
+  logic [BANKS-1:0][1:0] turn2;
 
-  always_ff @(posedge gclk_line) begin
-    for (int b = 0; b < BANKS; b++) begin
-      turn1[b] <= turn(REF1_I[56 - 8 * b + int'(next_group)][7], REF1_Q[56 - 8 * b + int'(next_group)][7]);
-      turn2[b] <= turn(REF2_I[56 - 8 * b + int'(next_group)][7], REF2_Q[56 - 8 * b + int'(next_group)][7]);
+  function automatic logic turn_bit(input int transmitter, input int k, input int i);
+    logic [1:0] m;
+    m = (transmitter == 1) ? turn(REF1_I[k][7], REF1_Q[k][7]) : turn(REF2_I[k][7], REF2_Q[k][7]);
+    return m[i];
+  endfunction
+
+  function automatic logic turn_fixed(input int transmitter, input int b, input int i);
+    for (int g = 1; g < 8; g++) begin
+      if (turn_bit(transmitter, 56 - 8 * b + g, i) != turn_bit(transmitter, 56 - 8 * b, i)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // A bit that is the same for all eight groups of a bank (turn1[0][1],
+  // turn1[1][1] and turn2[0][1] with the current tables) is a constant, not a
+  // flop. Synthesis drops a flop with a constant input even under keep, and
+  // the netlist would then lack an RTL register.
+  for (genvar b = 0; b < BANKS; b++) begin : g_turn
+    for (genvar i = 0; i < 2; i++) begin : g_bit
+      if (turn_fixed(1, b, i)) begin : g_fixed1
+        assign turn1[b][i] = turn_bit(1, 56 - 8 * b, i);
+      end else begin : g_flop1
+        always_ff @(posedge gclk_line) begin
+          turn1[b][i] <= turn_bit(1, 56 - 8 * b + int'(next_group), i);
+        end
+      end
+
+      if (turn_fixed(2, b, i)) begin : g_fixed2
+        assign turn2[b][i] = turn_bit(2, 56 - 8 * b, i);
+      end else begin : g_flop2
+        always_ff @(posedge gclk_line) begin
+          turn2[b][i] <= turn_bit(2, 56 - 8 * b + int'(next_group), i);
+        end
+      end
     end
   end
 
