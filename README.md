@@ -14,7 +14,7 @@ On build/p10c, 23 checks pass, among them bench, coverage, equiv, gatesim, struc
 
 - slack: func setup -1.273 ns at the slow corner on 459 endpoints (TNS -152 ns), led by the channel-estimation unit's multiplier and the ACS store's group-gate enables; hold -0.083 ns (slow), -0.063 ns (typical) and -0.076 ns (fast) in func on 11 to 59 scan inputs, and -0.276 ns in shift at the head of chain 0;
 - electrical: 58 slew and 45 capacitance misses at the slow corner, 25 capacitance misses at the typical corner on survivor-RAM data outputs (111.6 fF against 64 fF);
-- rtl: 25 of 23,342 registers differ from the RTL (2,669 on build/p4);
+- rtl: 25 of 23,342 registers differ from the RTL (2,669 on build/p4), all from two register bits held at 1 whose flops synthesis drops, which commit 12ce21d makes constants (`runs/rtl_points.rst`);
 - drc: no verdict yet; every deck but one extra rule set had finished with no counted marker, the wells faults of build/p4 among them, when the runs ended (build/signoff_p10c_drc); the 866 Pad.fR markers inside the kit's pad cells are recommended rules that the check does not count;
 - known functional weaknesses: the detector's floor of about 0.7% block errors at high SNR (design plan, Performance; review R20), and acquisition can put transmitter 2 on the grid point beyond its start, from which the timing loop needs more than the long case's four intervals to pull in, so the bench's long and noisy cases accept the model's decisions for each start (`model/gen_vectors.py`);
 - our own scripts: core-domain skew 1.193 ns against 0.6 ns, idle power 22.5% against 20% (over a window now wholly in acquisition, `runs/power.rst`); quarter rate 31.7%, IR drop 1.217% (VDD) and 1.192% (VSS) at 1.25 times full load against 2%, scan shift and the four-state simulation pass.
@@ -36,7 +36,7 @@ Closed:
 
 ## RTL freeze
 
-The RTL is frozen at commit e82efb7, the RTL of build/p2 and build/r2. At 52% utilization it gives a square core of 2479.68 x 2479.68 um and a die of 3206 x 3206 um (10,278,436 um2, pad ring and seal ring included), the outline that can join the limits as a goal on die_area_um2. Later RTL changes need a reason from a report, a review finding or a failing test. Commit 7408028 changed only the synthesis settings, so that every RTL register stays its own flop for the rtl check (97,594 logic cells against 96,827); the core and die stay the same (build/p9). Commit daf9d9f added only a simulation check to `stcpm_core` (review R30), inside a block that synthesis leaves out. Commits 5d7938a, e302282 and f790686 pipeline the channel-estimation unit for the setup paths that led global route on build/p10c (review R33, `runs/estimator_timing.rst`): 97,317 logic cells, the same core and die, and 211 cycles of estimation after a pilot, within Delta. Commits 7c417cc to 10d7ef8 (merged at bfa83c2 and after it) give the correlator's spread gated nets local clock gates with the same enables, with the tree report of build/p10 as their reason (review R34, 223 to 324 gates, `runs/clock_gates.rst`, `runs/closure.rst`); on their own they synthesized to 98,201 logic cells and one floorplan step more, while merged with the pipelined estimator the cells fit the frozen outline, and commit 53fce50 makes the rate request one cycle per packet after the bench found it stuck (review R32).
+The RTL is frozen at commit e82efb7, the RTL of build/p2 and build/r2. At 52% utilization it gives a square core of 2479.68 x 2479.68 um and a die of 3206 x 3206 um (10,278,436 um2, pad ring and seal ring included), the outline that can join the limits as a goal on die_area_um2. Later RTL changes need a reason from a report, a review finding or a failing test. Commit 7408028 changed only the synthesis settings, so that every RTL register stays its own flop for the rtl check (97,594 logic cells against 96,827); the core and die stay the same (build/p9). Commit daf9d9f added only a simulation check to `stcpm_core` (review R30), inside a block that synthesis leaves out. Commits 5d7938a, e302282 and f790686 pipeline the channel-estimation unit for the setup paths that led global route on build/p10c (review R33, `runs/estimator_timing.rst`): 97,317 logic cells, the same core and die, and 211 cycles of estimation after a pilot, within Delta. Commits 7c417cc to 10d7ef8 (merged at bfa83c2 and after it) give the correlator's spread gated nets local clock gates with the same enables, with the tree report of build/p10 as their reason (review R34, 223 to 324 gates, `runs/clock_gates.rst`, `runs/closure.rst`); on their own they synthesized to 98,201 logic cells and one floorplan step more, while merged with the pipelined estimator the cells fit the frozen outline, and commit 53fce50 makes the rate request one cycle per packet after the bench found it stuck (review R32). Commit 12ce21d turns five register bits that hold one value for every input into constants, because synthesis drops their flops and the rtl check of build/p10c reported the two bits at 1 (`runs/rtl_points.rst`); synthesis keeps 23,399 flops and gives 97,403 logic cells.
 
 ## Targets and results
 
