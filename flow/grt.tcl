@@ -147,8 +147,11 @@ if {$mode eq "func"} {
 # every corner, with at least 1 ns of setup left and at most 12 cells. The
 # cells go in inside an incremental route, so that their nets are routed
 # before the global route's parasitics are estimated again.
+# On build/p10c the line at scan_in[0] held by 0.107 ns here and missed by
+# 0.276 ns on the routed layout, so the lines keep 0.4 ns more than the hold
+# margin. The ports have over 20 ns of setup to give.
 proc delay_short_inputs {} {
-  set margin $::env(STCPM_HOLD_MARGIN)
+  set margin [expr {$::env(STCPM_HOLD_MARGIN) + 0.4}]
   set pairs {}
   foreach end [find_timing_paths -path_delay min -slack_max -0.5 -group_path_count 200 -endpoint_path_count 1] {
     lappend pairs [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]
