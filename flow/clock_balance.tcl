@@ -6,6 +6,8 @@
 # difference, each tree node takes the smallest need below it less what its
 # ancestors already took, and a chain of delay cells goes in ahead of the node.
 # Sinks inside the window cost nothing, which keeps the chains few.
+# A sink whose master matches a pattern in `offsets` aims earlier, at the
+# latest arrival less the window and its offset.
 
 proc clock_tree_driver {pin} {
   set net [get_nets -quiet -of_objects $pin]
@@ -41,7 +43,17 @@ proc clock_sink_arrivals {clock} {
   return $arrivals
 }
 
-proc balance_clock_latency {clock window threshold} {
+proc sink_offset {pin offsets} {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  foreach {pattern offset} $offsets {
+    if {[string match $pattern $master]} {
+      return $offset
+    }
+  }
+  return 0.0
+}
+
+proc balance_clock_latency {clock window threshold {offsets {}}} {
   set arrivals [clock_sink_arrivals $clock]
   set latest 0.0
   foreach entry $arrivals {
@@ -56,7 +68,7 @@ proc balance_clock_latency {clock window threshold} {
   array set direct {}
   foreach entry $arrivals {
     lassign $entry sink arrival
-    set sink_need [expr {max(0.0, $latest - $window - $arrival)}]
+    set sink_need [expr {max(0.0, $latest - $window - [sink_offset $sink $offsets] - $arrival)}]
     set pin $sink
     set child ""
     set sink_need_of($sink) $sink_need
@@ -136,10 +148,14 @@ proc balance_clock_latency {clock window threshold} {
   return $cells
 }
 
-proc report_clock_spread {clock} {
+# The spread is taken over the sinks without an offset.
+proc report_clock_spread {clock {offsets {}}} {
   set values {}
   foreach entry [clock_sink_arrivals $clock] {
-    lappend values [lindex $entry 1]
+    lassign $entry sink arrival
+    if {[sink_offset $sink $offsets] == 0.0} {
+      lappend values $arrival
+    }
   }
   set values [lsort -real $values]
   set message [format "%s sink arrivals: %d sinks, %.3f to %.3f ns, spread %.3f ns" $clock [llength $values] \

@@ -48,14 +48,30 @@ if {$mode eq "func"} {
   # Sinks within 0.2 ns of the latest one are left alone.
   source $flow_dir/clock_balance.tcl
   source $flow_dir/chains.tcl
-  report_clock_spread clk
+
+  # SRAM clock offsets
+  # An SRAM's clock is balanced ahead of the flops by half the gap between
+  # the setup slack into its pins and out of its data outputs, so that both
+  # sides end with the same slack. Slacks from the global route of build/p11,
+  # worst over the macros of each kind (ns):
+  #
+  #   macro            read    input   offset
+  #   survivor RAMs   -0.903   1.252   1.1   traceback branch_q, write_q to A_MEN
+  #   sample buffers   0.041   0.159   0.0   reader land, FIFO pointer to A_ADDR
+  #   gain RAM         1.686   3.090   0.7   estimator base_gain, state to A_ADDR
+  #
+  # The sample buffers' 0.06 ns lies below the balance threshold, so they
+  # stay with the flops. Hold out of the SRAMs had 1.7 ns or more at the
+  # fast corner, and the earlier clock only adds hold slack at their inputs.
+  set sram_offsets {RM_IHPSG13_1P_256x64_* 1.1 RM_IHPSG13_1P_512x32_* 0.0 RM_IHPSG13_1P_256x32_* 0.7}
+  report_clock_spread clk $sram_offsets
   for {set pass 0} {$pass < 3} {incr pass} {
-    balance_clock_latency clk 0.2 0.1
-    report_clock_spread clk
+    balance_clock_latency clk 0.2 0.1 $sram_offsets
+    report_clock_spread clk $sram_offsets
   }
   # the balance's delay chains can end far from their sinks
   split_clock_leaves 120 sg13g2_buf_4
-  report_clock_spread clk
+  report_clock_spread clk $sram_offsets
   detailed_placement
 
   # repair
@@ -116,6 +132,37 @@ if {$mode eq "func"} {
   set file [open $report a]
   puts $file $spread
   close $file
+}
+
+# SRAM clock pins and the worst paths at their pins
+# Read paths start at A_CLK, input paths end at the address, data and enable
+# pins (the bit mask is tied).
+if {$mode eq "func"} {
+  proc worst_slack {delay corner args} {
+    set paths [find_timing_paths {*}$args -path_delay $delay -corner $corner -group_path_count 1]
+    if {![llength $paths]} {
+      return [format "%8s" none]
+    }
+    set path [lindex $paths 0]
+    return [format "%8.3f %s -> %s" [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  set lines {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ RM_*" *] {
+    set name [get_full_name $cell]
+    set clock_pin [get_pins $name/A_CLK]
+    set inputs [get_pins -quiet [list $name/A_ADDR* $name/A_DIN* $name/A_MEN $name/A_WEN $name/A_REN]]
+    lappend lines [format "sram %s: A_CLK %.3f ns" $name [get_property $clock_pin arrival_max_rise]]
+    lappend lines "  read setup slow  [worst_slack max slow -from $clock_pin]"
+    lappend lines "  read hold fast   [worst_slack min fast -from $clock_pin]"
+    lappend lines "  input setup slow [worst_slack max slow -to $inputs]"
+    lappend lines "  input hold slow  [worst_slack min slow -to $inputs]"
+    lappend lines "  input hold fast  [worst_slack min fast -to $inputs]"
+  }
+  set file [open $report a]
+  puts $file [join $lines \n]
+  close $file
+  puts [join $lines \n]
 }
 
 report_tns -max -digits 3 >> $report
