@@ -281,5 +281,13 @@ The runs of the closure work (``closure.rst``), with the stage reached, slow-cor
      - 0
      - n/a
      - core 2479.68 um, die 3206 um
+   * - build/s1: build/p11's placement through ``make cts`` and ``make grt`` at commit 4e8f74b (SRAM clocks balanced ahead of the flops, three threads; ``sram_clock.rst``)
+     - global route, not detail-routed
+     - -0.612 after the tree; -1.506 at global route (traceback read +0.237, was -0.903)
+     - -3.7 after the tree; -62.7 at global route
+     - met after the tree (5,282 buffers); -0.038 at global route on 34 ACS inputs at the fast corner (cap of 1,491 buffers reached); shift met
+     - 0
+     - n/a
+     - core 2479.68 um, die 3206 um
 
-Other records: ``bench.rst`` (bench checks), ``mutants.rst`` (mutant draw and survivors), ``power.rst`` (power, skew and gating scripts), ``gds.rst`` (finishing scripts on a placed database).
+Other records: ``sram_clock.rst`` (SRAM clock offsets), ``bench.rst`` (bench checks), ``mutants.rst`` (mutant draw and survivors), ``power.rst`` (power, skew and gating scripts), ``gds.rst`` (finishing scripts on a placed database).
