@@ -295,6 +295,8 @@ The core tree is built on the placed design with clusters of at most 8 sinks, th
 
 We therefore delay the early branches after the tree is built. Every sink that arrives more than 0.2 ns before the latest one needs the difference. Each tree node takes the smallest need among the sinks below it, less what its ancestors already take, and a chain of delay cells goes in ahead of the node. Sinks hung directly on a node whose other branches are later get a chain of their own. Three passes leave a spread of 0.48 ns at the slow corner, for about 830 cells. The price is latency: the registers are clocked about 6 ns after the pad, so the 5% derate costs each path between branches that split near the root up to 0.6 ns, and hold repair has to cover it.
 
+The SRAMs are balanced earlier than the flops. Their read paths start with an access of about 5.5 ns at the slow corner, most of their inputs have time to spare, and a late SRAM clock makes its input paths need hold buffers. Each kind of SRAM aims at 0.2 ns plus an offset before the latest arrival. The offset is half the gap between its input setup slack and its read slack at global route, so that both sides end with the same slack: 1.1 ns for the survivor RAMs and 0.7 ns for the gain RAM. The sample buffers had less than 0.2 ns on both sides, so they stay with the flops (run record "SRAM clock offsets").
+
 The balance can only be as early as the latest branch, so that branch sets the insertion delay. The correlator's local gates (Clock gating) take it from 6.19 to 5.42 ns with the tree alone, and 99% of the registers from 6.04 to 5.19 ns (build/p10 against build/cg3, without balance and repair). The rest of the latency lies above and in the unit gates' own trees: the unit gates take their clock at 1.6 to 2.0 ns and reach their subgates 0.9 to 2.6 ns later.
 
 Where a gated net's registers lie far apart, as in the ACS array's metric store, the builder cannot keep its clusters to 60 um, and a balance chain can end far from its sinks. On the tree of build/p4 such leaf nets carried up to 0.34 pF, and 116 register clock pins of the metric store saw up to 390 ps of slew at the typical corner against 150 ps. After the tree, and again after the balance, the sinks of every leaf net that reach more than 120 um from their driver are cut into groups no wider than 120 um, and each group that reaches past 120 um from the driver gets a buffer of its own at its centre.
