@@ -49,16 +49,31 @@ foreach inst [$block getInsts] {
 }
 set_dont_touch $sram_outputs
 
+# In the second run (build/p10f) the design-rule repair's fanout buffer on
+# the ACS array's row_shift broadcast was a sg13g2_buf_1 on 0.25 pF (1.32 ns),
+# and setup went from -1.244 to -1.467 ns. The smallest buffer that meets the
+# limit on the estimated wire is too weak on the routed one, so the repair
+# sizes and buffers with drive 4 and up. In the third run (build/p10g), with
+# buf_1 and buf_2 barred, it took sg13g2_dlygate4sd3_1 for the same buffer
+# (1.76 ns), so delay cells are barred from it too. Hold buffers may use
+# every cell.
+set weak_buffers [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}]
 remove_fillers
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+set_dont_use $weak_buffers
 repair_design
+unset_dont_use $weak_buffers
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(STCPM_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
   -max_iterations $::env(STCPM_REPAIR_ITERATIONS) -verbose
 unset_case_analysis [get_ports scan_en]
+# With both corners in one session the forwarded out_clk takes the slow
+# corner's latency at the fast corner too, and build/p10g spent the last 180 of its
+# 448 hold buffers on out_valid, which holds by 7 ns with one corner loaded.
+set_false_path -hold -to [get_ports {out_d[*] out_valid}]
 repair_timing -hold -hold_margin $::env(STCPM_HOLD_MARGIN) -setup_margin $::env(STCPM_HOLD_SETUP_MARGIN) \
   -max_buffer_percent 0.5 -verbose
 set_case_analysis 0 [get_ports scan_en]

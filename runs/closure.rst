@@ -113,6 +113,19 @@ A second run (build/p10f) left the SRAM data outputs out of the design-rule repa
 
 The traceback's read is no longer among the worst paths, but the check rejects this run too. The new worst path runs from the ACS array's ``row_shift[2]`` through its fan-out tree into ``g_unit[0].read_metric[222]``: the design-rule repair inserted ``fanout53281``, a ``sg13g2_buf_1`` that drives 0.248 pF with 1.56 ns of slew (1.32 ns), ahead of five more ``buf_1`` stages. So the repair's own buffering, which picks the smallest buffer that meets the limit on estimated wires, is what loses setup on the routed layout, on the SRAM outputs in the first run and on the broadcast nets in the second. The next attempt keeps the post-route design-rule repair to sizing and to buffers of drive 4 and more, and moves the fan-out repair of these broadcast nets ahead of routing. ``make final`` still takes the unrepaired route.
 
+The third run (build/p10g, three threads, 96 minutes for the repair and its route) barred ``sg13g2_buf_1`` and ``sg13g2_buf_2`` from the design-rule repair. It added 68 design-rule buffers, sized up 249 cells and added 448 hold buffers; 1,568 nets were rerouted, with no violation and no antenna net after one repair round:
+
+.. code-block:: text
+
+   slow func: setup -1.244 -> -1.345 ns, hold -0.078 -> 0.001 ns, slew 50 -> 13, capacitance 44 -> 31, fanout 29 -> 12
+   slow shift: setup 0.943 -> 0.063 ns, hold -0.276 -> -0.259 ns
+   fast func: setup 4.702 -> 4.658 ns, hold -0.105 -> 0.047 ns
+   fast shift: hold -0.113 -> -0.117 ns
+   FAIL slow func setup -1.345 ns, was -1.244 ns
+   FAIL slow func setup TNS -252.130 ns, was -138.584 ns
+
+Func hold now holds at both corners, but the check rejects the run again, and for the same net. With the small buffers barred, the repair put ``sg13g2_dlygate4sd3_1``, a delay cell, in place of ``fanout53281`` on the ``row_shift`` broadcast (0.251 pF, 1.583 ns of slew, 1.759 ns), and another on the core reset's fan-out tree (``fanout53282``, 1.435 ns), which took 14 recovery checks in the estimator below zero. The resizer counts delay cells among its buffers. The next run bars them from the design-rule repair as well, and leaves the forwarded output ports out of the hold repair, as global route does: the last 180 of the 448 hold buffers went to ``out_valid``, which holds by about 7 ns once the fast corner is timed alone.
+
 Hold readings by corner
 -----------------------
 

@@ -273,6 +273,14 @@ The runs of the closure work (``closure.rst``), with the stage reached, slow-cor
      - n/a
      - router 0, antenna 0
      - same
+   * - build/p10g: ``make eco`` on build/p10c's route with buf_1 and buf_2 barred from the design-rule repair
+     - post-route repair, rejected by its check
+     - -1.345 (from -1.244)
+     - -252.1 (from -138.6)
+     - +0.001 (func, slow), +0.047 (func, fast); -0.259 (shift, slow)
+     - n/a
+     - router 0, antenna 0
+     - same
    * - build/p11: ``make place``, ``cts`` and ``grt`` at commit acc0e38 (eight threads)
      - global route, not detail-routed
      - -0.374 placed; -0.612 after the tree; -1.505 at global route
