@@ -236,6 +236,41 @@ Global route of build/p11, with the setup repair's margin at 0.3 ns, routed with
 
 The total is half of build/p10c's and the estimator is gone from the list, but the worst path is worse: the cross products' token decode, operand select and multiple-of-11 sum take 8 ns in one cycle and do not repair by sizing. The next RTL step is a register stage in front of ``bmu_cross``, with the latency carried through the branch-metric unit, as was done for the estimator. The traceback's read is the SRAM's 5.5 ns access plus a mux tree of ``mux4_1`` cells, with the RAM clock pin later than the capturing flop; moving the survivor RAMs' clocks earlier than the core registers, which their write side's slack allows, is the flow-side step. build/p11 was not detail-routed in this session.
 
+build/n1: the next RTL through global route
+-------------------------------------------
+
+build/n1 runs the RTL and scripts that follow the release layout, through ``make place``, ``make cts`` and ``make grt`` at three threads: the cross-term register stage (review R35), the estimator's third multiplier stage and the interpolator's difference operands (commit 117f894), the five constant register bits of the rtl check (commit 12ce21d), the SRAM clock offsets (``sram_clock.rst``), the frozen outline as a floorplan input and chain-head delay lines with 0.4 ns more margin. Synthesis gave 97,641 logic cells and 23,531 flops in 2,517,061 um2, 52.03% of the 2479.68 um core with the SRAMs and the placement allowance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - build/p11 (commit acc0e38)
+     - release run (commit 1ec105c)
+     - build/n1
+   * - placed func setup (ns)
+     - -0.374
+     - -0.319
+     - -0.238
+   * - after the tree: setup (ns), hold buffers
+     - -0.612, 5,782
+     - n/a, 4,312
+     - -0.349, 4,026
+   * - global route: setup (ns), TNS (ns)
+     - -1.505, -66.4
+     - -1.005, -61.5
+     - -0.994, -32.5
+   * - global route: hold (ns), hold buffers
+     - -0.061, 748 (cap)
+     - -0.028, 765
+     - met, 821
+   * - chain-head delay line at scan_in[0]
+     - 6 cells, hold 0.283 ns
+     - n/a
+     - 7 cells, hold 0.756 ns
+
+The cross terms and the traceback's read are gone from the worst paths. At global route the branch-metric unit's products (``u_bmu.product_high[0][15]`` at -0.994 ns, ``product[0][32]``), the interpolator's products (``u_farrow.product5``, ``product1``, -0.64 ns) and the pilot search's sums (``u_acq.sum1_im``, ``leak_im``) lead, each a multiplier or adder tree in one cycle. After the tree's repair one ACS store flop (``g_group[13].entry[8]``) reads 5.941 ns against 5.335 ns for the latest sink after balancing, which we have not traced yet. build/n1 is not detail-routed.
+
 Design rules on build/p10c
 --------------------------
 

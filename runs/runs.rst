@@ -298,6 +298,14 @@ The runs of the closure work (``closure.rst``), with the stage reached, slow-cor
      - 0
      - n/a
      - core 2479.68 um, die 3206 um
+   * - build/n1: ``make place``, ``cts`` and ``grt`` at three threads on the RTL after release 1.0 (cross-term stage, estimator third stage, constant register bits, SRAM clock offsets, frozen outline)
+     - global route, not detail-routed
+     - -0.238 placed; -0.349 after the tree; -0.994 at global route
+     - -0.2 placed; -32.5 at global route
+     - met at global route in both modes (821 hold buffers, 59 delay-line cells)
+     - 0
+     - n/a
+     - core 2479.68 um, die 3206 um
    * - build/s1: build/p11's placement through ``make cts`` and ``make grt`` at commit 4e8f74b (SRAM clocks balanced ahead of the flops, three threads; ``sram_clock.rst``)
      - global route, not detail-routed
      - -0.612 after the tree; -1.506 at global route (traceback read +0.237, was -0.903)
