@@ -46,7 +46,9 @@ foreach run {workload idle} {
   set sum {}
   dict for {name group} $group_of {
     set power [lindex [sta::instance_power [sta::find_instance $name] $scene] 3]
-    dict incr sum $group 0
+    if {![dict exists $sum $group]} {
+      dict set sum $group 0.0
+    }
     dict set sum $group [expr {[dict get $sum $group] + $power}]
   }
   set totals($run) $sum

@@ -126,6 +126,19 @@ The third run (build/p10g, three threads, 96 minutes for the repair and its rout
 
 Func hold now holds at both corners, but the check rejects the run again, and for the same net. With the small buffers barred, the repair put ``sg13g2_dlygate4sd3_1``, a delay cell, in place of ``fanout53281`` on the ``row_shift`` broadcast (0.251 pF, 1.583 ns of slew, 1.759 ns), and another on the core reset's fan-out tree (``fanout53282``, 1.435 ns), which took 14 recovery checks in the estimator below zero. The resizer counts delay cells among its buffers. The next run bars them from the design-rule repair as well, and leaves the forwarded output ports out of the hold repair, as global route does: the last 180 of the 448 hold buffers went to ``out_valid``, which holds by about 7 ns once the fast corner is timed alone.
 
+The fourth run (build/r1e, four threads, 71 minutes for the repair and its route) started from the release run's route (commit 1ec105c) with delay cells barred from the design-rule repair as well, and the forwarded outputs out of the hold repair. It added 109 design-rule buffers of drive 4 and up, sized up 180 cells and added 99 hold buffers; 810 nets were rerouted:
+
+.. code-block:: text
+
+   slow func: setup -1.262 -> -1.514 ns, TNS -61.939 -> -23.402 ns, hold -0.124 -> 0.050 ns, slew 105 -> 17, capacitance 25 -> 7, fanout 58 -> 21
+   slow shift: setup 0.416 -> 0.659 ns, hold -0.124 -> 0.050 ns
+   fast func: setup 4.978 -> 4.923 ns, hold -0.115 -> 0.047 ns
+   fast shift: hold -0.115 -> -0.078 ns
+   FAIL slow func setup -1.514 ns, was -1.262 ns
+   FAIL route left 0 violations and 1 antenna violations
+
+This run did most of what the stage is for. TNS fell to a third, func hold holds at both corners with 0.05 ns, and the electrical misses fell by four fifths. The check still rejects it, on the worst path and on one antenna net that two repair rounds left. The worst path is the ACS store's group gate ``g_group[1].u_cg``, whose enable comes from ``write_group[3]`` through two ``or2_1`` cells. The repair put drive-4 buffers (``fanout47242``, ``fanout47236``) in front of them, so each ``or2_1`` now drives 0.29 and 0.13 pF of rerouted wire (1.50 and 1.01 ns), while the gate's clock arrives 1.7 ns before the flops'. Buffering on this net cannot win, since the enable's logic is the weak part and the gate sits at the top of its own tree. The fix belongs in the ACS store, with a registered copy of the group enable beside each group gate (item 2 of the closure plan), and the stage stays out of ``make final`` until a run passes its check. Four runs with four different causes have now been rejected, so post-route repair stays an open class with the best figure of this run.
+
 Hold readings by corner
 -----------------------
 

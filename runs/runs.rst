@@ -290,6 +290,14 @@ The runs of the closure work (``closure.rst``), with the stage reached, slow-cor
      - n/a
      - router 0, antenna 0
      - same
+   * - build/r1e: ``make eco`` on the release run's route (commit 1ec105c) with delay cells barred from the design-rule repair and the forwarded outputs out of the hold repair (commit 7007ea0)
+     - post-route repair, rejected by its check
+     - -1.514 (from -1.262)
+     - -23.4 (from -61.9)
+     - +0.050 (func, slow), +0.047 (func, fast); -0.078 (shift, fast)
+     - n/a
+     - router 0, antenna 1
+     - same
    * - build/p11: ``make place``, ``cts`` and ``grt`` at commit acc0e38 (eight threads)
      - global route, not detail-routed
      - -0.374 placed; -0.612 after the tree; -1.505 at global route
