@@ -3,7 +3,7 @@ stcpm: integration notes
 
 ``stcpm_chip`` is one flat chip: a ring of 64 pads in IHP SG13G2 around the detector core, which holds six units and seven SRAMs and runs at 115.2 MHz. The die is 3206 um square. The core is 2479.68 um square and starts 362.88 um inside each die edge, so it spans 362.88 to 2842.56 um in both directions. Every coordinate in these notes is in um from the die's lower-left corner, as in the DEF and GDS. The notes are written for chip finishing and for the board that carries the chip.
 
-The chip is not signed off.
+These notes describe release 1.0 (commit 1ec105c), whose layout and views come from one ``make signoff`` run (run record Release 1.0). The chip is not signed off.
 
 
 Pad ring and supplies
@@ -39,7 +39,7 @@ The positions count from the south end of the west and east sides and from the w
 
 The core VDD and VSS also run through every pad cell as the pad ring's own core rails. The core ring (TopMetal1 and TopMetal2, 5 um wide) is tied to those rails by short TopMetal2 stubs at nearly every pad and filler slot. Inside the ring, VDD and VSS stripes 2.2 um wide run on TopMetal1 (vertical) and TopMetal2 (horizontal) at a pitch of 75.6 um, Metal1 follow-pins feed the rows, and Metal5 stripes are used only over the SRAMs. Signals use Metal2 to Metal5, and every signal port is brought out on the Metal5 shape of its bond pad.
 
-Our static IR analysis (``make ir-report``) feeds the grid only from the five VDD and five VSS pads, through the stubs within one pad pitch of each pad, and leaves out the pad ring's rails, which could only add current paths. On build/stcpm_chip at 1.25 times the full-rate workload's power, it found a worst drop of 14.6 mV (1.22% of 1.2 V) on VDD and 14.3 mV on VSS, both in the ACS cluster in the middle of the core, against a limit of 2% (run record IR drop on the final layout).
+Our static IR analysis (``make ir-report``) feeds the grid only from the five VDD and five VSS pads, through the stubs within one pad pitch of each pad, and leaves out the pad ring's rails, which could only add current paths. On the release layout at 1.25 times the full-rate workload's power (124.6 mW), it found a worst drop of 20.3 mV (1.69% of 1.2 V) on VDD and 13.8 mV (1.15%) on VSS, against a limit of 2%; at full load the figures are 1.35% and 0.92% against 1.6% (run record Release 1.0).
 
 
 Kept-free corner
@@ -149,7 +149,7 @@ Scan
 
 Scan uses four chains from ``scan_in[3:0]`` to ``scan_out[3:0]`` on dedicated pads. In shift, ``test_mode`` and ``scan_en`` are 1, ``clk`` clocks every flop (the test clock muxes put it on the ADC and host domains), every clock gate is open, and ``rst_n`` drives every asynchronous reset directly, so it must stay high while shifting. ``adc_clk`` and ``host_clk`` are ignored in shift.
 
-On the final database of build/stcpm_chip the chains hold 5,839, 5,840, 5,839 and 5,840 flops, and ``make scan-sim`` shifts a single one and random bits through all four in exactly those lengths. Chain 0 starts with the falling-edge ADC capture flops ``q_fall[0]`` to ``q_fall[7]`` in bit order, followed by the rest of the ADC domain, the host domain and core flops, and it holds the chip's two lockup latches (``sg13g2_dllrq_1``) where it passes from one clock tree to the next. The other chains hold core flops only. No chain ends on a synchronizer's first stage.
+On the final database of release 1.0 the chains hold 5,849, 5,850, 5,850 and 5,850 flops, and ``make scan-sim`` shifts a single one and random bits through all four in exactly those lengths. Chain 0 starts with the falling-edge ADC capture flops ``q_fall[0]`` to ``q_fall[7]`` in bit order, followed by the rest of the ADC domain, the host domain and core flops, and it holds the chip's two lockup latches (``sg13g2_dllrq_1``) where it passes from one clock tree to the next. The other chains hold core flops only. No chain ends on a synchronizer's first stage.
 
 The tester must change the scan inputs in the low phase of ``clk``, after its falling edge, and strobe ``scan_out`` before the next rising edge. With the inputs applied that way each chain returns a bit after exactly its length in shift cycles, including chain 0 with its falling-edge head. ``scan_out`` is gated with ``test_mode`` and stays low in functional mode. The constraints cover shift and the functional mode only. Capture with ``scan_en`` low and ``test_mode`` high has no constraints of its own, and no test patterns are part of the hand-off. The stitching and the shift simulation are described in the run record Scan chains and netlist simulations.
 
@@ -205,4 +205,4 @@ Some figures rest on the kit's SRAM models, which are abstract or typical only, 
 Open items
 ----------
 
-The open items and their figures are kept in one place, the open list of the README, with each miss also in ``signoff/pending``. For integration the items that matter most are the routed timing of the final layout, the core-domain skew, idle power and the DRC around the SRAMs. The layout described here is build/stcpm_chip, made from the routed build/p10c with the netlist of commit 7408028. Its power figures are in the run record Power, skew and clock gating before routing (Final layout of build/stcpm_chip), where idle standard-cell power reads 22.5% of full load against the limit of 20%.
+The open items and their figures are kept in one place, the open list of the README, with each miss also in ``signoff/pending``. For integration the items that matter most are the routed timing of the final layout (func setup -1.298 ns at the slow corner, hold -0.12 ns at every corner), the register clock at the shift ports (2.0 ns from the mean on the falling-edge ADC flops, against 1.2 ns), the core-domain skew (1.137 ns against 0.6 ns) and idle power (21.9% of full load against 20%). The layout described here is the final database of release 1.0, built from commit 1ec105c (run record Release 1.0).

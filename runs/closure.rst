@@ -184,6 +184,8 @@ The landing check now stops after global placement, legalized without timing rep
    SIGNOFF PARTIAL stcpm_chip (not signed off): 4 passed; not applicable: placement; ...
    rc 0 elapsed 989 s
 
+A third rehearsal, of commit 9120cd4 with the RTL after release 1.0 (cross-term stage, the estimator's third multiplier stage, the constant register bits) and the frozen outline as a floorplan input, passed in 1,027 s: 97,641 logic cells, the mutant check passed, and the floorplan check passed on the placed database with the known bad floorplan failing it.
+
 build/p11: the merged RTL through placement, tree and global route
 --------------------------------------------------------------------
 

@@ -63,6 +63,20 @@ The first VSS run wrote its sources at 1.2 V and reported a drop of 100%. Ground
 
 ``set_pdnsim_inst_power`` does not replace the power that the timer gives an instance in this OpenROAD build, but adds to it. In a trial on VDD with the tool's default activity, setting every cell and SRAM to 0 W left the drop at 11.4 mV, while the tool's "Total power" line fell from 280 mW to 17.6 mW. The 1.25x run therefore sets a quarter of each instance's power, and the script checks that the drop scales by 1.25 (1.2499 on VDD, 1.2500 on VSS). The "Total power" line of the 1.25x run is wrong for the same reason, so the report gives its own total.
 
+Release 1.0
+-----------
+
+``make ir-report`` in the release run (commit 1ec105c, ``release.rst``), on its final database with the typical SPEF and the workload's activity:
+
+.. code-block:: text
+
+   IR VDD 1.00x: power 99.67 mW, worst drop 16.25 mV (1.354% of 1.2 V, limit 1.6%) at (2036.16, 1561.14) um, FILLER_316_3482/VDD on Metal1; tool worst 16.20 mV PASS
+   IR VDD 1.25x: power 124.58 mW, worst drop 20.31 mV (1.693% of 1.2 V, limit 2.0%) at (2036.16, 1561.14) um, FILLER_316_3482/VDD on Metal1; tool worst 20.30 mV PASS
+   IR VSS 1.00x: power 99.67 mW, worst drop 11.02 mV (0.918% of 1.2 V, limit 1.6%) at (1764.24, 869.40) um, FILLER_134_2919/VSS on Metal1; tool worst 11.00 mV PASS
+   IR VSS 1.25x: power 124.58 mW, worst drop 13.77 mV (1.148% of 1.2 V, limit 2.0%) at (1764.24, 869.40) um, FILLER_134_2919/VSS on Metal1; tool worst 13.80 mV PASS
+
+Both rails pass. The VDD drop is 0.48 points above build/p10c's at 1.25 times full load, for 6% more power, and its worst point moved from the middle of the core to (2036, 1561) um, beside the south-west corner of the survivor RAM column. We have not yet looked at the grid there.
+
 Not checked
 -----------
 

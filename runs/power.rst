@@ -255,6 +255,68 @@ The idle window used to run from 20 us to 300 us. A probe of the RTL bench with 
 
 The difference is what 21 us at the off state's 2.3 mW in place of 21.1 mW takes from a 280 us average, so the earlier idle figures of this record read low by about the same share. With the new windows ``make power-bad`` still fails as it must, on idle at 445.3% and quarter rate at 141.0% of full load.
 
+Release run: power by unit
+--------------------------
+
+``make power`` in the release run (commit 1ec105c, ``runs/release.rst``) read, on the final database with the typical SPEF:
+
+.. code-block:: text
+
+   run          cells (mW)  SRAM (mW)  pads (mW) total (mW)  cells/full  SRAM/full  annotated
+   workload         95.171      0.546      3.946     99.663       1.000      1.000     100.0%
+   idle             20.864      0.026      3.666     24.556       0.219      0.048     100.0%
+   quarter          29.779      0.086      3.717     33.581       0.313      0.157     100.0%
+   off               2.311      0.011      3.745      6.067       0.024      0.019     100.0%
+   FAIL idle standard-cell power is 21.9% of full load, at most 20% allowed
+
+To see where idle goes, ``make power-units`` (``flow/power_units.tcl``) sums each cell's power by unit from the same activity, netlist and SPEF. Every cell with an output in the clock network counts as tree, and cells whose names carry no unit (repair and hold buffers, ties) count as other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - full load (mW)
+     - idle (mW)
+     - idle / full
+   * - clock tree
+     - 24.909
+     - 8.417
+     - 0.338
+   * - capture
+     - 3.692
+     - 2.849
+     - 0.772
+   * - channel estimation
+     - 1.601
+     - 6.708
+     - 4.191
+   * - branch metrics
+     - 14.888
+     - 0.011
+     - 0.001
+   * - ACS array
+     - 20.746
+     - 0.011
+     - 0.001
+   * - survivor memory
+     - 0.258
+     - 0.001
+     - 0.002
+   * - control
+     - 0.251
+     - 0.225
+     - 0.898
+   * - other
+     - 28.832
+     - 2.643
+     - 0.092
+   * - total
+     - 95.176
+     - 20.865
+     - 0.219
+
+The trellis units are stopped in idle as planned. The estimator draws four times more in idle than at full load: in acquisition its pilot search works on every live sample, while in tracking the estimator works only around the pilots. Its register groups are already behind their own gates (hold, line, sample, result and scaled), so the next step is to find which of them and which combinational cones carry the 6.7 mW, for example by summing the same figures by register group. The tree draws a third of its full-load power, because it runs up to the unit gates and through the open gates of capture and estimation. The limit needs 1.9 mW less.
+
 Not done
 --------
 

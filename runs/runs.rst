@@ -256,7 +256,15 @@ The runs of the closure work (``closure.rst``), with the stage reached, slow-cor
      - -152
      - -0.276 (shift, slow); -0.076 (func, fast)
      - 0
-     - router 0; decks: 0 counted markers in all but one rule set, 866 Pad.fR (not counted); no verdict
+     - router 0; decks: 0 counted markers in every rule set, extra rule sets included, 866 Pad.fR (not counted); drc passes
+     - core 2479.68 um, die 3206 um
+   * - release 1.0: ``make signoff`` from a clean clone of commit 1ec105c, flow at 12 threads (``release.rst``)
+     - GDS, hand-off views, full sign-off (SIGNOFF FAIL: 25 pass, clocks fails, rtl, slack and electrical open)
+     - -1.298 (-1.005 at global route)
+     - -69.85
+     - -0.121 (func and shift, fast); -0.118 (slow)
+     - 0
+     - router 0, antenna 0; drc passes with the main rules and density
      - core 2479.68 um, die 3206 um
    * - build/p10e: ``make eco`` on build/p10c's route (commit bd85e8b)
      - post-route repair, rejected by its check

@@ -4,35 +4,29 @@ stcpm is the detector chip of a dual-transmitter telemetry receiver. It takes 8-
 
 ![routed chip](runs/layout.png)
 
-The routed chip (build/p10c finished as build/stcpm_chip, `make picture`): survivor RAMs on the east edge below the kept-free corner, sample buffers and gain RAM in the south-west, the signal pads on the open core edges and the supply pads in front of the SRAMs and the corner.
+The routed chip of release 1.0 (`make picture`): survivor RAMs on the east edge below the kept-free corner, sample buffers and gain RAM in the south-west, the signal pads on the open core edges and the supply pads in front of the SRAMs and the corner.
 
 ## Status
 
-The chip is not signed off. The latest complete layout is build/p10c: the netlist of commit 7408028, its tree and global route of commits 9f7fdf6 and a753de1, routed with no router violation and no antenna net, and finished to GDS, SPEF and timing views by the scripts of commit 345939f (build/stcpm_chip). `signoff run` was run on it in three parts, because the first full run was killed by the kernel's out-of-memory handler: build/signoff_p10c (killed after 16 checks), build/signoff_p10c_b (the remaining checks except drc, four cores) and build/signoff_p10c_drc (drc alone). The figures, the causes read from the paths and the fixes are in `runs/closure.rst`; the runs are in `runs/runs.rst`.
+Release 1.0 is commit 1ec105c, built from a clean clone by one `make signoff` run (`runs/release.rst`). The chip is not signed off: the run ended SIGNOFF FAIL, with 25 checks passed, clocks failed, and rtl, slack and electrical open. The figures below come from that run unless another run is named, and `runs/signoff.csv` holds what its `--record` wrote.
 
-On build/p10c, 23 checks pass, among them bench, coverage, equiv, gatesim, structure, crossings (after the fix of commit fc55458), clocks (the shift port skew of review R31 is met), placement, routing, antenna, grid, ir, power and lvs. Open:
+Closed in release 1.0:
+- in the sign-off command: lock, design, size, structure, equiv, bench, crossings, antenna, coverage, grid, placement, parasitics, corners, exceptions, constrained, sdc, power, macros, ir, routing, gatesim, mutants, drc, lvs and goals;
+- our scripts: the floorplan check, scan shift through all four chains (5,849 to 5,850 flops, two lockup latches), the four-state reset simulation, 99.69% of flops behind clock gates, IR drop of 1.693% (VDD) and 1.148% (VSS) at 1.25 times full load against 2%, and 1.354% and 0.918% at full load against 1.6%;
+- DRC with the main rules and density on the release GDS; the kit's extra rule sets, left out of `make signoff` because they take about four hours on this die (a release above 10,000 cells leaves them out too), last ran on build/p10c with no marker; the 866 Pad.fR markers inside the kit's pad cells are recommended rules that the check does not count;
+- the landing check: a rehearsal of `.ci/run` on a clean clone with an empty HOME passed in 1,027 s at commit 9120cd4 (the RTL after the release), and mutants reach the bar there.
 
-- slack: func setup -1.273 ns at the slow corner on 459 endpoints (TNS -152 ns), led by the channel-estimation unit's multiplier and the ACS store's group-gate enables; hold -0.083 ns (slow), -0.063 ns (typical) and -0.076 ns (fast) in func on 11 to 59 scan inputs, and -0.276 ns in shift at the head of chain 0;
-- electrical: 58 slew and 45 capacitance misses at the slow corner, 25 capacitance misses at the typical corner on survivor-RAM data outputs (111.6 fF against 64 fF);
-- rtl: 25 of 23,342 registers differ from the RTL (2,669 on build/p4), all from two register bits held at 1 whose flops synthesis drops, which commit 12ce21d makes constants (`runs/rtl_points.rst`);
-- drc: passes with no counted marker in every deck, the six extra rule sets and the wells included (build/signoff_p10c_drc, 14,203 s); the 866 Pad.fR markers inside the kit's pad cells are recommended rules that the check does not count. `make signoff` runs the main rules and density only, as a release does above 10,000 cells, since the extra rule sets take about four hours on this die;
-- known functional weaknesses: the detector's floor of about 0.7% block errors at high SNR (design plan, Performance; review R20), and acquisition can put transmitter 2 on the grid point beyond its start, from which the timing loop needs more than the long case's four intervals to pull in, so the bench's long and noisy cases accept the model's decisions for each start (`model/gen_vectors.py`);
-- our own scripts: core-domain skew 1.193 ns against 0.6 ns, idle power 22.5% against 20% (over a window now wholly in acquisition, `runs/power.rst`); quarter rate 31.7%, IR drop 1.217% (VDD) and 1.192% (VSS) at 1.25 times full load against 2%, scan shift and the four-state simulation pass.
+Open in release 1.0, each in `signoff/pending` with its figure:
+- slack: func setup -1.298 ns at the slow corner on 250 endpoints (TNS -69.85 ns, against -1.273 ns and -152 ns on build/p10c), led by the ACS store's group-gate enables, the ACS read network and the traceback's read; hold -0.114 to -0.121 ns at every corner and mode on 2 to 19 endpoints;
+- electrical: 108 slew and 25 capacitance misses at the slow corner, 1 slew and 12 capacitance misses at the typical corner;
+- clocks: the register clock at the shift ports lies up to 2.002 ns from the mean (limit 1.2 ns) on the falling-edge ADC flops, whose domain's tree came out late and spread in this layout; the check passed on build/p10c;
+- rtl: 39 of 23,364 registers differ from the RTL, 25 of them fixed in the RTL since (commit 12ce21d, `runs/rtl_points.rst`) and 14 not yet traced;
+- our scripts: core-domain skew 1.137 ns against 0.6 ns, idle power 21.9% against 20% (the clock tree and the estimator's pilot search carry most of it, `runs/power.rst`); quarter rate 31.3% is within its limit;
+- post-route repair: `make eco` is a stage, but none of its four runs passed its own check, so the final database is the unrepaired route; the fourth (build/r1e, on the release route) took TNS from -61.9 to -23.4 ns, met func hold and cleared four fifths of the electrical misses, but the ACS group-gate enable lost 0.25 ns and one antenna net was left (`runs/closure.rst`).
 
-Since build/p10c, the RTL pipelines the channel-estimation unit (review R33, placed func +0.032 ns against -0.371 ns), puts local clock gates on the correlator's spread gated nets (one gate per table column, staging column and pipeline section), and fixes a rate request that a second rate packet could leave pending forever (review R32). The flow buffers every SRAM data output in placement, repairs setup at global route with a margin of 0.3 ns measured on build/p10c, and has the post-route repair as a stage (`make eco`), whose two runs on build/p10c were rejected by its own check: they cleared most electrical misses and the fast corner's func hold, but the design-rule repair's small buffers lost 0.2 to 0.4 ns of setup, on the traceback's read and then on the ACS array's broadcast nets. build/p11 carries all of these but the last gate revision (RTL of commit acc0e38) through placement, tree and global route: the latest register before balance moved from 6.19 to 5.69 ns, the tree stage needed 5,782 hold buffers against 7,825, and global route ended with no overflow at -1.505 ns and TNS -66.4 ns against -1.134 ns and -124.7 ns on build/p10c. The worst paths are now the branch-metric unit's cross products, which have since taken a register stage like the estimator's (review R35), and the traceback's read of the survivor RAMs. build/p11 is not detail-routed yet (`runs/closure.rst`).
+Known functional weaknesses: the detector's floor of about 0.7% block errors at high SNR (design plan, Performance; review R20), and acquisition can put transmitter 2 on the grid point beyond its start, from which the timing loop needs more than the long case's four intervals to pull in, so the bench's long and noisy cases accept the model's decisions for each start (`model/gen_vectors.py`).
 
-Closed:
-- specification, interface, integration notes and review table (`doc/`), reference model with bench vectors;
-- every unit at full size with N = 2 ACS units (`runs/cell_count.rst`); 97,694 logic cells at commit f283521, inside the planned size of 196,000, in the frozen outline;
-- the chip bench: all 12 runs pass on the RTL, the synthesized and the final netlist, with the checks of no SRAM enable in idle (review R30) and a test-mode stay; coverage 98.89% of lines and 98.48% of branches;
-- scan: four chains of 5,839 to 5,840 flops with two lockup latches, shifted through on the final database (`make scan-sim`, `runs/scan.rst`); the four-state reset simulation passes there too;
-- floorplan: core 2479.68 um, die 3206 um (10,278,436 um2, the die-area goal), kept-free corner 6.03%, signal pads only in front of open core edge, rows 4 um from every SRAM and back-to-back SRAMs 4 um apart (`make check-floorplan`);
-- global route with no overflow, detailed route with no violation and no antenna net, GDS with seal ring and fill that meets the density rules (build/p10c);
-- LVS, IR drop and the power grid on build/p10c; the pad list of 64 pads (`doc/interface.rst`, `runs/handoff.rst`);
-- shift port skew within 1.2 ns of the mean (review R31);
-- 99.69% of flops behind clock gates;
-- mutants: 26 of 30 on the RTL of commit bfa83c2 (`runs/mutants.rst`);
-- the landing check: rehearsals of `.ci/run` on clean clones with an empty HOME passed in 989 s (commit acc0e38) and 1,161 s (commit f283521) under load (`runs/closure.rst`).
+After the release, main carries RTL and flow changes that are not in a routed layout yet: the cross-term register stage (review R35), the estimator's third multiplier stage, the five constant register bits of the rtl points, the SRAM clocks 1.1 ns (survivor RAMs) and 0.7 ns (gain RAM) ahead of the flops for their read paths (`runs/sram_clock.rst`), the frozen outline as a floorplan input, longer chain-head delay lines and the fourth post-route repair's rules. Through global route (build/n1) they read -0.994 ns with TNS -32.5 ns and hold met in both modes, against -1.005 ns and -61.5 ns for the release run at the same stage (`runs/closure.rst`). The SRAM clock offsets count against the core-domain skew as `make clock-report` measures it today; whether the 0.6 ns limit should hold over the SRAM clock pins as well is open.
 
 ## RTL freeze
 
@@ -40,33 +34,34 @@ The RTL is frozen at commit e82efb7, the RTL of build/p2 and build/r2. At 52% ut
 
 ## Targets and results
 
-Figures of build/p10c come from its sign-off runs and our scripts on its final database (see Status); the later runs are named where they appear.
+Figures come from the release 1.0 run (commit 1ec105c, `runs/release.rst`): its sign-off run (build/signoff_full of that clone) and our scripts on its final database with the hand-off SPEF. Other runs are named where they appear.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115.2 MHz (8.68 ns), slow corner with OCV | func setup -1.273 ns, 459 endpoints, TNS -152 ns on build/p10c (-5.55 ns on build/p4); build/p11 at global route -1.505 ns, TNS -66.4 ns (placed -0.374 ns) | build/signoff_p10c_b; build/p11 stage reports (`runs/closure.rst`) |
-| placed timing | within 5% of the period (-0.43 ns) in both modes | func +0.032 ns (TNS 0), shift +1.293 ns at commit f790686; func -0.374 ns (TNS -1.1 ns), shift met in build/p11 (commit acc0e38) | `make place` (`runs/estimator_timing.rst`, `runs/closure.rst`) |
-| scan shift | 25 MHz | setup met in every corner | build/signoff_p10c_b |
-| hold | every corner | func -0.083 ns (slow), -0.063 ns (typical), -0.076 ns (fast); shift -0.276 ns (slow) at the head of chain 0 | build/signoff_p10c_b |
+| core clock | 115.2 MHz (8.68 ns), slow corner with OCV | func setup -1.298 ns, 250 endpoints, TNS -69.85 ns (build/p10c: -1.273 ns, TNS -152 ns); the RTL after the release reads -0.994 ns, TNS -32.5 ns at global route (build/n1) | release run; build/n1 (`runs/closure.rst`) |
+| placed timing | within 5% of the period (-0.43 ns) in both modes | func -0.319 ns after the last placement repair round; build/n1 -0.238 ns, shift met | release run; build/n1 |
+| scan shift | 25 MHz | setup met at every corner | release run |
+| hold | every corner | func -0.118 ns (slow), -0.114 ns (typical), -0.121 ns (fast); shift the same, on 2 to 19 endpoints | release run |
 | ACS units N | 2 to 8 | 2 (FIGURE acs_units 2) | bench `+test=workload` |
 | cycles per trellis step | at most 64/N + 8 = 40 | 40 (FIGURE symbol_cycles 40) | bench `+test=workload` |
 | throughput 2000 / (period x C) | at least 5.76 Mbit/s | 5.76 Mbit/s by the formula; a step carries 4 bits, so the trellis capacity is 11.5 Mbit/s and the channel rate at SPS = 2 is 9.6 Mbit/s (payload 8.47 Mbit/s at D = 256, P = 34) | bench `+test=workload` |
-| planned size | 196,000 cells (the first synthesis, 97,594, twice), at most 1.5 times that | 97,694 logic cells at commit f283521 (96,991 at acc0e38, 97,594 in build/p10c) | landing-check rehearsals; size check of build/signoff_p10c |
+| planned size | 196,000 cells (the first synthesis, 97,594, twice), at most 1.5 times that | 97,694 logic cells; 97,641 after the release (commit 9120cd4) | size check of the release run; landing-check rehearsal |
 | die area | at most 10,278,436 um2 | 3206 x 3206 um, 10,278,436 um2 | floorplan |
-| core utilization | 52% | 52.38% at global placement, core 2479.68 um | build/p10 |
+| core utilization | 52% | within 52 +- 2% on the placed database, core 2479.68 um; 52.03% expected from the cells after the release | `make check-floorplan` in the release run; floorplan of build/n1 |
 | kept-free corner | 6% of the core | 6.03%, hard blockage, outline (2233.98, 2233.98) to (2842.56, 2842.56) um | `make check-floorplan`; `doc/integration.rst` |
-| skew in the core domain | 0.6 ns | 1.193 ns on the routed layout (slow SPEF); 0.525 ns after the tree | `make clock-report` on build/p10c |
-| flops behind clock gates | at least 95% | 99.69% (23,293 of 23,365) | `make clock-report` on build/p10c |
+| skew in the core domain | 0.6 ns | 1.137 ns on the routed layout (slow SPEF); 0.616 ns over the flops after the tree | `make clock-report` in the release run |
+| register clock at the shift ports | within 1.2 ns of the mean | 2.002 ns (slow), 1.348 ns (typical) at the falling-edge ADC flops; passed on build/p10c | release run |
+| flops behind clock gates | at least 95% | 99.69% (23,334 of 23,406) | `make clock-report` in the release run |
 | SRAM enable in idle | none | none in the 12 bench runs (simulation check in `stcpm_core`, seen to fail on a bad copy) | `make bench`, `make sram-idle-bad` (`runs/bench.rst`) |
-| idle power | at most 20% of full load | 22.5% (21.12 of 94.02 mW, typical SPEF, window wholly in acquisition) | `make power` on build/p10c (`runs/power.rst`) |
-| quarter-rate power | at most 40% of full load | 31.7%; sample-rate share C = -0.136; off 2.5% | `make power` on build/p10c |
-| routing | no overflow, Metal1 to Metal5 | no global-route overflow, detailed route with no violation and no antenna net; routing and antenna pass | build/p10c; build/signoff_p10c |
-| IR drop | 2% at 1.25 times full load (1.6% at full load) | VDD 0.974% and 1.217%, VSS 0.954% and 1.192% at 1.0 and 1.25 times, fed at the pads; ir passes | `make ir-report` (`runs/ir.rst`); build/signoff_p10c_b |
-| density | the kit's density rules | no marker (Activ 39.17%, Metal2 37.51%, Metal5 54.51%) | `make gds` on build/p10c |
-| scan chains | four, balanced | chains of 5,839 to 5,840 flops shift through, scan_out low in func | `make scan-sim` on build/p10c's final database |
-| control outputs after reset | never unknown | every output known | `make xprop-sim` on build/p10c's final database |
-| DRC, LVS | no marker, every pin on its net | both pass; DRC with no counted marker in any deck, extra rule sets included (wells 0, against 219 wells faults on build/p4); 866 Pad.fR markers inside the kit's pad cells, which are recommended rules and not counted | build/signoff_p10c_b, build/signoff_p10c_drc (`runs/closure.rst`) |
-| mutants | at least 26 of 30 | 26 of 30 on the RTL of commit bfa83c2 (25 of 30 on build/p10c's RTL) | landing-check rehearsal; build/signoff_p10c_b (`runs/mutants.rst`) |
+| idle power | at most 20% of full load | 21.9% (20.864 of 95.171 mW, typical SPEF, window wholly in acquisition) | `make power` in the release run (`runs/power.rst`) |
+| quarter-rate power | at most 40% of full load | 31.3%; sample-rate share C = -0.135; off 2.4% | `make power` in the release run |
+| routing | no overflow, Metal1 to Metal5 | no global-route overflow, detailed route with no violation and no antenna net after three repair rounds; routing and antenna pass | release run |
+| IR drop | 2% at 1.25 times full load (1.6% at full load) | VDD 1.354% and 1.693%, VSS 0.918% and 1.148% at 1.0 and 1.25 times, fed at the pads; ir passes | `make ir-report` in the release run (`runs/ir.rst`) |
+| density | the kit's density rules | no marker (Activ 39.14%, Metal2 37.52%, Metal5 54.50%) | `make gds` in the release run |
+| scan chains | four, balanced | chains of 5,849 to 5,850 flops shift through, scan_out low in func | `make scan-sim` in the release run |
+| control outputs after reset | never unknown | every output known | `make xprop-sim` in the release run |
+| DRC, LVS | no marker, every pin on its net | DRC passes with the main rules and density; LVS passes (24 of 24 items); the extra rule sets passed on build/p10c; 866 Pad.fR markers inside the kit's pad cells, which are recommended rules and not counted | release run; build/signoff_p10c_drc (`runs/closure.rst`) |
+| mutants | at least 26 of 30 | 26 of 30 caught (four survivors, one more proved equivalent), 18 of 20 in the control draw | release run; the check passes in the landing-check rehearsal of commit 9120cd4 |
 
 ## Documents
 
@@ -90,11 +85,11 @@ The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$
 | `make place` | synthesis, floorplan and placement in `build/flow/`, with placed timing in both modes |
 | `make cts`, `make grt`, `make route` | clock tree with leaf splitting and latency balance, global route with design-rule, setup and hold repair on its own parasitics (hold in both modes), and detailed route on the placed database (`flow/Makefile.route.inc`) |
 | `make final`, `make gds`, `make handoff`, `make picture` | final database, GDS with seal ring and fill, hand-off views, layout picture (`flow/Makefile.finish.inc`) |
-| `make eco`, `make eco-check-bad` | post-route repair on extracted parasitics as a stage on `5_route.odb`, timed one corner and mode a session before and after, and rejected by `flow/eco_check.py` if setup or electrical misses end worse or the route is not clean; the check once on a recorded bad case. Its runs on build/p10c (build/p10e, build/p10f) were rejected, so `make final` still takes `5_route.odb` (`runs/closure.rst`) |
+| `make eco`, `make eco-check-bad` | post-route repair on extracted parasitics as a stage on `5_route.odb`, timed one corner and mode a session before and after, and rejected by `flow/eco_check.py` if setup or electrical misses end worse or the route is not clean; the check once on a recorded bad case. Its runs on build/p10c (build/p10e, build/p10f, build/p10g) and on the release route (build/r1e) were rejected, so `make final` still takes `5_route.odb` (`runs/closure.rst`) |
 | `make scan-sim`, `make xprop-sim` | scan shift through every chain and the four-state reset simulation on a netlist, each with its bad-input run (`tests/Makefile.inc`) |
-| `make power`, `make clock-report` | power at idle, quarter and full rate, core-domain skew and the gated-flop share (`flow/Makefile.report.inc`) |
+| `make power`, `make power-units`, `make clock-report` | power at idle, quarter and full rate, the same split by unit and clock tree, core-domain skew and the gated-flop share (`flow/Makefile.report.inc`) |
 | `make ir-report`, `make pad-list`, `make pad-table` | static IR drop of both rails at 1.0 and 1.25 times full load fed at the pads, the pad list from the final database and its table in `doc/interface.rst`, each with a bad-input run (`ir-report-bad`, `pad-list-bad`) |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff run` in full and the scripts above |
+| `make signoff` | everything from a clean checkout to GDS with the flow at 12 threads, then `signoff run --record` in full on four cores (the kit's extra DRC rule sets left out) with the scripts above beside it; it took 5 h 8 min for release 1.0 |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets, and shows it fails on a broken floorplan |
 | `make sram-idle-bad` | the bench's idle SRAM check on a copy of the RTL with every SRAM chip enable held high, which must fail (`runs/bench.rst`) |
 | `make unit-chest`, `make unit-chest-bad` | the channel-estimation unit bench with its bound on the estimation time, and the same bench with the bound one cycle short, which must fail (`tests/Makefile.inc`) |
