@@ -156,6 +156,8 @@ Channel estimation
 
 Acquisition correlates every SPS/2-th live sample with sign-quantized copies of the 64 pilot reference samples after the run-in, for each transmitter. A pilot is found when the transmitter-1 correlation peaks above the threshold register times the measured input power and stays the largest for four more grid points (found when 49 |C1| >= T x S, with S the power sum over the window). Transmitter 2 takes its largest correlation within four grid points of that peak, after transmitter 1's leakage into it, (57 - 47j)/1024 of C1, has been removed. At the workload's levels the pilot peaks sit at 1.15 times the reset threshold at worst, random data at 0.86 and noise at 0.69. The peak positions give each transmitter's integer sample offset. Acquisition uses no SRAM.
 
+At some starts the largest transmitter-2 correlation falls on the grid point beyond the true start. The timing loop then needs more than four pilot intervals to pull transmitter 2 in, so the bench's long and noisy cases check the chip against the model's decisions from the same start rather than against the sent bits. This is a known weakness of release 1.0.
+
 In tracking, the pilot pass gives for each transmitter the correlation C_t of the interpolated pilot samples (after the run-in) with the pilot reference, and the correlation D_t with the reference's time derivative. The gain estimate is g_t = C_t / E, with E the reference energy, and the timing error is Re{conj(C_t) D_t}, which is proportional to the timing offset because the reference has constant envelope.
 
 The estimate of pilot k carries the phase state that the data before it accumulated, g e^(j pi theta_k / 16). The step theta_(k+1) - theta_k has a known parity, so it lies on a grid of pi/8. The estimator subtracts the predicted channel drift (a first-order average of the last residuals) from the measured step, rounds to that grid, removes the rounded step from the newer gain and keeps the residual. The rounded step also fixes the end state of interval k for the traceback. With P = 34 and Es/N0 = 20 dB per transmitter the step has a deviation of 0.019 rad against a rounding margin of pi/16, so rounding errors are far below 1e-6 per interval. The first step after acquisition has no prediction, so the drift over one interval must stay inside pi/16 by itself. A step rounded to the wrong point is never corrected, because the predictor then learns the drift minus pi/8. We therefore state the residual frequency offset limit with a factor of two in hand, 0.5 / (32 (D + P) T): 259 Hz at SPS = 2, D = 256, P = 34, and 78 Hz at D = 922. The model slipped in three of five runs at 400 Hz with D = 256 and in none at 300 Hz.
