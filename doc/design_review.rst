@@ -187,3 +187,18 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - the cross unit registers its operand and forms the multiples 3 and 11 from that register a cycle later (34 flops), and the kappa products move one stage earlier, so the X rows still meet the L sums at the same stage and the tables and the unit's latency are unchanged; 97,483 logic cells and 2,511,004 um2 of cells in the frozen outline
      - ``make unit`` at N = 2, 4 and 8, with a cycle trace of the unit bench that matches the RTL before on every output; all 12 chip bench runs, whose output matches the RTL before; unit synthesis (run record "Cross-term setup paths"); global route of the next layout
+   * - R36
+     - the survivor RAMs are clocked with the flops, so the traceback's read (5.5 ns access, then three ``mux4_1`` and a ``mux2_1``) misses by 0.903 ns at global route of build/p11, with the RAM's clock pin 0.82 ns after the capturing flop's
+     - serious
+     - the tree stage balances the survivor RAMs 1.1 ns and the gain RAM 0.7 ns ahead of the flops, half the gap between each RAM's input-side and read slack; the sample buffers have no slack to trade and stay with the flops
+     - tree and global route of build/s1 (traceback read +0.237 ns) and build/n1 (run records "SRAM clock offsets" and "Closure runs"); routed timing of the next layout
+   * - R37
+     - in release 1.0 the register clock at the shift ports lies up to 2.002 ns from the mean (limit 1.2 ns) at the falling-edge ADC flops: in shift the ADC domain's tree reaches its port registers from 5.41 to 7.56 ns against a core mean of 5.14 ns, and the tree stage can only delay an early test clock input
+     - serious
+     - none yet; the ADC domain's own tree must be balanced and brought ahead of the core mean, so that the delay at the test clock input can centre it
+     - clocks check of release 1.0 (run record "Release 1.0"), where it fails
+   * - R38
+     - the rtl check reports 25 registers of build/p10c whose next states differ from the RTL: two register bits hold 1 for every input (a carry of ACS unit 1 and a turn bit of the pilot search), synthesis drops their flops even under keep, and the check has nothing to pair them with
+     - minor
+     - commit 12ce21d makes those bits, and three more held at one value, constants in the RTL with unchanged function; release 1.0 shows 14 more points in the timing loop's error terms and the pilot search's square operand, not yet traced
+     - synthesis of commit 12ce21d (run record "Register points of the rtl check"); all 12 chip bench runs; rtl check of the next layout
