@@ -154,7 +154,7 @@ The timing loop of each transmitter is a PI filter on the timing error that the 
 Channel estimation
 ~~~~~~~~~~~~~~~~~~
 
-Acquisition correlates every SPS/2-th live sample with sign-quantized copies of the 64 pilot reference samples after the run-in, for each transmitter. A pilot is found when the transmitter-1 correlation peaks above the threshold register times the measured input power and stays the largest for four more grid points (found when 49 |C1| >= T x S, with S the power sum over the window). Transmitter 2 takes its largest correlation within four grid points of that peak, after transmitter 1's leakage into it, (57 - 47j)/1024 of C1, has been removed. At the workload's levels the pilot peaks sit at 1.15 times the reset threshold at worst, random data at 0.86 and noise at 0.69. The peak positions give each transmitter's integer sample offset. Acquisition uses no SRAM.
+Acquisition correlates every SPS/2-th live sample with sign-quantized copies of the 64 pilot reference samples after the run-in, for each transmitter. A pilot is found when the transmitter-1 correlation peaks above the threshold register times the measured input power and stays the largest for four more grid points (found when ``49 |C1| >= T x S``, with S the power sum over the window). Transmitter 2 takes its largest correlation within four grid points of that peak, after transmitter 1's leakage into it, (57 - 47j)/1024 of C1, has been removed. At the workload's levels the pilot peaks sit at 1.15 times the reset threshold at worst, random data at 0.86 and noise at 0.69. The peak positions give each transmitter's integer sample offset. Acquisition uses no SRAM.
 
 At some starts the largest transmitter-2 correlation falls on the grid point beyond the true start. The timing loop then needs more than four pilot intervals to pull transmitter 2 in, so the bench's long and noisy cases check the chip against the model's decisions from the same start rather than against the sent bits. This is a known weakness of release 1.0.
 
