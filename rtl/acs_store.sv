@@ -23,8 +23,7 @@ module acs_store #(
   input  logic [2:0]             row_shift,
   input  logic [2:0]             column_shift,
   output logic [7:0][7:0][15:0]  rotated,
-  input  logic                   write_enable,
-  input  logic [GROUP_BITS-1:0]  write_group,
+  input  logic [GROUPS-1:0]      write_select,
   input  logic [N-1:0][15:0]     write_data
 );
 
@@ -33,15 +32,12 @@ module acs_store #(
 
   // write bank, one clock gate per group
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
-    logic               enable;
     logic               gclk;
     logic [N-1:0][15:0] entry;
 
-    assign enable = write_enable && (write_group == GROUP_BITS'(group));
-
     stcpm_clkgate u_cg (
       .clk         (clk),
-      .enable      (enable),
+      .enable      (write_select[group]),
       .test_enable (test_mode),
       .gclk        (gclk)
     );
@@ -58,7 +54,7 @@ module acs_store #(
   logic               last_write;
   logic [N-1:0][15:0] last_entry;
 
-  assign last_write = write_enable && (write_group == GROUP_BITS'(GROUPS - 1));
+  assign last_write = write_select[GROUPS-1];
   assign last_entry = last_write ? write_data : write_word[63 -: N];
 
   stcpm_clkgate u_read_cg (

@@ -171,6 +171,7 @@ module acs_top
   // metric store
   logic [7:0][7:0][15:0] rotated;
   logic [GROUP_BITS-1:0] write_group;
+  logic [GROUPS-1:0]     write_select;
   logic [N-1:0][15:0]    write_data;
 
   // Read selects for the next cycle, so that the network's selects come
@@ -219,8 +220,7 @@ module acs_top
     .row_shift    (row_shift),
     .column_shift (column_shift),
     .rotated      (rotated),
-    .write_enable (valid[8]),
-    .write_group  (write_group),
+    .write_select (write_select),
     .write_data   (write_data)
   );
 
@@ -309,6 +309,22 @@ module acs_top
       write_group <= '0;
     end else if (valid[8]) begin
       write_group <= write_group + 1'b1;
+    end
+  end
+
+  // Group write selects, one-hot and registered a cycle ahead: each group's
+  // clock gate then takes its enable from one flop, since the gates' clocks
+  // arrive well ahead of the flops' and a decoded, widely fanned enable
+  // missed setup. write_select[g] equals valid[8] && write_group == g.
+  logic [GROUP_BITS-1:0] next_write_group;
+
+  assign next_write_group = valid[8] ? write_group + 1'b1 : write_group;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_select <= '0;
+    end else begin
+      write_select <= valid[7] ? GROUPS'(1) << next_write_group : '0;
     end
   end
 

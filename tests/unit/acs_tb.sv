@@ -117,6 +117,13 @@ module acs_tb
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+
+    // registered group selects against the write counter they stand for
+    if (dut.write_select !== (dut.valid[8] ? (64 / N)'(1) << dut.write_group : '0)) begin
+      $display("ERROR cycle %0d: group select %b, write group %0d, write valid %b", cycle, dut.write_select, dut.write_group, dut.valid[8]);
+      errors++;
+    end
+
     if (tab_take) begin
       if (!tab_ready) begin
         $display("ERROR cycle %0d: tab_take without tab_ready", cycle);
