@@ -34,7 +34,7 @@ module cap_loop (
   logic               second;
   logic               busy;
   logic               loop_clk;
-  logic signed [15:0] error_held;
+  logic signed [12:0] error_held;
   logic signed [16:0] error_load;
   logic signed [19:0] error_p;
   logic signed [16:0] error_i;
@@ -87,7 +87,8 @@ module cap_loop (
           if (ted_valid) begin
             state      <= L_SHIFT;
             second     <= 1'b0;
-            error_held <= $signed(ted_error2);
+            // the estimator's steps are 13-bit values, sign-extended on the port
+            error_held <= 13'($signed(ted_error2));
             error_p    <= 20'(error_load);
             error_i    <= error_load;
             count_p    <= kp_shift;

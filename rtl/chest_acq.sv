@@ -308,8 +308,9 @@ module chest_acq
   logic [12:0]        magnitude1;
   logic [12:0]        magnitude1_now;
   logic [18:0]        scaled1;
-  logic signed [12:0] leak_re;
-  logic signed [12:0] leak_im;
+  // |kappa C1| is at most 416, so the leak is held in 10 bits
+  logic signed [9:0]  leak_re;
+  logic signed [9:0]  leak_im;
   logic signed [12:0] held2_re;
   logic signed [12:0] held2_im;
   logic signed [19:0] times57_re;
@@ -337,8 +338,8 @@ module chest_acq
 
   always_ff @(posedge gclk_result) begin
     magnitude1 <= magnitude1_now;
-    leak_re <= 13'((times57_re + times47_im) >>> 10);
-    leak_im <= 13'((times57_im - times47_re) >>> 10);
+    leak_re <= 10'((times57_re + times47_im) >>> 10);
+    leak_im <= 10'((times57_im - times47_re) >>> 10);
     held2_re <= sum2_re;
     held2_im <= sum2_im;
     position <= newest - span;

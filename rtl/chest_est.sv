@@ -488,7 +488,8 @@ module chest_est
   logic               scale_start;
   logic signed [7:0]  normalized_held;
   logic signed [12:0] ted_product;
-  logic [15:0]        ted_step;
+  logic signed [12:0] ted_step1;
+  logic signed [12:0] ted_step2;
 
   assign ratio_error = issue[0] ? ted_sum[2] : ted_sum[0];
   assign ratio_power = issue[0] ? 24'(ted_sum[3]) : 24'(ted_sum[1]);
@@ -515,7 +516,11 @@ module chest_est
   assign ratio = div_overflow ? 7'd127 : quotient[6:0];
   assign normalized = (ratio_power == 24'd0) ? 8'sd0 : (ratio_error[25] ? -$signed({1'b0, ratio}) : $signed({1'b0, ratio}));
   assign ted_product = 13'(normalized_held) * $signed({8'd0, sps});
-  assign ted_step = 16'(ted_product);
+
+  // The steps are held at the product's width and sign-extended at the
+  // ports, so no flop is a copy of a sign bit.
+  assign ted_error1 = 16'(ted_step1);
+  assign ted_error2 = 16'(ted_step2);
 
   // sequencer
   always_ff @(posedge clk or negedge rst_n) begin
@@ -730,8 +735,8 @@ module chest_est
       slope1_im <= 12'sd0;
       slope2_re <= 12'sd0;
       slope2_im <= 12'sd0;
-      ted_error1 <= 16'd0;
-      ted_error2 <= 16'd0;
+      ted_step1 <= 13'sd0;
+      ted_step2 <= 13'sd0;
       normalized_held <= 8'sd0;
       gain_magnitude <= 13'd0;
       steps <= 6'd0;
@@ -774,7 +779,7 @@ module chest_est
         end
         S_RATIO: begin
           if (issue[0]) begin
-            ted_error1 <= ted_step;
+            ted_step1 <= ted_product;
           end
         end
         S_RATIO_WAIT: begin
@@ -784,7 +789,7 @@ module chest_est
         end
         S_LOST: begin
           if (!tx) begin
-            ted_error2 <= ted_step;
+            ted_step2 <= ted_product;
           end
           gain_magnitude <= magnitude(new_re, new_im);
         end
