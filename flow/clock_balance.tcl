@@ -240,6 +240,74 @@ proc clock_sinks_below {net} {
   return $sinks
 }
 
+# The tree builder takes a test clock input for a leaf and clocks it as late
+# as the core's registers, which leaves the domain behind it late in shift
+# with nothing to take out. We hang the input on the net after the clock
+# pad's first buffer, ahead of the core's tree, remove the buffers that fed
+# it alone, and let the delay line below bring it to the core's mean.
+proc move_test_clock_input {mux} {
+  set block [ord::get_db_block]
+  set iterm [[$block findInst $mux] findITerm A1]
+  set net [$iterm getNet]
+  set chain {}
+  set root ""
+  while {1} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      error "test clock input $mux: no cell drives [$net getName]"
+    }
+    set cell [$driver getInst]
+    if {[string match sg13g2_IOPad* [[$cell getMaster] getName]]} {
+      break
+    }
+    set root $net
+    lappend chain $cell
+    set input [$cell findITerm [expr {[string match sg13g2_slgcp* [[$cell getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      error "test clock input $mux: no input on [$cell getName]"
+    }
+    set net [$input getNet]
+  }
+  if {$root eq "" || ![regexp {^sg13g2_buf} [[[lindex $chain end] getMaster] getName]]} {
+    error "test clock input $mux: no buffer after the clock pad"
+  }
+
+  set old_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $root
+
+  # buffers left without a load
+  set removed 0
+  set net $old_net
+  while {[$net getName] ne [$root getName]} {
+    set loads 0
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq ""} break
+    set cell [$driver getInst]
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$cell getMaster] getName]]} break
+    set input [[$cell findITerm A] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input
+  }
+  puts [format "test clock input %s: moved to %s after %d tree cells, %d unloaded buffers removed" \
+    $mux [$root getName] [expr {[llength $chain] - 1}] $removed]
+  return $removed
+}
+
 proc balance_test_clock_inputs {muxes half window} {
   set ports [port_registers]
   array set is_port {}

@@ -105,11 +105,14 @@ if {$mode eq "shift"} {
   source $flow_dir/clock_balance.tcl
   set half [expr {[get_property [get_clocks clk] period] / 2.0}]
   set muxes [list u_core.u_adc_clkmux.u_cell u_core.u_host_clkmux.u_cell]
-  if {[balance_test_clock_inputs $muxes $half 0.15] > 0} {
-    detailed_placement
-    check_placement -verbose
-    write_db $build_dir/4_cts.odb
+  foreach mux $muxes {
+    move_test_clock_input $mux
   }
+  estimate_parasitics -placement
+  balance_test_clock_inputs $muxes $half 0.15
+  detailed_placement
+  check_placement -verbose
+  write_db $build_dir/4_cts.odb
 }
 
 # reports
