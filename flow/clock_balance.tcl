@@ -166,9 +166,9 @@ proc report_clock_spread {clock {offsets {}}} {
 
 # Test clock inputs
 # In shift the ADC and host domains take clk through their test clock muxes,
-# whose test input hangs on a leaf of the core tree about 2 ns ahead of the
-# core's registers, which the balance above brought to about 6 ns. The
-# sign-off holds every register on a port path within 1.2 ns of their mean.
+# whose test input move_test_clock_input hangs on the net after the clock
+# pad's first buffer, ahead of the core's tree. The sign-off holds every
+# register on a port path within 1.2 ns of their mean.
 # Delay cells in front of a mux's test input, which only test_mode selects,
 # move its domain in shift alone: each mux gets cells until the middle of
 # its domain's port registers lies within `window` of the mean of all port
@@ -365,4 +365,101 @@ proc balance_test_clock_inputs {muxes half window} {
   }
   puts "test clock inputs: $cells delay cells"
   return $cells
+}
+
+# Late branches after repair
+# Repair after the balance leaves a few branches late (build/n1: the gated
+# net of one ACS store group at 5.96 ns against 5.34 ns for the rest), and
+# the balance can only delay, so every other sink would follow them. A
+# balance cell below which every register arrives past the high percentile
+# comes out again, where that leaves its earliest register above the low
+# percentile. Cells under an SRAM offset stay.
+proc trim_late_delays {clock offsets {passes 3}} {
+  set block [ord::get_db_block]
+  set removed 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set arrival_of {}
+    set values {}
+    foreach entry [clock_sink_arrivals $clock] {
+      lassign $entry sink arrival
+      if {[sink_offset $sink $offsets] != 0.0} {
+        dict set arrival_of [get_full_name $sink] offset
+        continue
+      }
+      dict set arrival_of [get_full_name $sink] $arrival
+      lappend values $arrival
+    }
+    set values [lsort -real $values]
+    set count [llength $values]
+    set low [lindex $values [expr {int(0.02 * $count)}]]
+    set high [lindex $values [expr {int(0.98 * $count)}]]
+
+    # candidates, then the topmost of each branch
+    set candidates {}
+    foreach inst [$block getInsts] {
+      if {![string match clock_delay* [$inst getName]]} continue
+      set output [$inst findITerm X]
+      set input [$inst findITerm A]
+      if {$output eq "NULL" || $input eq "NULL" || [$output getNet] eq "NULL"} continue
+      set earliest ""
+      set fixed 0
+      foreach sink [clock_sinks_below [[$output getNet] getName]] {
+        if {![dict exists $arrival_of $sink]} continue
+        set arrival [dict get $arrival_of $sink]
+        if {$arrival eq "offset"} {
+          set fixed 1
+          break
+        }
+        if {$earliest eq "" || $arrival < $earliest} {
+          set earliest $arrival
+        }
+      }
+      if {$fixed || $earliest eq "" || $earliest <= $high} continue
+      set name [$inst getName]
+      set delay [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+      if {$earliest - $delay < $low} continue
+      dict set candidates $name 1
+    }
+    set chosen {}
+    foreach name [dict keys $candidates] {
+      set pin [get_pins $name/A]
+      set topmost 1
+      while {1} {
+        set found [clock_tree_driver $pin]
+        if {$found eq ""} break
+        lassign $found node pin
+        if {[dict exists $candidates $node]} {
+          set topmost 0
+          break
+        }
+      }
+      if {$topmost} {
+        lappend chosen $name
+      }
+    }
+    if {![llength $chosen]} break
+
+    foreach name $chosen {
+      set inst [$block findInst $name]
+      set in_net [[$inst findITerm A] getNet]
+      set out_net [[$inst findITerm X] getNet]
+      set loads {}
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          lappend loads $iterm
+        }
+      }
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+      incr removed
+    }
+    estimate_parasitics -placement
+    puts [format "late branches, pass %d: registers %.3f to %.3f ns (2nd and 98th percentile), %d balance cells removed" \
+      $pass $low $high [llength $chosen]]
+  }
+  return $removed
 }

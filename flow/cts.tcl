@@ -91,6 +91,10 @@ if {$mode eq "func"} {
   repair_timing -hold -hold_margin $::env(STCPM_HOLD_MARGIN) -verbose
   set_case_analysis 0 [get_ports scan_en]
 
+  # late branches that the repair left
+  trim_late_delays clk $sram_offsets 5
+  report_clock_spread clk $sram_offsets
+
   remove_dead_copies
   detailed_placement
   optimize_mirroring

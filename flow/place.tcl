@@ -10,7 +10,10 @@ set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
 
 # global placement
-global_placement -density $::env(STCPM_PLACE_DENSITY)
+# Timing-driven: the product and sum registers of the arithmetic units ended
+# up to several hundred um from their logic cones in build/n1, with the last
+# gate of the cone driving the wire (0.18 pF, 1.8 ns at the slow corner).
+global_placement -density $::env(STCPM_PLACE_DENSITY) -timing_driven
 
 # scan chains
 source $flow_dir/scan_stitch.tcl
