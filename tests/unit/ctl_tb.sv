@@ -37,7 +37,6 @@ module ctl_tb;
   logic [4:0]  rate_sps;
   logic [10:0] rate_data_len;
   logic [6:0]  rate_pilot_len;
-  logic        rate_busy = 1'b0;
   logic [4:0]  cur_sps = 5'd2;
   logic [10:0] cur_data_len = 11'd256;
   logic [6:0]  cur_pilot_len = 7'd34;
@@ -76,7 +75,6 @@ module ctl_tb;
     .rate_sps             (rate_sps),
     .rate_data_len        (rate_data_len),
     .rate_pilot_len       (rate_pilot_len),
-    .rate_busy            (rate_busy),
     .cur_sps              (cur_sps),
     .cur_data_len         (cur_data_len),
     .cur_pilot_len        (cur_pilot_len),
@@ -147,6 +145,29 @@ module ctl_tb;
       frame.delete();
     end
     was_valid = out_valid;
+  end
+
+  // rate requests to the capture unit
+  logic [22:0] rate_expected [$];
+  logic        rate_valid_last = 1'b0;
+  int          rate_requests = 0;
+
+  always @(negedge clk) begin
+    if (rate_valid && rate_valid_last) begin
+      fail("rate request held for more than one cycle");
+    end else if (rate_valid) begin
+      rate_requests++;
+      if (rate_expected.size() == 0) begin
+        fail($sformatf("rate request %0d/%0d/%0d without a packet", rate_sps, rate_data_len, rate_pilot_len));
+      end else if ({rate_sps, rate_data_len, rate_pilot_len} != rate_expected[0]) begin
+        fail($sformatf("rate request %0d/%0d/%0d, expected %0d/%0d/%0d", rate_sps, rate_data_len, rate_pilot_len,
+                       rate_expected[0][22:18], rate_expected[0][17:7], rate_expected[0][6:0]));
+      end
+      if (rate_expected.size() != 0) begin
+        void'(rate_expected.pop_front());
+      end
+    end
+    rate_valid_last = rate_valid;
   end
 
   // host side
@@ -262,6 +283,29 @@ module ctl_tb;
     return text;
   endfunction
 
+  // rate packets
+  task automatic request_rate(input int sps, input int data_len, input int pilot_len);
+    int earlier;
+    earlier = rate_requests;
+    rate_expected.push_back({5'(sps), 11'(data_len), 7'(pilot_len)});
+    send('{8'h13, 8'(sps), 8'(data_len >> 8), 8'(data_len), 8'(pilot_len)}, 1'b1);
+    settle(40);
+    if (rate_requests != earlier + 1) begin
+      fail($sformatf("rate %0d/%0d/%0d gave %0d requests", sps, data_len, pilot_len, rate_requests - earlier));
+      rate_expected.delete();
+    end
+  endtask
+
+  task automatic reject_rate(input int sps, input int data_len, input int pilot_len);
+    int earlier;
+    earlier = rate_requests;
+    send('{8'h13, 8'(sps), 8'(data_len >> 8), 8'(data_len), 8'(pilot_len)}, 1'b1);
+    expect_frame("e413");
+    if (rate_requests != earlier) begin
+      fail($sformatf("rejected rate %0d/%0d/%0d gave a request", sps, data_len, pilot_len));
+    end
+  endtask
+
   initial begin
     #1.0;
     rst_n = 1'b0;
@@ -343,46 +387,52 @@ module ctl_tb;
     read_register(8'h10, 16'h0003);
 
     // rate requests
-    rate_busy = 1'b1;
-    send('{8'h13, 8'd2, 8'h03, 8'h9a, 8'd34}, 1'b1);
-    settle(40);
-    if (!rate_valid || rate_sps != 5'd2 || rate_data_len != 11'd922 || rate_pilot_len != 7'd34) begin
-      fail($sformatf("rate 2/922/34 not requested: %0d %0d %0d %0d", rate_valid, rate_sps, rate_data_len, rate_pilot_len));
-    end
+    request_rate(2, 922, 34);
     read_register(8'h02, 16'h0010);
-    send('{8'h13, 8'd4, 8'h00, 8'hf0, 8'd66}, 1'b1);
-    settle(40);
-    if (!rate_valid || rate_sps != 5'd4 || rate_data_len != 11'd240 || rate_pilot_len != 7'd66) begin
-      fail("a second rate request does not replace the first");
-    end
-    @(posedge clk);
-    #1.0;
-    rate_busy = 1'b0;
-    @(posedge clk);
-    #1.0;
-    if (rate_valid) fail("rate request held after the capture unit took it");
+    request_rate(4, 240, 66);
+    read_register(8'h02, 16'h0010);
+    request_rate(4, 240, 66);
     read_register(8'h02, 16'h0010);
     cur_sps = 5'd4;
     cur_data_len = 11'd240;
     cur_pilot_len = 7'd66;
     read_register(8'h02, 16'h0000);
     read_register(8'h03, 16'h0004);
-    send('{8'h13, 8'd2, 8'h03, 8'h9c, 8'd34}, 1'b1);
-    expect_frame("e413");
-    send('{8'h13, 8'd2, 8'h01, 8'h00, 8'd40}, 1'b1);
-    expect_frame("e413");
-    send('{8'h13, 8'd17, 8'h00, 8'h40, 8'd34}, 1'b1);
-    expect_frame("e413");
-    send('{8'h13, 8'd2, 8'h00, 8'h41, 8'd34}, 1'b1);
-    expect_frame("e413");
-    send('{8'h13, 8'd1, 8'h00, 8'h40, 8'd34}, 1'b1);
-    expect_frame("e413");
-    send('{8'h13, 8'd15, 8'h00, 8'h40, 8'd34}, 1'b1);
-    expect_frame("e413");
-    send('{8'h13, 8'd14, 8'h00, 8'h40, 8'd34}, 1'b1);
-    settle(40);
-    if (rate_sps != 5'd14 || rate_data_len != 11'd64) fail("rate 14/64/34 rejected");
+
+    // rejected rate packets
+    reject_rate(2, 924, 34);
+    reject_rate(2, 256, 40);
+    reject_rate(17, 64, 34);
+    reject_rate(2, 65, 34);
+    reject_rate(1, 64, 34);
+    reject_rate(15, 64, 34);
+    reject_rate(2, 850, 66);
+    reject_rate(2, 62, 34);
+    read_register(8'h02, 16'h0000);
+    request_rate(14, 64, 34);
+    request_rate(2, 848, 66);
+    request_rate(2, 64, 34);
+
+    // A rejected packet while a change is pending must leave that change as
+    // it was, so the state clears only once the settings in use are 2/64/34.
+    read_register(8'h02, 16'h0010);
+    reject_rate(16, 64, 34);
+    read_register(8'h02, 16'h0010);
+    cur_sps = 5'd2;
+    cur_data_len = 11'd64;
+    cur_pilot_len = 7'd34;
+    read_register(8'h02, 16'h0000);
     read_register(8'h01, 16'h0040);
+    send('{8'h11, 8'h01, 8'h00, 8'hff}, 1'b1);
+
+    // malformed rate packets
+    send('{8'h13, 8'd2, 8'h01, 8'h00, 8'd34, 8'h00}, 1'b0);
+    expect_frame("e213");
+    send('{8'h13, 8'd2, 8'h01, 8'h00}, 1'b1);
+    expect_frame("e113");
+    send('{8'h13, 8'd2, 8'h01, 8'h00, 8'd34, 8'h00}, 1'b1);
+    expect_frame("e113");
+    read_register(8'h01, 16'h0020);
     send('{8'h11, 8'h01, 8'h00, 8'hff}, 1'b1);
 
     // packet cut by a host reset, then a packet straight after the release
