@@ -34,12 +34,12 @@ function:
 early: $(FLOW_BUILD)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.odb --out build/signoff_early
 
-# The landing check: the bench, then the flow through global placement,
-# legalized without timing repair in its own build folder at a fixed thread
-# count, with the constraint checks, the early sign-off run and the floorplan
-# check on that database.
+# The landing check: the bench and the unit benches, then the flow through
+# global placement, legalized without timing repair in its own build folder at
+# a fixed thread count, with the constraint checks, the early sign-off run and
+# the floorplan check on that database.
 CI_BUILD = build/ci
-ci: function
+ci: function unit
 	$(MAKE) place early check-floorplan FLOW_BUILD=$(CI_BUILD) FLOW_PLACE_REPAIR=0 FLOW_THREADS=8
 
 # Full sign-off from a clean checkout: the layout to GDS, the sign-off command
