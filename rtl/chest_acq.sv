@@ -2,8 +2,9 @@
 //
 // We keep every SPS/2-th live sample in a 64-sample line and correlate it
 // with the signs of the 64 reference samples after the run-in, for both
-// transmitters. The line sits in eight rotating banks of eight, so one
-// correlation takes eight cycles of eight taps per transmitter. A transmitter-1
+// transmitters. The line sits in eight banks of eight, and each bank hands one
+// tap a cycle to the sums, so one correlation takes eight cycles of eight taps
+// per transmitter. A transmitter-1
 // peak above the threshold is final once four later grid points stayed below
 // it, and transmitter 2 takes its largest leak-corrected correlation within
 // four grid points on either side of that peak.
@@ -144,41 +145,87 @@ module chest_acq
     end
   end
 
-  // sample line, bank b holds taps 8b .. 8b+7
-  logic signed [5:0] line_re [TAPS];
-  logic signed [5:0] line_im [TAPS];
+  // Bank 0 (taps 0 to 7) rotates through the groups, as the whole line did
+  // in release 1.0, and serves as its own tail. A search that stops in the
+  // middle of a correlation leaves it turned as far as it got, and these
+  // stale samples still reach the transmitter-2 history of the first
+  // decisions after a restart, so the bank must keep that behavior.
+  logic signed [5:0] bank0_re [8];
+  logic signed [5:0] bank0_im [8];
+  logic              gclk_group;
+
+  stcpm_clkgate u_cg_group (
+    .clk         (clk),
+    .enable      (take | rotate),
+    .test_enable (test_mode),
+    .gclk        (gclk_group)
+  );
+
+  always_ff @(posedge gclk_group) begin
+    if (rotate) begin
+      bank0_re[0] <= bank0_re[7];
+      bank0_im[0] <= bank0_im[7];
+    end else begin
+      bank0_re[0] <= held[11:6];
+      bank0_im[0] <= held[5:0];
+    end
+    for (int k = 1; k < 8; k++) begin
+      bank0_re[k] <= bank0_re[k-1];
+      bank0_im[k] <= bank0_im[k-1];
+    end
+  end
+
+  // banks 1 to 7, shifted once per grid sample
+  logic signed [5:0] line_re [8:TAPS-1];
+  logic signed [5:0] line_im [8:TAPS-1];
   logic              gclk_line;
 
   stcpm_clkgate u_cg_line (
     .clk         (clk),
-    .enable      (take | rotate),
+    .enable      (take),
     .test_enable (test_mode),
     .gclk        (gclk_line)
   );
 
-  // A shift and a bank rotation move the same way, so only the bank heads
-  // need a multiplexer. Eight rotations bring every bank back to its start.
   always_ff @(posedge gclk_line) begin
-    for (int k = 0; k < TAPS; k++) begin
-      if (k % 8 != 0) begin
-        line_re[k] <= line_re[k-1];
-        line_im[k] <= line_im[k-1];
-      end else if (rotate) begin
-        line_re[k] <= line_re[k+7];
-        line_im[k] <= line_im[k+7];
-      end else if (k == 0) begin
-        line_re[k] <= held[11:6];
-        line_im[k] <= held[5:0];
-      end else begin
-        line_re[k] <= line_re[k-1];
-        line_im[k] <= line_im[k-1];
-      end
+    line_re[8] <= bank0_re[7];
+    line_im[8] <= bank0_im[7];
+    for (int k = 9; k < TAPS; k++) begin
+      line_re[k] <= line_re[k-1];
+      line_im[k] <= line_im[k-1];
     end
   end
 
-  // Bank tail 8b+7 meets reference sample 56 - 8b + group in the cycle of
-  // that group. The signs are looked up a cycle ahead, on the line's clock,
-  // so that the sums start from flops.
+  // The tail of bank b holds tap 8b + 7 - group in the cycle of that group.
+  // It is loaded a cycle ahead, so that the sums start from flops. At the
+  // take the line shifts in the same edge, so the tail takes the tap one
+  // place nearer the head.
+  logic [2:0]        tail_back;
+  logic signed [5:0] tail_re [1:BANKS-1];
+  logic signed [5:0] tail_im [1:BANKS-1];
+  logic signed [5:0] tap_re [BANKS];
+  logic signed [5:0] tap_im [BANKS];
+
+  assign tail_back = take ? 3'd1 : next_group;
+
+  always_ff @(posedge gclk_group) begin
+    for (int b = 1; b < BANKS; b++) begin
+      tail_re[b] <= line_re[8 * b + 7 - int'(tail_back)];
+      tail_im[b] <= line_im[8 * b + 7 - int'(tail_back)];
+    end
+  end
+
+  always_comb begin
+    tap_re[0] = bank0_re[7];
+    tap_im[0] = bank0_im[7];
+    for (int b = 1; b < BANKS; b++) begin
+      tap_re[b] = tail_re[b];
+      tap_im[b] = tail_im[b];
+    end
+  end
+
+  // The tail of bank b meets reference sample 56 - 8b + group. The signs
+  // are looked up a cycle ahead too.
   logic [BANKS-1:0][1:0] turn1;
   logic [BANKS-1:0][1:0] turn2;
 
@@ -206,7 +253,7 @@ module chest_acq
       if (turn_fixed(1, b, i)) begin : g_fixed1
         assign turn1[b][i] = turn_bit(1, 56 - 8 * b, i);
       end else begin : g_flop1
-        always_ff @(posedge gclk_line) begin
+        always_ff @(posedge gclk_group) begin
           turn1[b][i] <= turn_bit(1, 56 - 8 * b + int'(next_group), i);
         end
       end
@@ -214,7 +261,7 @@ module chest_acq
       if (turn_fixed(2, b, i)) begin : g_fixed2
         assign turn2[b][i] = turn_bit(2, 56 - 8 * b, i);
       end else begin : g_flop2
-        always_ff @(posedge gclk_line) begin
+        always_ff @(posedge gclk_group) begin
           turn2[b][i] <= turn_bit(2, 56 - 8 * b + int'(next_group), i);
         end
       end
@@ -237,16 +284,16 @@ module chest_acq
     next2_re = sum2_re;
     next2_im = sum2_im;
     for (int b = 0; b < BANKS; b++) begin
-      next1_re = next1_re + 13'(turn_re(turn1[b], line_re[8 * b + 7], line_im[8 * b + 7]));
-      next1_im = next1_im + 13'(turn_im(turn1[b], line_re[8 * b + 7], line_im[8 * b + 7]));
-      next2_re = next2_re + 13'(turn_re(turn2[b], line_re[8 * b + 7], line_im[8 * b + 7]));
-      next2_im = next2_im + 13'(turn_im(turn2[b], line_re[8 * b + 7], line_im[8 * b + 7]));
+      next1_re = next1_re + 13'(turn_re(turn1[b], tap_re[b], tap_im[b]));
+      next1_im = next1_im + 13'(turn_im(turn1[b], tap_re[b], tap_im[b]));
+      next2_re = next2_re + 13'(turn_re(turn2[b], tap_re[b], tap_im[b]));
+      next2_im = next2_im + 13'(turn_im(turn2[b], tap_re[b], tap_im[b]));
     end
   end
 
   // The sums are cleared at the take, the cycle before group 0, so that no
   // phase decode sits in front of the adder tree.
-  always_ff @(posedge gclk_line) begin
+  always_ff @(posedge gclk_group) begin
     if (take) begin
       sum1_re <= 13'sd0;
       sum1_im <= 13'sd0;
@@ -276,11 +323,11 @@ module chest_acq
     .gclk        (gclk_sample)
   );
 
-  always_ff @(posedge gclk_sample or negedge rst_n) begin
+  always_ff @(posedge gclk_line or negedge rst_n) begin
     if (!rst_n) begin
       power <= 12'd0;
       newest <= 16'd0;
-    end else if (take) begin
+    end else begin
       power <= power - (power >> 5) + sample_magnitude;
       newest <= held_count;
     end
