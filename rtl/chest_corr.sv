@@ -51,12 +51,22 @@ module chest_corr
   assign index = smp_first ? 7'd0 : (smp_tx ? index2 : index1);
   assign first = smp_tx ? fresh2 : smp_first;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // indices and the sample registers load only at the take
+  logic gclk_sample;
+
+  stcpm_clkgate u_cg_sample (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (test_mode),
+    .gclk        (gclk_sample)
+  );
+
+  always_ff @(posedge gclk_sample or negedge rst_n) begin
     if (!rst_n) begin
       index1 <= 7'd0;
       index2 <= 7'd0;
       fresh2 <= 1'b0;
-    end else if (take) begin
+    end else begin
       if (smp_first) begin
         index2 <= 7'd0;
       end
@@ -82,16 +92,8 @@ module chest_corr
   logic signed [7:0] ref_im;
   logic signed [7:0] slope_re;
   logic signed [7:0] slope_im;
-  logic              gclk_sample;
 
   assign ready = !sample_valid;
-
-  stcpm_clkgate u_cg_sample (
-    .clk         (clk),
-    .enable      (take),
-    .test_enable (test_mode),
-    .gclk        (gclk_sample)
-  );
 
   // The tables are read at both transmitters' own indices, so the sample's
   // flags only pick among the results.

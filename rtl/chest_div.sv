@@ -5,6 +5,7 @@
 module chest_div (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        start,
   input  logic [27:0] start_remainder,
   input  logic [23:0] divisor,
@@ -25,7 +26,17 @@ module chest_div (
   assign fits = (doubled >= {1'b0, held_divisor});
   assign difference = 24'(doubled - {1'b0, held_divisor});
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // every register holds unless a division starts or runs
+  logic gclk_div;
+
+  stcpm_clkgate u_cg_div (
+    .clk         (clk),
+    .enable      (start | busy),
+    .test_enable (test_mode),
+    .gclk        (gclk_div)
+  );
+
+  always_ff @(posedge gclk_div or negedge rst_n) begin
     if (!rst_n) begin
       count <= 4'd0;
       busy <= 1'b0;

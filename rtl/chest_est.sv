@@ -502,6 +502,7 @@ module chest_est
   chest_div u_div (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .start           (div_start),
     .start_remainder (div_remainder),
     .divisor         (div_divisor),
