@@ -175,9 +175,10 @@ module chest_acq
     end
   end
 
-  // banks 1 to 7, shifted once per grid sample
-  logic signed [5:0] line_re [8:TAPS-1];
-  logic signed [5:0] line_im [8:TAPS-1];
+  // Banks 1 to 7 shift once per grid sample. Tap 63 has no flop, because
+  // its tail takes the sample from tap 62 at the take.
+  logic signed [5:0] line_re [8:TAPS-2];
+  logic signed [5:0] line_im [8:TAPS-2];
   logic              gclk_line;
 
   stcpm_clkgate u_cg_line (
@@ -190,28 +191,54 @@ module chest_acq
   always_ff @(posedge gclk_line) begin
     line_re[8] <= bank0_re[7];
     line_im[8] <= bank0_im[7];
-    for (int k = 9; k < TAPS; k++) begin
+    for (int k = 9; k < TAPS - 1; k++) begin
       line_re[k] <= line_re[k-1];
       line_im[k] <= line_im[k-1];
     end
   end
 
-  // The tail of bank b holds tap 8b + 7 - group in the cycle of that group.
-  // It is loaded a cycle ahead, so that the sums start from flops. At the
-  // take the line shifts in the same edge, so the tail takes the tap one
-  // place nearer the head.
-  logic [2:0]        tail_back;
+  // The tail of bank b holds tap 8b + 7 - group in the cycle of that group,
+  // loaded a cycle ahead so that the sums start from flops. At the take the
+  // line shifts in the same edge, so the tail takes tap 8b + 6 and tap 8b + 7
+  // is never selected. The one-hot select is registered an edge ahead,
+  // because a binary select into mux4 cells cost 0.9 mW in idle. The tails
+  // loaded in group 7 are not used.
+  logic [2:0]        select_next;
+  logic [7:1]        tail_select;
   logic signed [5:0] tail_re [1:BANKS-1];
   logic signed [5:0] tail_im [1:BANKS-1];
+  logic signed [5:0] next_tail_re [1:BANKS-1];
+  logic signed [5:0] next_tail_im [1:BANKS-1];
   logic signed [5:0] tap_re [BANKS];
   logic signed [5:0] tap_im [BANKS];
 
-  assign tail_back = take ? 3'd1 : next_group;
+  assign select_next = (next_phase >= 4'd1 && next_phase <= 4'd7) ? next_phase[2:0] : 3'd1;
+
+  always_ff @(posedge gclk_group or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_select <= 7'd1;
+    end else begin
+      for (int u = 1; u < 8; u++) begin
+        tail_select[u] <= (select_next == 3'(u));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 1; b < BANKS; b++) begin
+      next_tail_re[b] = 6'sd0;
+      next_tail_im[b] = 6'sd0;
+      for (int u = 1; u < 8; u++) begin
+        next_tail_re[b] = next_tail_re[b] | (tail_select[u] ? line_re[8 * b + 7 - u] : 6'sd0);
+        next_tail_im[b] = next_tail_im[b] | (tail_select[u] ? line_im[8 * b + 7 - u] : 6'sd0);
+      end
+    end
+  end
 
   always_ff @(posedge gclk_group) begin
     for (int b = 1; b < BANKS; b++) begin
-      tail_re[b] <= line_re[8 * b + 7 - int'(tail_back)];
-      tail_im[b] <= line_im[8 * b + 7 - int'(tail_back)];
+      tail_re[b] <= next_tail_re[b];
+      tail_im[b] <= next_tail_im[b];
     end
   end
 
