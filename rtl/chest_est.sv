@@ -124,8 +124,18 @@ module chest_est
   logic [10:0] interval_len;
   logic [5:0]  pilot_half;
 
+  // sequencer data clock
+  logic gclk_work;
+
+  stcpm_clkgate u_cg_work (
+    .clk         (clk),
+    .enable      (busy | pass_done),
+    .test_enable (test_mode),
+    .gclk        (gclk_work)
+  );
+
   // latched interval settings; both transmitters share the parity of the step
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_work or negedge rst_n) begin
     if (!rst_n) begin
       long_pilot <= 1'b0;
       parity <= 1'b0;
@@ -523,8 +533,23 @@ module chest_est
   assign ted_error1 = 16'(ted_step1);
   assign ted_error2 = 16'(ted_step2);
 
+  // Outside tracking the sequencer only clears its state, so its clock
+  // stops once every cleared register holds its cleared value.
+  logic sequencer_cleared;
+  logic gclk_sequencer;
+
+  assign sequencer_cleared = (state == S_IDLE) & !tx & !has_prev & (block == 7'd0) & (q_valid == 2'b00) &
+                             !ted_valid & !end_valid & !pilot_lost;
+
+  stcpm_clkgate u_cg_sequencer (
+    .clk         (clk),
+    .enable      (tracking | !sequencer_cleared),
+    .test_enable (test_mode),
+    .gclk        (gclk_sequencer)
+  );
+
   // sequencer
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_sequencer or negedge rst_n) begin
     if (!rst_n) begin
       state <= S_IDLE;
       tx <= 1'b0;
@@ -717,15 +742,6 @@ module chest_est
   assign unleaked_im = unleak(leaky_im, res_im);
 
   // data registers of the sequencer
-  logic gclk_work;
-
-  stcpm_clkgate u_cg_work (
-    .clk         (clk),
-    .enable      (busy | pass_done),
-    .test_enable (test_mode),
-    .gclk        (gclk_work)
-  );
-
   always_ff @(posedge gclk_work or negedge rst_n) begin
     if (!rst_n) begin
       new1_re <= 12'sd0;
