@@ -62,7 +62,8 @@ foreach name $registers {
   dict incr group_flops $group
 }
 
-# The enable cone of each gate in the unit is a group of its own.
+# The enable cone of each gate in the unit is a group of its own. The gate
+# cell itself is counted with the tree.
 # Gates that the flow cloned keep the name of the original after the prefix.
 foreach name $gates {
   regsub {^clone_[0-9]+_} $name {} base
@@ -168,7 +169,9 @@ foreach run {workload idle} {
     set cone_sum($run,$group) 0.0
     foreach pin $pins {
       set name [get_full_name [$pin instance]]
-      add register_sum $run,$group $power($run,$name)
+      if {![info exists gate_set($name)]} {
+        add register_sum $run,$group $power($run,$name)
+      }
     }
     foreach name [dict get $cone_of $group] {
       add cone_sum $run,$group [expr {$power($run,$name) / [dict get $share $name]}]
@@ -229,7 +232,7 @@ foreach name $tree_cells {
     regsub {^clone_[0-9]+_} [lindex $gated 0] {} first
     regsub {\.u_cell$} $first {} first
     regsub -all {\[[0-9]+\]} $first {} first
-    if {[string match u_core.u_*_cg $first]} {
+    if {[regexp {^u_core\.u_[a-z]+_cg$} $first]} {
       set part "behind $first"
       if {[llength $gated] > 1 && $first eq "${unit}_cg"} {
         regsub {^clone_[0-9]+_} [lindex $gated 1] {} second
@@ -240,7 +243,7 @@ foreach name $tree_cells {
         append part ", group gates"
       }
     } else {
-      regsub {^(u_core\.u_[a-z]+|u_[a-z_]+)\..*$} $first {\1} owner
+      regsub {^(u_core\.u_[a-z]+)\..*$} $first {\1} owner
       set part "behind group gates of $owner"
     }
   }
