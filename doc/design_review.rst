@@ -202,3 +202,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - commit 12ce21d makes those bits, and three more held at one value, constants in the RTL with unchanged function; release 1.0 shows 14 more points in the timing loop's error terms and the pilot search's square operand, not yet traced
      - synthesis of commit 12ce21d (run record "Register points of the rtl check"); all 12 chip bench runs; rtl check of the next layout
+   * - R39
+     - release 1.0 draws 21.9% of full-load standard-cell power in idle (limit 20%). In acquisition the pilot search rotates all 768 flops of its sample line in each of the eight tap groups of a grid point, nine clock edges where one shift changes the line, and the line and its gated tree take 6.5 mW of the 20.9 mW. The divider, sequencer, interval settings and correlator indices (138 flops) tick on the unit clock with no work.
+     - serious
+     - Banks 1 to 7 of the line shift once per grid point and feed the sums through 84 tail flops with a registered one-hot select. Bank 0 keeps rotating, because its stale samples after a search stopped in mid-correlation reach the first decisions after a restart. The other 138 flops move behind gates that are closed in acquisition. The unit gains 79 flops and three gates, and idle is estimated 4.8 mW lower, about 17% of full load.
+     - unit bench chest and its bad run, the chip bench, and 40 random runs of the old and new pilot search side by side (run record "Idle power of the estimator"); timing and ``make power`` of the next layout

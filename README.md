@@ -87,7 +87,7 @@ The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$
 | `make final`, `make gds`, `make handoff`, `make picture` | final database, GDS with seal ring and fill, hand-off views, layout picture (`flow/Makefile.finish.inc`) |
 | `make eco`, `make eco-check-bad` | post-route repair on extracted parasitics as a stage on `5_route.odb`, timed one corner and mode a session before and after, and rejected by `flow/eco_check.py` if setup or electrical misses end worse or the route is not clean; the check once on a recorded bad case. Its runs on build/p10c (build/p10e, build/p10f, build/p10g) and on the release route (build/r1e) were rejected, so `make final` still takes `5_route.odb` (`runs/closure.rst`) |
 | `make scan-sim`, `make xprop-sim` | scan shift through every chain and the four-state reset simulation on a netlist, each with its bad-input run (`tests/Makefile.inc`) |
-| `make power`, `make power-units`, `make clock-report` | power at idle, quarter and full rate, the same split by unit and clock tree, core-domain skew and the gated-flop share (`flow/Makefile.report.inc`) |
+| `make power`, `make power-units`, `make power-groups`, `make clock-report` | power at idle, quarter and full rate, the same split by unit and clock tree, the estimator's split by register group and the tree's by the gates above it, core-domain skew and the gated-flop share (`flow/Makefile.report.inc`) |
 | `make ir-report`, `make pad-list`, `make pad-table` | static IR drop of both rails at 1.0 and 1.25 times full load fed at the pads, the pad list from the final database and its table in `doc/interface.rst`, each with a bad-input run (`ir-report-bad`, `pad-list-bad`) |
 | `make signoff` | everything from a clean checkout to GDS with the flow at 12 threads, then `signoff run --record` in full on four cores (the kit's extra DRC rule sets left out) with the scripts above beside it; it took 5 h 8 min for release 1.0 |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets, and shows it fails on a broken floorplan |
