@@ -190,7 +190,7 @@ The function is unchanged at the unit's ports. Only ``rtl/chest_acq.sv``, ``ches
      - 28
      - 31 (``u_cg_group``, ``u_cg_div``, ``u_cg_sequencer``)
 
-The unit gains 79 flops. Synthesized alone with Yosys and the typical Liberty (no scan flops, no buffers), ``chest_top`` grows from 326,861 to 334,143 um2, 7,282 um2 more, and scan flops add about 11 um2 to each new flop.
+The unit gains 79 flops. The chip's synthesis (``make synth``) gives 4,271,120 um2 of cells with the SRAMs and pads, 98,465 logic cells and 23,642 flops, against 4,273,725 um2, 97,931 logic cells and 23,563 flops for the parent commit 8e5a658. The selects and tails cost about as much as the bank-head multiplexers and sum logic that went, and the difference of 2,605 um2 is within what synthesis moves between runs. Scan replacement will add about 11 um2 to each of the 79 new flops.
 
 Checks
 ------
@@ -286,4 +286,4 @@ Not checked
 * No synthesis, placement, tree or route of the new RTL was run, so its timing is not known. The tails come from flops, so the sums' paths (the pilot search's worst, -0.18 ns on ``sum2_re`` at the slow corner of the release) start as before. The enables of the three new gates and the tails' select are short paths. Placed and routed timing of the next layout must show both.
 * The saving is an estimate. The gate-level run has no wires and a random input stream, and the tree scaling assumes that a gated net's power follows its sinks and edges. ``make power`` on the next layout gives the measured figure.
 * The rtl, equivalence and mutant checks of sign-off were not run. The side-by-side testbench is the only equivalence evidence for ``chest_acq``, and it is a random test, not a proof.
-* The area figure comes from a generic synthesis of the unit alone, not from the flow's netlist.
+* The area comes from synthesis only. Placement, scan replacement and repair of the new netlist were not run.
