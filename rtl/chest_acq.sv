@@ -2,12 +2,12 @@
 //
 // We keep every SPS/2-th live sample in a 64-sample line and correlate it
 // with the signs of the 64 reference samples after the run-in, for both
-// transmitters. The line sits in eight banks of eight, and each bank hands one
-// tap a cycle to the sums, so one correlation takes eight cycles of eight taps
-// per transmitter. A transmitter-1
-// peak above the threshold is final once four later grid points stayed below
-// it, and transmitter 2 takes its largest leak-corrected correlation within
-// four grid points on either side of that peak.
+// transmitters. The line sits in eight banks of eight, and each bank hands
+// one tap a cycle to the sums, so one correlation takes eight cycles of eight
+// taps per transmitter. A transmitter-1 peak above the threshold is final
+// once four later grid points stayed below it, and transmitter 2 takes its
+// largest leak-corrected correlation within four grid points on either side
+// of that peak.
 module chest_acq
   import stcpm_tables_pkg::*;
 (
