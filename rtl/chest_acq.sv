@@ -2,11 +2,12 @@
 //
 // We keep every SPS/2-th live sample in a 64-sample line and correlate it
 // with the signs of the 64 reference samples after the run-in, for both
-// transmitters. The line sits in eight rotating banks of eight, so one
-// correlation takes eight cycles of eight taps per transmitter. A transmitter-1
-// peak above the threshold is final once four later grid points stayed below
-// it, and transmitter 2 takes its largest leak-corrected correlation within
-// four grid points on either side of that peak.
+// transmitters. The line sits in eight banks of eight, and each bank hands
+// one tap a cycle to the sums, so one correlation takes eight cycles of eight
+// taps per transmitter. A transmitter-1 peak above the threshold is final
+// once four later grid points stayed below it, and transmitter 2 takes its
+// largest leak-corrected correlation within four grid points on either side
+// of that peak.
 module chest_acq
   import stcpm_tables_pkg::*;
 (
@@ -144,41 +145,114 @@ module chest_acq
     end
   end
 
-  // sample line, bank b holds taps 8b .. 8b+7
-  logic signed [5:0] line_re [TAPS];
-  logic signed [5:0] line_im [TAPS];
+  // Bank 0 (taps 0 to 7) rotates through the groups, as the whole line did
+  // in release 1.0, and serves as its own tail. A search that stops in the
+  // middle of a correlation leaves it turned as far as it got, and these
+  // stale samples still reach the transmitter-2 history of the first
+  // decisions after a restart, so the bank must keep that behavior.
+  logic signed [5:0] bank0_re [8];
+  logic signed [5:0] bank0_im [8];
+  logic              gclk_group;
+
+  stcpm_clkgate u_cg_group (
+    .clk         (clk),
+    .enable      (take | rotate),
+    .test_enable (test_mode),
+    .gclk        (gclk_group)
+  );
+
+  always_ff @(posedge gclk_group) begin
+    if (rotate) begin
+      bank0_re[0] <= bank0_re[7];
+      bank0_im[0] <= bank0_im[7];
+    end else begin
+      bank0_re[0] <= held[11:6];
+      bank0_im[0] <= held[5:0];
+    end
+    for (int k = 1; k < 8; k++) begin
+      bank0_re[k] <= bank0_re[k-1];
+      bank0_im[k] <= bank0_im[k-1];
+    end
+  end
+
+  // Banks 1 to 7 shift once per grid sample. Tap 63 has no flop, because
+  // its tail takes the sample from tap 62 at the take.
+  logic signed [5:0] line_re [8:TAPS-2];
+  logic signed [5:0] line_im [8:TAPS-2];
   logic              gclk_line;
 
   stcpm_clkgate u_cg_line (
     .clk         (clk),
-    .enable      (take | rotate),
+    .enable      (take),
     .test_enable (test_mode),
     .gclk        (gclk_line)
   );
 
-  // A shift and a bank rotation move the same way, so only the bank heads
-  // need a multiplexer. Eight rotations bring every bank back to its start.
   always_ff @(posedge gclk_line) begin
-    for (int k = 0; k < TAPS; k++) begin
-      if (k % 8 != 0) begin
-        line_re[k] <= line_re[k-1];
-        line_im[k] <= line_im[k-1];
-      end else if (rotate) begin
-        line_re[k] <= line_re[k+7];
-        line_im[k] <= line_im[k+7];
-      end else if (k == 0) begin
-        line_re[k] <= held[11:6];
-        line_im[k] <= held[5:0];
-      end else begin
-        line_re[k] <= line_re[k-1];
-        line_im[k] <= line_im[k-1];
+    line_re[8] <= bank0_re[7];
+    line_im[8] <= bank0_im[7];
+    for (int k = 9; k < TAPS - 1; k++) begin
+      line_re[k] <= line_re[k-1];
+      line_im[k] <= line_im[k-1];
+    end
+  end
+
+  // The tail of bank b holds tap 8b + 7 - group in the cycle of that group,
+  // loaded a cycle ahead so that the sums start from flops. At the take the
+  // line shifts in the same edge, so the tail takes tap 8b + 6 and tap 8b + 7
+  // is never selected. The one-hot select is registered an edge ahead,
+  // because a binary select into mux4 cells cost 0.9 mW in idle. The tails
+  // loaded in group 7 are not used.
+  logic [2:0]        select_next;
+  logic [7:1]        tail_select;
+  logic signed [5:0] tail_re [1:BANKS-1];
+  logic signed [5:0] tail_im [1:BANKS-1];
+  logic signed [5:0] next_tail_re [1:BANKS-1];
+  logic signed [5:0] next_tail_im [1:BANKS-1];
+  logic signed [5:0] tap_re [BANKS];
+  logic signed [5:0] tap_im [BANKS];
+
+  assign select_next = (next_phase >= 4'd1 && next_phase <= 4'd7) ? next_phase[2:0] : 3'd1;
+
+  always_ff @(posedge gclk_group or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_select <= 7'd1;
+    end else begin
+      for (int u = 1; u < 8; u++) begin
+        tail_select[u] <= (select_next == 3'(u));
       end
     end
   end
 
-  // Bank tail 8b+7 meets reference sample 56 - 8b + group in the cycle of
-  // that group. The signs are looked up a cycle ahead, on the line's clock,
-  // so that the sums start from flops.
+  always_comb begin
+    for (int b = 1; b < BANKS; b++) begin
+      next_tail_re[b] = 6'sd0;
+      next_tail_im[b] = 6'sd0;
+      for (int u = 1; u < 8; u++) begin
+        next_tail_re[b] = next_tail_re[b] | (tail_select[u] ? line_re[8 * b + 7 - u] : 6'sd0);
+        next_tail_im[b] = next_tail_im[b] | (tail_select[u] ? line_im[8 * b + 7 - u] : 6'sd0);
+      end
+    end
+  end
+
+  always_ff @(posedge gclk_group) begin
+    for (int b = 1; b < BANKS; b++) begin
+      tail_re[b] <= next_tail_re[b];
+      tail_im[b] <= next_tail_im[b];
+    end
+  end
+
+  always_comb begin
+    tap_re[0] = bank0_re[7];
+    tap_im[0] = bank0_im[7];
+    for (int b = 1; b < BANKS; b++) begin
+      tap_re[b] = tail_re[b];
+      tap_im[b] = tail_im[b];
+    end
+  end
+
+  // The tail of bank b meets reference sample 56 - 8b + group. The signs
+  // are looked up a cycle ahead too.
   logic [BANKS-1:0][1:0] turn1;
   logic [BANKS-1:0][1:0] turn2;
 
@@ -206,7 +280,7 @@ module chest_acq
       if (turn_fixed(1, b, i)) begin : g_fixed1
         assign turn1[b][i] = turn_bit(1, 56 - 8 * b, i);
       end else begin : g_flop1
-        always_ff @(posedge gclk_line) begin
+        always_ff @(posedge gclk_group) begin
           turn1[b][i] <= turn_bit(1, 56 - 8 * b + int'(next_group), i);
         end
       end
@@ -214,7 +288,7 @@ module chest_acq
       if (turn_fixed(2, b, i)) begin : g_fixed2
         assign turn2[b][i] = turn_bit(2, 56 - 8 * b, i);
       end else begin : g_flop2
-        always_ff @(posedge gclk_line) begin
+        always_ff @(posedge gclk_group) begin
           turn2[b][i] <= turn_bit(2, 56 - 8 * b + int'(next_group), i);
         end
       end
@@ -237,16 +311,16 @@ module chest_acq
     next2_re = sum2_re;
     next2_im = sum2_im;
     for (int b = 0; b < BANKS; b++) begin
-      next1_re = next1_re + 13'(turn_re(turn1[b], line_re[8 * b + 7], line_im[8 * b + 7]));
-      next1_im = next1_im + 13'(turn_im(turn1[b], line_re[8 * b + 7], line_im[8 * b + 7]));
-      next2_re = next2_re + 13'(turn_re(turn2[b], line_re[8 * b + 7], line_im[8 * b + 7]));
-      next2_im = next2_im + 13'(turn_im(turn2[b], line_re[8 * b + 7], line_im[8 * b + 7]));
+      next1_re = next1_re + 13'(turn_re(turn1[b], tap_re[b], tap_im[b]));
+      next1_im = next1_im + 13'(turn_im(turn1[b], tap_re[b], tap_im[b]));
+      next2_re = next2_re + 13'(turn_re(turn2[b], tap_re[b], tap_im[b]));
+      next2_im = next2_im + 13'(turn_im(turn2[b], tap_re[b], tap_im[b]));
     end
   end
 
   // The sums are cleared at the take, the cycle before group 0, so that no
   // phase decode sits in front of the adder tree.
-  always_ff @(posedge gclk_line) begin
+  always_ff @(posedge gclk_group) begin
     if (take) begin
       sum1_re <= 13'sd0;
       sum1_im <= 13'sd0;
@@ -276,11 +350,11 @@ module chest_acq
     .gclk        (gclk_sample)
   );
 
-  always_ff @(posedge gclk_sample or negedge rst_n) begin
+  always_ff @(posedge gclk_line or negedge rst_n) begin
     if (!rst_n) begin
       power <= 12'd0;
       newest <= 16'd0;
-    end else if (take) begin
+    end else begin
       power <= power - (power >> 5) + sample_magnitude;
       newest <= held_count;
     end
