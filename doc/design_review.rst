@@ -195,8 +195,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R37
      - in release 1.0 the register clock at the shift ports lies up to 2.002 ns from the mean (limit 1.2 ns) at the falling-edge ADC flops: in shift the ADC domain's tree reaches its port registers from 5.41 to 7.56 ns against a core mean of 5.14 ns, and the tree stage can only delay an early test clock input
      - serious
-     - none yet; the ADC domain's own tree must be balanced and brought ahead of the core mean, so that the delay at the test clock input can centre it
-     - clocks check of release 1.0 (run record "Release 1.0"), where it fails
+     - the tree builder had hung each test clock mux's test input on a leaf of the core tree, as late as the core's registers; the shift session now moves that input to the net after the clock pad's first buffer, removes the buffers that fed it alone, and the delay line centres the domain (commit 8e5a658)
+     - clocks check of release 1.0 (run record "Release 1.0"), where it fails; tree stage of build/t1, where the ADC port registers span 4.68 to 6.69 ns about a mean near 5.70 ns and the host port registers 4.77 to 6.58 ns; clocks check of the next sign-off run
    * - R38
      - the rtl check reports 25 registers of build/p10c whose next states differ from the RTL: two register bits hold 1 for every input (a carry of ACS unit 1 and a turn bit of the pilot search), synthesis drops their flops even under keep, and the check has nothing to pair them with
      - minor
@@ -207,3 +207,28 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - Banks 1 to 7 of the line shift once per grid point and feed the sums through 84 tail flops with a registered one-hot select. Bank 0 keeps rotating, because its stale samples after a search stopped in mid-correlation reach the first decisions after a restart. The other 138 flops move behind gates that are closed in acquisition. The unit gains 79 flops and three gates, and idle is estimated 4.8 mW lower, about 17% of full load.
      - unit bench chest and its bad run, the chip bench, and 40 random runs of the old and new pilot search side by side (run record "Idle power of the estimator"); timing and ``make power`` of the next layout
+   * - R40
+     - release 1.0 misses func setup by 1.298 ns at the ACS store's group clock gates: the write enable ``valid[8]`` and the group counter are decoded per group and fanned out through weak buffers to 32 gate enables, whose clocks arrive about 1.7 ns ahead of the flops; the fourth post-route repair made it -1.514 ns
+     - serious
+     - the group selects are a one-hot register loaded a cycle ahead from ``valid[7]`` and the next group count, one flop per gate, with the same function (commit 8459cce)
+     - ACS unit bench at N = 2, 4 and 8, which checks the selects against ``valid[8]`` and the group counter every cycle and fails on a select one group late; all 12 chip bench runs; mutants 26 of 30; global route of build/t1, where no group gate is among the misses
+   * - R41
+     - the rtl check of release 1.0 lists 14 registers in the timing loop's error terms and the pilot search's square operand: their inputs are register bits that copy a sign bit (``ted_error1`` and ``ted_error2`` above bit 12, the loop's held error above bit 12, the leak terms above bit 9), which synthesis merges into one flop, so the check has no partner for them
+     - minor
+     - those registers are held at the width of their values and sign-extended where they are read (commit da9a95b)
+     - unit benches cap, chest, acs, smu, bmu; all 12 chip bench runs; rtl check of the next sign-off run
+   * - R42
+     - on build/n1 the arithmetic units' product and sum registers sit up to several hundred um from their logic cones, and the cone's last gate drives the wire (an ``xor2_1`` on 0.18 pF, 1.8 ns at the slow corner, into ``u_bmu.product_high``); global placement did not weigh timing
+     - serious
+     - global placement is timing-driven (commit 3259e09)
+     - placement of build/a1 and build/t1 on the same netlist: -0.222 ns without, +0.120 ns with; global route of build/t1 at -0.668 ns (TNS -2.6 ns) against -0.994 ns (TNS -32.5 ns) for build/n1
+   * - R43
+     - after the tree stage's repair one ACS store group's gated net of build/n1 arrives at 5.96 ns against 5.34 ns for the rest (register spread 1.198 ns), and the balance, which only delays, cannot bring it back
+     - serious
+     - balance cells above branches whose every register arrives past the 98th percentile are taken out again after the repair, where that keeps the earliest of them above the 2nd percentile (commit 3259e09)
+     - build/n1's tree: spread 1.210 to 0.747 ns at placement parasitics; tree stage of build/t1: spread 0.542 ns; clock report of the next sign-off run
+   * - R44
+     - the control unit's bench stopped compiling after the rate request became one cycle per packet (R32), and nothing ran it
+     - minor
+     - the bench checks one request cycle for each accepted rate packet, none for a rejected or malformed one; the landing check runs every unit bench (commits da8030a, 96eb100)
+     - ``make unit``, all ten runs; the control bench fails on a request held for two cycles, on rejected packets accepted and on an unloaded pilot length
