@@ -220,8 +220,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R42
      - on build/n1 the arithmetic units' product and sum registers sit up to several hundred um from their logic cones, and the cone's last gate drives the wire (an ``xor2_1`` on 0.18 pF, 1.8 ns at the slow corner, into ``u_bmu.product_high``); global placement did not weigh timing
      - serious
-     - global placement is timing-driven (commit 3259e09)
-     - placement of build/a1 and build/t1 on the same netlist: -0.222 ns without, +0.120 ns with; global route of build/t1 at -0.668 ns (TNS -2.6 ns) against -0.994 ns (TNS -32.5 ns) for build/n1
+     - global placement is timing-driven where placement repairs (commit 3259e09); OpenROAD aborts inside it on the netlist of build/i1 (signal 6 at one, four and eight threads, with and without the resizer's changes kept), so the stage then places again without it and says so (commit f577eae)
+     - placement of build/a1 and build/t1 on the same netlist: -0.222 ns without, +0.120 ns with; global route of build/t1 at -0.668 ns (TNS -2.6 ns) against -0.994 ns (TNS -32.5 ns) for build/n1; the fallback seen to run on a stand-in that aborts; build/i1 placed without it at +0.100 ns
    * - R43
      - after the tree stage's repair one ACS store group's gated net of build/n1 arrives at 5.96 ns against 5.34 ns for the rest (register spread 1.198 ns), and the balance, which only delays, cannot bring it back
      - serious
@@ -232,3 +232,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - the bench checks one request cycle for each accepted rate packet, none for a rejected or malformed one; the landing check runs every unit bench (commits da8030a, 96eb100)
      - ``make unit``, all ten runs; the control bench fails on a request held for two cycles, on rejected packets accepted and on an unloaded pilot length
+   * - R45
+     - four post-route repair runs were rejected by their own check (build/p10e, p10f, p10g, r1e), the last because buffers on the ACS store's decoded group enables lost 0.25 ns, so the final database was the unrepaired route
+     - serious
+     - the repair keeps the rules of build/r1e; on build/n1's route, which still has the decoded enables, its buffers did not land on them, and since commit 8459cce those enables come from flops (R40); finishing now takes the repaired database (commit e11c4da)
+     - fifth run, on build/n1's route: setup -1.795 to -0.769 ns (TNS -53.0 to -3.9 ns), func hold met at both corners, slew misses 53 to 17, capacitance 16 to 9, route clean; accepted by its check
