@@ -286,6 +286,180 @@ build/n1 runs the RTL and scripts that follow the release layout, through ``make
 
 The cross terms and the traceback's read are gone from the worst paths. At global route the branch-metric unit's products (``u_bmu.product_high[0][15]`` at -0.994 ns, ``product[0][32]``), the interpolator's products (``u_farrow.product5``, ``product1``, -0.64 ns) and the pilot search's sums (``u_acq.sum1_im``, ``leak_im``) lead, each a multiplier or adder tree in one cycle. After the tree's repair one ACS store flop (``g_group[13].entry[8]``) reads 5.941 ns against 5.335 ns for the latest sink after balancing, which we have not traced yet. build/n1 is not detail-routed.
 
+build/n1 routed, repaired and signed off
+----------------------------------------
+
+``make signoff`` went on from build/n1's global route in a checkout of commit 300161d (the same RTL and scripts): detailed route at 12 threads in 102 minutes, with no violation and no antenna net after three repair rounds, then finishing, hand-off, the sign-off command and our scripts. Placement, tree and global route ran at three threads, so this is not the clean-clone run that a release needs.
+
+The flow's own extraction of the route (``make eco`` times it before repairing) read:
+
+.. code-block:: text
+
+   timing 5_route slow func: setup -1.795 ns (TNS -53.025), hold -0.052 ns (TNS -0.192), slew 53, capacitance 16, fanout 41 misses
+   timing 5_route fast func: setup 5.034 ns (TNS 0.000), hold -0.006 ns (TNS -0.023), slew 0, capacitance 1, fanout 41 misses
+
+The worst paths are the ACS read network into the units' ``read_metric`` (an ``o21ai_1`` of the start-image mux on 0.228 pF of routed wire, 3.4 ns of slew) and the ACS store's decoded group enables (``g_group[24].u_cg`` at -1.731 ns), both weak drivers on wires that routing made longer.
+
+The fifth run of the post-route repair, on this route at four threads with the rules of build/r1e, is the first that its check accepts:
+
+.. code-block:: text
+
+   eco: 121 cells added, 137 resized or moved, 545 nets rerouted
+   eco: 0 routing violations, 0 antenna violations after 2 repair rounds
+   slow func: setup -1.795 -> -0.769 ns, hold -0.052 -> 0.044 ns, slew 53 -> 17, capacitance 16 -> 9
+   fast func: setup 5.034 -> 5.021 ns, hold -0.006 -> 0.002 ns, slew 0 -> 0, capacitance 1 -> 0
+
+What is left after it is the branch-metric unit's ``product_high[0][15]`` (-0.769 ns, the ``xor2_1`` at the end of the multiplier on a long wire to its register) and ACS inputs ``read_x`` (-0.410 ns and less). ``make final`` now takes the repaired database (commit e11c4da). The full sign-off run below still ran on the unrepaired route, because it had started before the repair ended. The checks that the repair changes were run again on a final database made from the repaired route (``make final`` with ``FINISH_ROUTE_ODB`` set to it, then ``signoff run --only slack,electrical,clocks``, build/signoff_eco):
+
+.. code-block:: text
+
+   OPEN  slack        39 of 42 items passed
+         fail setup/func/slow_1p08V_125C: -0.79117 ns (at least 0), u_core.u_bmu.kappa_xk[0][1]$_DFF_P_/Q to u_core.u_bmu.product_high[0][15]$_DFF_P_/D; 66 of 47841 endpoints miss, by 5.465 ns in all
+         fail hold/func/fast_1p32V_m40C: -0.004482 ns (at least 0), u_core.u_acs.g_unit[1].u_unit.read_l2[48]$_DFF_P_/Q to u_core.u_acs.u_store.g_group[14].entry[24]$_DFF_P_/SCD; 1 of 47792 endpoints miss
+   OPEN  electrical   11 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 23 pins over; worst _282792_/A1 2.652 ns (at most 2.507)
+         fail capacitance/func/slow_1p08V_125C: 12 pins over; worst _296599_/X 388.7 fF (at most 300), fanout29224/X 380 fF (at most 300)
+   OPEN  clocks       15 of 16 items passed
+         fail port_skew/shift/slow_1p08V_125C/clk: 1.3835 ns (at most 1.2), u_core.u_cap.u_adc.pair_valid$_DFF_PN0_/CLK at 3.586, mean 4.97; 20 of 2758 port registers over
+
+The full run on the unrepaired route (``make signoff``'s build/signoff_full of that checkout, ``--record``):
+
+.. code-block:: text
+
+   OPEN  slack        35 of 42 items passed
+         fail setup/func/slow_1p08V_125C: -1.8502 ns (at least 0), u_core.u_acs.row_shift[1]$_DFFE_PN0P_/Q to u_core.u_acs.g_unit[0].u_unit.read_metric[28]$_DFF_P_/D; 180 of 47841 endpoints miss, by 59.95 ns in all
+         fail hold/func/slow_1p08V_125C: -0.062571 ns (at least 0), u_core.u_chest.u_est.interp_gain[0][5]$_DFFE_PP_/Q to u_core.u_bmu.cross_a[5]$_DFF_P_/D; 7 of 47792 endpoints miss
+         fail hold/func/typ_1p20V_25C: -0.016162 ns; 4 of 47792 endpoints miss
+         fail hold/func/fast_1p32V_m40C: -0.003704 ns; 1 of 47792 endpoints miss
+   OPEN  electrical   11 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 61 pins over; worst _284434_/A2 3.407 ns (at most 2.507)
+         fail capacitance/func/slow_1p08V_125C: 19 pins over; worst fanout29214/X 427.5 fF (at most 300)
+   OPEN  clocks       15 of 16 items passed
+         fail port_skew/shift/slow_1p08V_125C/clk: 1.3797 ns (at most 1.2), u_core.u_cap.u_adc.pair_valid$_DFF_PN0_/CLK at 3.588, mean 4.968; 20 of 2758 port registers over
+   OPEN  rtl          5 of 6 items passed
+         fail registers: 14 of 23493 registers' next states differ from the RTL: u_core.u_cap.u_loop.error_i[13], ...
+
+The run ended ``SIGNOFF OPEN stcpm_chip (not signed off): 25 passed; open: rtl, slack, clocks, electrical``, with lock, design, bench, coverage, mutants (26 of 30, control 18 of 20), gatesim, size, equiv, structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs (24 of 24), corners, parasitics, sdc, constrained, exceptions and goals passed. ``runs/signoff.csv`` holds what its ``--record`` wrote.
+
+The rtl check's 25 points of build/p10c are gone (commit 12ce21d), and the 14 left are the sign-copy registers that commit da9a95b removes (R41). The shift port skew now fails the other way from the release: build/n1's delay line at the ADC test clock input was sized on the tree stage's estimate, and the routed ADC domain comes out 1.38 ns ahead of the mean at ``pair_valid``. In the tree stage of build/t1 the same domain's port registers spread over 2.0 ns in shift, which leaves little room either way (R37).
+
+Our scripts on the same final database: the floorplan check, scan shift through all four chains (5,882 to 5,883 flops, two lockup latches) and the four-state reset simulation pass; IR drop is 0.993% and 1.241% on VDD, 1.111% and 1.389% on VSS at 1.0 and 1.25 times full load; idle power is 21.6% of full load (quarter rate 31.2%, C = -0.133), and the core-domain skew is 3.143 ns:
+
+.. code-block:: text
+
+   clk arrival: earliest 4.220 ns at u_core.u_smu.u_ram1.g_256x64.u_macro/A_CLK
+   clk arrival: latest 7.363 ns at u_core.u_acs.u_store.g_group[13].entry[10]$_DFF_P_/CLK
+   core-domain skew 3.143 ns (limit 0.600)
+   flops behind clock gates: 23466 of 23538 (99.69%, limit 95%)
+
+The earliest pin is a survivor RAM, 1.1 ns ahead by design (``sram_clock.rst``). Over the flops alone the arrivals run from 4.58 ns to 7.36 ns, with the 1st and 99th percentiles at 4.67 and 6.05 ns and 285 flops past 6.0 ns. The late ones are ACS store group 13, the branch that after the tree's repair read 5.94 ns: its balance chain's ``buf_2`` cells drive 0.13 to 0.16 pF of routed wire, and below its gate five levels of buffers reach flops spread over the array, with up to 0.28 pF on a level. The trim of late balance cells (R43) takes that branch back at the tree stage; the routed growth of such spread gated nets is not fixed yet.
+
+After build/n1: group selects, test clock inputs, placement and the tree's late branches
+-----------------------------------------------------------------------------------------
+
+Five changes answer what build/n1 and the release showed, each with its own review row.
+
+* The ACS store's group clock gates take their enables from a one-hot register loaded a cycle ahead (R40, commit 8459cce), in place of ``valid[8]`` and the group counter decoded at each gate. The ACS unit bench checks the register against the counter every cycle.
+* Register bits that only copied a sign bit are gone from the estimator's error steps, the timing loop's held error and the pilot search's leak terms (R41, commit da9a95b), which the rtl check of the release listed.
+* In the tree stage's shift session each test clock mux's input moves from its leaf of the core tree to the net after the clock pad's first buffer before the delay line centres its domain (R37, commit 8e5a658).
+* Global placement is timing-driven where placement repairs (R42, commit 3259e09). OpenROAD aborts inside it on the netlist of build/i1 (signal 6 in the required-time search of its rebuffering), at one, four and eight threads and with the resizer's changes kept or not, so the stage then places again without it and prints that it did (commit f577eae). The landing check places without it.
+* After the tree's repair, balance cells above branches whose every register arrives past the 98th percentile come out again, where that keeps their earliest register above the 2nd percentile (R43, commit 3259e09). On build/n1's tree that takes the register spread from 1.210 to 0.747 ns at placement parasitics.
+
+The estimator's idle power changes (R39, ``idle_power.rst``) came after these and are in build/i1 only.
+
+build/a1 and build/t1 share the netlist of the first three changes; build/a1 was placed without timing-driven placement and stopped there, build/t1 was placed with it and went on through the tree and global route at eight threads (detailed route below). build/i1 adds the idle power changes, at eight threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - build/n1
+     - build/a1
+     - build/t1
+     - build/i1
+   * - RTL
+     - commit 300161d
+     - registered group selects, no sign-copy bits
+     - the same as build/a1
+     - and the estimator's idle power changes
+   * - timing-driven placement
+     - no
+     - no
+     - yes
+     - aborted, placed without it
+   * - placed func setup (ns)
+     - -0.238
+     - -0.222
+     - +0.120
+     - +0.100
+   * - after the tree: setup (ns), hold buffers
+     - -0.349, 4,026
+     - n/a
+     - met, 2,952
+     - -0.039 (TNS -0.108), 1,646
+   * - after the tree: register spread (ns)
+     - 1.198
+     - n/a
+     - 0.542
+     - 0.529
+   * - global route: setup (ns), TNS (ns)
+     - -0.994, -32.5
+     - n/a
+     - -0.668, -2.6
+     - -0.655, -37.4
+   * - global route: hold, hold buffers
+     - met in both modes, 821
+     - n/a
+     - met in both modes, 969
+     - met in both modes, 1,158
+
+On build/t1 the tree stage's shift session moved both test clock inputs and needed 13 delay cells: the ADC domain's port registers then span 4.68 to 6.69 ns and the host domain's 4.77 to 6.58 ns about the port registers' mean of 5.81 ns. Both lie within the 1.2 ns that the clocks check allows, the ADC domain's earliest register by only 0.07 ns, because that domain's own tree spreads its port registers over 2.0 ns in shift. Global route leaves four endpoints below -0.12 ns, all in the traceback's read of the survivor RAMs (``branch_q[0..3]``, -0.29 to -0.67 ns): the SRAM's access of 5.6 ns at the slow corner, then three ``mux4_1`` levels whose outputs drive 0.15 to 0.19 pF of wire between the RAM column and the traceback. The same path read +0.87 ns after the tree on placement parasitics, so the wires, not the logic, cost the difference. The group gates are no longer among the misses.
+
+build/t1's detailed route at eight threads took 137 minutes and ended with no violation and no antenna net after three repair rounds. Its extraction, before any post-route repair:
+
+.. code-block:: text
+
+   timing 5_route slow func: setup -1.466 ns (TNS -5.185), hold -0.285 ns (TNS -21.190), slew 13, capacitance 3, fanout 19 misses
+   timing 5_route slow shift: setup 1.221 ns (TNS 0.000), hold -0.285 ns (TNS -21.189), slew 13, capacitance 3, fanout 19 misses
+   timing 5_route fast func: setup 5.056 ns (TNS 0.000), hold -0.129 ns (TNS -12.968), slew 0, capacitance 0, fanout 19 misses
+
+Setup misses only at the traceback's four ``branch_q`` registers (-1.105 to -1.466 ns), and the total is a tenth of build/n1's unrepaired -53.0 ns; slew and capacitance misses fall from 53 and 16 to 13 and 3. The hold misses are scan inputs of the branch-metric store (``u_bmu.u_store``, up to -0.285 ns), where neighbouring flops' clocks moved apart in the routed tree; this is the kind of miss that the post-route repair cleared on build/n1. The post-route repair and finishing were not run on build/t1 in this session. The traceback's read is the one path that timing-driven placement made worse: build/n1's placement kept it off the list, while here its ``mux4_1`` levels drive long wires between the RAM column and the traceback. A register stage after the survivor RAMs' data outputs, or a larger clock offset for those RAMs, is the next step there.
+
+build/i1 carries the estimator's idle power changes as well (R39), and timing-driven placement aborted on its netlist, so it was placed without it. The tree stage holds the register spread at 0.529 ns and centres both test clock domains within 0.13 ns, and global route has no overflow. Its misses at global route are wider than build/t1's (37 endpoints at -0.655 ns), led by the branch-metric unit's projection (``u_project.x11``, ``y11``, ``proj``, ``b_q``, the select and multiple-of-11 sum that ``bmu_cross`` had before its register stage, R35), the ACS units' branch sums and the interpolator's ``product3``: the kind of path that build/t1's timing-driven placement took off the list. A register stage in ``bmu_project`` like R35's, and a way round the placer's abort, are the next steps for this class.
+
+Power on the tree-stage databases, with placement parasitics and the bench's activity (``make power`` with ``REPORT_ODB`` at each ``4_cts.odb``, typical corner), compares the two netlists on the same flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - build/t1 (mW)
+     - build/i1 (mW)
+     - build/t1 share
+     - build/i1 share
+   * - workload
+     - 94.748
+     - 94.507
+     - 1.000
+     - 1.000
+   * - idle
+     - 20.082
+     - 15.413
+     - 0.212
+     - 0.163
+   * - quarter
+     - 29.246
+     - 28.997
+     - 0.309
+     - 0.307
+   * - off
+     - 2.077
+     - 1.771
+     - 0.022
+     - 0.019
+
+The estimator's changes take 4.67 mW off idle, close to the 4.8 mW that ``idle_power.rst`` estimated from the release's figures, and idle drops from 21.2% to 16.3% of full load, inside the 20% limit at this stage. These are standard-cell figures without routed wires; build/n1 read 21.6% on its routed layout with the typical SPEF against 21.2% here for the older RTL, so routing added about 0.4 points there.
+
 Design rules on build/p10c
 --------------------------
 

@@ -330,5 +330,45 @@ The runs of the closure work (``closure.rst``), with the stage reached, slow-cor
      - 0
      - n/a
      - core 2479.68 um, die 3206 um
+   * - build/n1: ``make signoff`` from build/n1's global route in a checkout of commit 300161d (route at 12 threads)
+     - routed, finished, signed off (SIGNOFF OPEN, 25 checks passed)
+     - -1.850 (sign-off, 180 endpoints)
+     - -59.95
+     - -0.063 (slow), -0.016 (typical), -0.004 (fast)
+     - 0
+     - router 0, antenna 0; drc and lvs pass
+     - core 2479.68 um, die 3206 um
+   * - build/n1: ``make eco`` on that route, fifth run (four threads)
+     - post-route repair, accepted by its check
+     - -0.791 (sign-off, 66 endpoints; from -1.850)
+     - -5.47
+     - -0.004 (fast, one scan input); met at the slow corner
+     - n/a
+     - router 0, antenna 0
+     - same
+   * - build/a1: ``make place`` (eight threads) with the registered group selects, without the sign-copy bits and with the test clock inputs moved (commit 8e5a658)
+     - placement only
+     - -0.222 placed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - core 2479.68 um, die 3206 um
+   * - build/t1: build/a1's netlist placed timing-driven, with late balance cells trimmed (commit 3259e09), through ``make route`` at four and eight threads
+     - routed, not finished
+     - +0.120 placed; met after the tree; -0.668 at global route; -1.466 routed (four traceback endpoints)
+     - 0 placed; 0 after the tree; -2.6 at global route; -5.2 routed
+     - met after the tree (2,952 buffers); met at global route in both modes (969 buffers); -0.285 (slow) and -0.129 (fast) routed, on scan inputs
+     - 0
+     - router 0, antenna 0 after three repair rounds
+     - core 2479.68 um, die 3206 um
+   * - build/i1: the RTL of commit f3300d1 (the estimator's idle power changes added), through ``make grt`` at eight threads; timing-driven placement aborted, placed without it
+     - global route, not detail-routed
+     - +0.100 placed; -0.039 after the tree; -0.655 at global route
+     - 0 placed; -0.1 after the tree; -37.4 at global route
+     - met after the tree (1,646 buffers); met at global route in both modes (1,158 buffers)
+     - 0
+     - n/a
+     - core 2479.68 um, die 3206 um
 
-Other records: ``sram_clock.rst`` (SRAM clock offsets), ``bench.rst`` (bench checks), ``cross_timing.rst`` (the cross-term register stage, synthesis and benches only), ``rtl_points.rst`` (the rtl check's points on build/p10c), ``mutants.rst`` (mutant draw and survivors), ``power.rst`` (power, skew and gating scripts), ``gds.rst`` (finishing scripts on a placed database).
+Other records: ``idle_power.rst`` (the estimator's idle power), ``sram_clock.rst`` (SRAM clock offsets), ``bench.rst`` (bench checks), ``cross_timing.rst`` (the cross-term register stage, synthesis and benches only), ``rtl_points.rst`` (the rtl check's points on build/p10c), ``mutants.rst`` (mutant draw and survivors), ``power.rst`` (power, skew and gating scripts), ``gds.rst`` (finishing scripts on a placed database).
