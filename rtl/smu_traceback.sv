@@ -145,7 +145,6 @@ module smu_traceback (
   logic [6:0]    trace_left_q;
   logic [6:0]    keep_q;
   logic [5:0]    queue_write_q;
-  logic [3:0]    branch_q;
   logic          job_first_q;
   logic          job_last_q;
   logic [6:0]    read_index_q;
@@ -153,7 +152,8 @@ module smu_traceback (
   logic          interval_done_q;
   logic          emit_last;
   logic [5:0]    predecessor;
-  logic [63:0]   group_word;
+  logic [15:0]   candidates;
+  logic [3:0]    branch;
 
   assign load      = (state_q == E_IDLE) & pending_q;
   assign emit_last = (state_q == E_EMIT) & blk_ready & (remaining_q == 7'd1);
@@ -177,13 +177,40 @@ module smu_traceback (
   logic signed [6:0] move1;
   logic signed [6:0] move2;
 
-  assign value_u     = $signed({4'd0, branch_q[3:2], 1'b1}) - 7'sd4;
-  assign value_v     = $signed({4'd0, branch_q[1:0], 1'b1}) - 7'sd4;
+  assign value_u     = $signed({4'd0, branch[3:2], 1'b1}) - 7'sd4;
+  assign value_v     = $signed({4'd0, branch[1:0], 1'b1}) - 7'sd4;
   assign move1       = 7'sd4 * value_u + 7'sd5 * value_v;
   assign move2       = 7'sd5 * value_u - 7'sd4 * value_v;
   assign predecessor = {trace_state_q[5:3] + offset(move1, ~trace_parity_q), trace_state_q[2:0] + offset(move2, ~trace_parity_q)};
 
-  assign group_word = read_data[64 * trace_state_q[5:4] +: 64];
+  // Branch candidates, one register beside each RAM. The field of the traced
+  // state is taken from each RAM's own output and the group is selected after
+  // the register, because the RAM's access leaves no time for the wire
+  // across the SRAM column. Only the RAM that was read loads its candidate.
+  for (genvar g = 0; g < 4; g++) begin : g_candidate
+    logic       candidate_clk;
+    logic       capture;
+    logic [3:0] candidate_q;
+
+    assign capture = (state_q == E_CAPTURE) & (trace_state_q[5:4] == 2'(g));
+
+    stcpm_clkgate u_candidate_cg (
+      .clk         (clk),
+      .enable      (capture),
+      .test_enable (test_mode),
+      .gclk        (candidate_clk)
+    );
+
+    always_ff @(posedge candidate_clk) begin
+      if (capture) begin
+        candidate_q <= read_data[64 * g + 4 * trace_state_q[3:0] +: 4];
+      end
+    end
+
+    assign candidates[4 * g +: 4] = candidate_q;
+  end
+
+  assign branch = candidates[4 * trace_state_q[5:4] +: 4];
 
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -194,7 +221,6 @@ module smu_traceback (
       trace_left_q    <= 7'd0;
       keep_q          <= 7'd0;
       queue_write_q   <= 6'd0;
-      branch_q        <= 4'd0;
       job_first_q     <= 1'b0;
       job_last_q      <= 1'b0;
       read_index_q    <= 7'd0;
@@ -224,8 +250,7 @@ module smu_traceback (
         end
 
         E_CAPTURE: begin
-          branch_q <= group_word[4 * trace_state_q[3:0] +: 4];
-          state_q  <= E_ADVANCE;
+          state_q <= E_ADVANCE;
         end
 
         E_ADVANCE: begin
@@ -269,7 +294,7 @@ module smu_traceback (
   logic [3:0] data_bits;
 
   assign queue_write = (state_q == E_ADVANCE) & (trace_left_q <= keep_q);
-  assign data_bits   = {branch_q[3], branch_q[3] ^ branch_q[2], branch_q[1], branch_q[1] ^ branch_q[0]};
+  assign data_bits   = {branch[3], branch[3] ^ branch[2], branch[1], branch[1] ^ branch[0]};
 
   stcpm_clkgate u_queue_cg (
     .clk         (clk),
