@@ -140,6 +140,35 @@ module smu_tb;
     if (!busy && !pass_active && (u_smu.ram_enable != 4'd0)) idle_enables++;
   end
 
+  // survivor words and the reference path by RAM address, as the steps are sent
+  logic [255:0] stored_word [256];
+  logic [5:0]   path_state [256];
+  int           steps_sent = 0;
+
+  // Every traced step: the branch that the engine takes must be the stored
+  // field of the traced state, and the traced state must lie on the path.
+  int traced_steps = 0;
+
+  always @(negedge clk) begin
+    if (u_smu.u_traceback.state_q == u_smu.u_traceback.E_ADVANCE) begin
+      logic [7:0] address;
+      logic [5:0] state;
+      logic [3:0] stored_branch;
+      address = u_smu.u_traceback.trace_address_q;
+      state = u_smu.u_traceback.trace_state_q;
+      stored_branch = stored_word[address][4 * state +: 4];
+      traced_steps++;
+      if (u_smu.u_traceback.branch !== stored_branch) begin
+        errors++;
+        if (errors < 10) $display("FAIL %0t: branch %h at address %0d, state %0d, stored %h", $time, u_smu.u_traceback.branch, address, state, stored_branch);
+      end
+      if (state !== path_state[address]) begin
+        errors++;
+        if (errors < 10) $display("FAIL %0t: traced state %0d at address %0d, path state %0d", $time, state, address, path_state[address]);
+      end
+    end
+  end
+
   // ACS stand-in: N decisions a cycle, a step every 64/N + 8 cycles
   task automatic run_step(input int index);
     logic [279:0] word;
@@ -161,6 +190,9 @@ module smu_tb;
     step_last = word[273];
     step_parity = word[274];
     best_state = word[269:264];
+    stored_word[steps_sent % 256] = word[255:0];
+    path_state[steps_sent % 256] = word[269:264];
+    steps_sent++;
     @(posedge clk);
     #1.0;
     step_done = 1'b0;
@@ -170,6 +202,7 @@ module smu_tb;
 
   initial begin
     int index;
+    int expected_traced;
     #1.0;
     rst_n = 1'b0;
     repeat (4) @(posedge clk);
@@ -178,11 +211,20 @@ module smu_tb;
     repeat (4) @(posedge clk);
 
     index = 0;
+    expected_traced = 0;
     for (int interval = 0; interval < INTERVALS; interval++) begin
       int length;
+      int sent;
       length = 0;
       while (index + length < STEPS && !steps[index + length][273]) length++;
       length++;
+      // 64 steps traced for every 32 sent inside the interval, then the rest
+      sent = 0;
+      for (int stored = 64; stored < length; stored += 32) begin
+        expected_traced += 64;
+        sent += 32;
+      end
+      expected_traced += length - sent;
       @(posedge clk);
       #1.0;
       pass_active = 1'b1;
@@ -224,6 +266,10 @@ module smu_tb;
       errors++;
       $display("FAIL: %0d interval events, %0d expected", intervals_done, INTERVALS);
     end
+    if (traced_steps != expected_traced) begin
+      errors++;
+      $display("FAIL: %0d traced steps, %0d expected", traced_steps, expected_traced);
+    end
     if (idle_enables != 0) begin
       errors++;
       $display("FAIL: RAM enabled in %0d idle cycles", idle_enables);
@@ -232,7 +278,7 @@ module smu_tb;
       errors++;
       $display("FAIL: busy after the last interval");
     end
-    $display("%0d nibbles, %0d interval events, %0d write-read collisions", received.size(), intervals_done, collisions);
+    $display("%0d nibbles, %0d interval events, %0d traced steps, %0d write-read collisions", received.size(), intervals_done, traced_steps, collisions);
     if (errors == 0) begin
       $display("PASS smu_tb");
     end else begin
