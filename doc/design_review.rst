@@ -237,3 +237,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - the repair keeps the rules of build/r1e; on build/n1's route, which still has the decoded enables, its buffers did not land on them, and since commit 8459cce those enables come from flops (R40); finishing now takes the repaired database (commit e11c4da)
      - fifth run, on build/n1's route: setup -1.795 to -0.769 ns (TNS -53.0 to -3.9 ns), func hold met at both corners, slew misses 53 to 17, capacitance 16 to 9, route clean; accepted by its check
+   * - R46
+     - on the routed layout of build/t1 the only setup misses are the traceback's four ``branch_q`` registers, down to -1.466 ns at the slow corner: the survivor RAM's access of 5.575 ns, a ``buf_4`` at its pin, then three ``mux4_1`` levels and a ``mux2_1`` of the field and group select, where the buffer and two of the muxes drive 0.18 to 0.25 pF of wire between the RAM column and the traceback
+     - serious
+     - each survivor RAM has a 4-bit candidate register behind its own clock gate, which loads the traced state's field from that RAM's output when that RAM was read, and the group is selected after the registers in the advance cycle. The engine's states and its three cycles per traced step are unchanged, and the unit has 12 more flops (16 candidate flops in place of ``branch_q``) and four more gates. The survivor RAMs' clock offset of 1.1 ns, which was set for the old read path, is kept until a layout shows the new slacks
+     - unit bench smu, which now checks the branch and state of every traced step against the stored words and the reference path and fails on a copy of the RTL that takes the next group's candidate; ``make unit``, all ten runs; all 12 chip bench runs; routed timing of the next layout

@@ -174,6 +174,22 @@ Survivor memory
 
 Each step writes 64 decisions of 4 bits, 16 states to each of the four survivor RAMs (state group g in RAM g), at address step mod 256. Every 32 steps, once 64 steps are stored, the traceback starts from the best state, reads back 64 steps and emits the older 32 as one data frame. At the end of an interval it starts from the known end state and emits the remaining steps. A write wins over a traceback read in the same cycle, and the read is retried in the next cycle. The decoded blocks enter a 64-entry queue that reverses their order for the framer.
 
+A traced step takes three cycles, plus one for each read that loses to a write. Each RAM has its own 4-bit candidate register, placed beside the RAM, and the group of the traced state is selected only after these registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - engine state
+     - action
+   * - ``E_ISSUE``
+     - the traced step's address is read in RAM ``trace_state_q[5:4]``, and read again in the next cycle if a decision write took the RAMs
+   * - ``E_CAPTURE``
+     - the candidate register of the RAM that was read loads field ``trace_state_q[3:0]`` of that RAM's output, and the other three hold
+   * - ``E_ADVANCE``
+     - the candidate of group ``trace_state_q[5:4]`` is the branch, which gives the queue entry and the predecessor state, and the address steps back by one
+
+The select after the register is there for timing. The RAM's access leaves too little of the cycle for the wire from the RAM column to the traceback, and with the whole select in front of one register, the routed layout of build/t1 missed setup there by 1.466 ns at the slow corner. Now only the field select lies between each RAM and its own register.
+
 Control
 ~~~~~~~
 
