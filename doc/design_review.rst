@@ -241,4 +241,4 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - on the routed layout of build/t1 the only setup misses are the traceback's four ``branch_q`` registers, down to -1.466 ns at the slow corner: the survivor RAM's access of 5.575 ns, a ``buf_4`` at its pin, then three ``mux4_1`` levels and a ``mux2_1`` of the field and group select, where the buffer and two of the muxes drive 0.18 to 0.25 pF of wire between the RAM column and the traceback
      - serious
      - each survivor RAM has a 4-bit candidate register behind its own clock gate, which loads the traced state's field from that RAM's output when that RAM was read, and the group is selected after the registers in the advance cycle. The engine's states and its three cycles per traced step are unchanged, and the unit has 12 more flops (16 candidate flops in place of ``branch_q``) and four more gates. The survivor RAMs' clock offset of 1.1 ns, which was set for the old read path, is kept until a layout shows the new slacks
-     - unit bench smu, which now checks the branch and state of every traced step against the stored words and the reference path and fails on a copy of the RTL that takes the next group's candidate; ``make unit``, all ten runs; all 12 chip bench runs; routed timing of the next layout
+     - unit bench smu, which now checks the branch and state of every traced step against the stored words and the reference path and fails on a copy of the RTL that takes the next group's candidate; ``make unit``, all ten runs; all 12 chip bench runs; ``make function`` with mutants 27 of 30 and 18 of 20 in control logic (the capture's group select proved equivalent), lines 98.94% and branches 98.57%; routed timing of the next layout
