@@ -13,13 +13,15 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 # Timing-driven: the product and sum registers of the arithmetic units ended
 # up to several hundred um from their logic cones in build/n1, with the last
 # gate of the cone driving the wire (0.18 pF, 1.8 ns at the slow corner).
-# OpenROAD aborts in it on some netlists (signal 6 in the required times of
-# its rebuffering, build/i1 at one, four and eight threads, with and without
-# keeping the resizer's changes), so the stage places again without it when
-# that happens (flow/Makefile.inc). The landing check places without it, as
-# it places without repair.
+# OpenROAD aborts in its rebuffering (signal 6 in the required times) when it
+# reweights at an overflow of 0.3 or below on build/i1's netlist, at the
+# default second point of 0.2 as well as alone at 0.3, while the reweight at
+# 0.64 passes. The nets are therefore reweighted once, at 0.64, and the
+# weights hold for the rest of the placement. Should it still abort, the
+# stage places again without timing (flow/Makefile.inc). The landing check
+# places without it, as it places without repair.
 if {$::env(STCPM_PLACE_REPAIR) && $::env(STCPM_PLACE_TIMING)} {
-  global_placement -density $::env(STCPM_PLACE_DENSITY) -timing_driven
+  global_placement -density $::env(STCPM_PLACE_DENSITY) -timing_driven -timing_driven_net_reweight_overflow {64}
 } else {
   global_placement -density $::env(STCPM_PLACE_DENSITY)
 }
