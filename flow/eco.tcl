@@ -57,13 +57,16 @@ set_dont_touch $sram_outputs
 # buf_1 and buf_2 barred, it took sg13g2_dlygate4sd3_1 for the same buffer
 # (1.76 ns), so delay cells are barred from it too. Hold buffers may use
 # every cell.
+# On build/n1 the repair left 17 slew and 9 capacitance misses by its own
+# extraction, and sign-off's extraction of the same layout read 23 and 12, so
+# the design rules are repaired to 20% inside their limits.
 set weak_buffers [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}]
 remove_fillers
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set_dont_use $weak_buffers
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 unset_dont_use $weak_buffers
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
