@@ -242,3 +242,13 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - each survivor RAM has a 4-bit candidate register behind its own clock gate, which loads the traced state's field from that RAM's output when that RAM was read, and the group is selected after the registers in the advance cycle. The engine's states and its three cycles per traced step are unchanged, and the unit has 12 more flops (16 candidate flops in place of ``branch_q``) and four more gates. The survivor RAMs' clock offset of 1.1 ns, which was set for the old read path, is kept until a layout shows the new slacks
      - unit bench smu, which now checks the branch and state of every traced step against the stored words and the reference path and fails on a copy of the RTL that takes the next group's candidate; ``make unit``, all ten runs; all 12 chip bench runs; ``make function`` with mutants 27 of 30 and 18 of 20 in control logic (the capture's group select proved equivalent), lines 98.94% and branches 98.57%; routed timing of the next layout
+   * - R47
+     - the fallback of R42 placed build/i1 without timing, and its global route read -0.655 ns with TNS -37.4 ns on the branch-metric unit's projections and products, paths that build/t1's timing-driven placement had cleared; OpenROAD aborts in its rebuffering whenever it reweights the nets at an overflow of 0.3 or below on that netlist (at the default second point of 0.2, and at 0.3 alone), while its first reweight at 0.64 passes
+     - serious
+     - global placement reweights the nets once, at an overflow of 0.64, and keeps the fallback of R42 (commit e1b9834)
+     - build/x1 (build/i1's netlist placed this way, three and four threads): placed +0.084 ns, setup met after the tree, global route -0.284 ns with TNS -3.4 ns and no overflow; build/r2 (commit 8f5e80b) placed with timing at four threads, -0.495 ns with TNS -6.3 ns at global route
+   * - R48
+     - on build/n1 the post-route repair left 17 slew and 9 capacitance misses by its own extraction, and sign-off's extraction of the same layout read 23 and 12
+     - minor
+     - the post-route repair fixes design rules 20% inside their limits (commit 8f5e80b)
+     - post-route repair of build/i1 and the electrical check of its sign-off run

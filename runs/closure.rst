@@ -460,6 +460,53 @@ Power on the tree-stage databases, with placement parasitics and the bench's act
 
 The estimator's changes take 4.67 mW off idle, close to the 4.8 mW that ``idle_power.rst`` estimated from the release's figures, and idle drops from 21.2% to 16.3% of full load, inside the 20% limit at this stage. These are standard-cell figures without routed wires; build/n1 read 21.6% on its routed layout with the typical SPEF against 21.2% here for the older RTL, so routing added about 0.4 points there.
 
+Timing-driven placement of main's netlist, and the traceback's read
+--------------------------------------------------------------------
+
+OpenROAD's abort in timing-driven placement (R42) comes from its rebuffering when it reweights the nets. With the reweight points set by hand on build/i1's floorplan, the first reweight at an overflow of 0.64 passes every time, while any at 0.3 or below aborts:
+
+.. code-block:: text
+
+   reweight at 0.64 and 0.30:  Timing-driven iteration 2/2 ... overflow: 0.294 ... Signal 6 received
+   reweight at 0.30 alone:      Signal 6 received
+   reweight at 0.64 alone:      repair round: worst setup slack 0.084 ns
+
+Placement now reweights once, at 0.64 (R47, commit e1b9834). The weights then hold for the rest of the placement, and the fallback of R42 stays for a netlist on which even that reweight aborts. build/x1 takes build/i1's netlist through this placement (three threads), the tree and global route (four threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - build/i1 (no timing-driven placement)
+     - build/x1 (reweight at 0.64)
+     - build/r2 (commit 8f5e80b)
+   * - placed func setup (ns)
+     - +0.100
+     - +0.084
+     - +0.101
+   * - after the tree: setup, hold (ns)
+     - -0.039, met
+     - met, met
+     - met, -0.074
+   * - after the tree: hold buffers, register spread (ns)
+     - 1,646, 0.529
+     - 3,797, 0.656
+     - 5,971, 0.555
+   * - global route: setup (ns), TNS (ns)
+     - -0.655, -37.4
+     - -0.284, -3.4
+     - -0.495, -6.3
+   * - global route: hold (ns)
+     - met in both modes
+     - met in both modes
+     - -0.157 on one scan input (``u_smu.g_group[0].word_q[18]``)
+   * - global route: overflow
+     - none
+     - none
+     - none
+
+On build/x1 the interpolator's ``product3`` leads at global route. build/r2 is the RTL and scripts of commit 8f5e80b at four threads: the traceback's candidate registers (R46), this placement and the post-route repair's design-rule margin (R48). Synthesis gave 97,369 logic cells and 23,654 flops in 2,526,381 um2 (52.19% of the same core). Its global route misses at the branch-metric unit's ``product_high``, ``product`` and ``kappa_first_re`` (-0.34 to -0.50 ns) and the estimator's acquisition sums and squares (-0.20 to -0.39 ns). The traceback left the list: on global-route parasitics the candidate registers have 1.37 ns of slack and ``trace_state_q`` 4.89 ns, where build/t1's ``branch_q`` read -0.67 ns at the same stage. Hold repair at the tree stage took 5,971 buffers (+2.8% of cell area) against 1,646 on build/i1 (+3.0%), with smaller cells.
+
 Design rules on build/p10c
 --------------------------
 

@@ -370,5 +370,21 @@ The runs of the closure work (``closure.rst``), with the stage reached, slow-cor
      - 0
      - n/a
      - core 2479.68 um, die 3206 um
+   * - build/x1: build/i1's netlist placed with one timing-driven reweight at an overflow of 0.64 (commit e1b9834, three threads), tree and global route at four threads
+     - global route, not detail-routed
+     - +0.084 placed; met after the tree; -0.284 at global route
+     - 0 placed; 0 after the tree; -3.4 at global route
+     - met after the tree (3,797 buffers); met at global route in both modes (640 buffers)
+     - 0
+     - n/a
+     - core 2479.68 um, die 3206 um
+   * - build/r2: commit 8f5e80b (traceback candidate registers, the single reweight) through ``make grt`` at four threads
+     - global route
+     - +0.101 placed; met after the tree; -0.495 at global route
+     - 0 placed; 0 after the tree; -6.3 at global route
+     - -0.074 after the tree (5,971 buffers); -0.157 at global route on one scan input (32 buffers)
+     - 0
+     - n/a
+     - core 2479.68 um, die 3206 um
 
 Other records: ``idle_power.rst`` (the estimator's idle power), ``sram_clock.rst`` (SRAM clock offsets), ``bench.rst`` (bench checks), ``cross_timing.rst`` (the cross-term register stage, synthesis and benches only), ``rtl_points.rst`` (the rtl check's points on build/p10c), ``mutants.rst`` (mutant draw and survivors), ``power.rst`` (power, skew and gating scripts), ``gds.rst`` (finishing scripts on a placed database).
