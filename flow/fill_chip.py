@@ -45,8 +45,12 @@ feol_cell = fill_cell("stcpm_fill_activ", (0, 0, 5.8, 5.0),
 metals = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
 vertical = {"Metal2", "Metal4"}
 metal_cells = {}
+# Metal2 carries most of the core's short wires, so its open areas get larger
+# squares: build/i1's routed core left five 800 um windows at 24.93% of
+# Metal2 with 3.5 um squares, against the 25% that M2Fil.h asks for.
 for name, number in metals.items():
-    large = fill_cell(f"stcpm_fill_{name.lower()}", (0, 0, 5.0, 5.0), [((number, 22), (0.75, 0.75, 4.25, 4.25))])
+    margin = 0.5 if name == "Metal2" else 0.75
+    large = fill_cell(f"stcpm_fill_{name.lower()}", (0, 0, 5.0, 5.0), [((number, 22), (margin, margin, 5.0 - margin, 5.0 - margin))])
     if name == "Metal1":
         small = fill_cell(f"stcpm_fill_{name.lower()}_small", (0, 0, 2.0, 2.0), [((number, 22), (0.5, 0.5, 1.5, 1.5))])
         metal_cells[name] = (number, [large, small])
