@@ -246,9 +246,14 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - the fallback of R42 placed build/i1 without timing, and its global route read -0.655 ns with TNS -37.4 ns on the branch-metric unit's projections and products, paths that build/t1's timing-driven placement had cleared; OpenROAD aborts in its rebuffering whenever it reweights the nets at an overflow of 0.3 or below on that netlist (at the default second point of 0.2, and at 0.3 alone), while its first reweight at 0.64 passes
      - serious
      - global placement reweights the nets once, at an overflow of 0.64, and keeps the fallback of R42 (commit e1b9834)
-     - build/x1 (build/i1's netlist placed this way, three and four threads): placed +0.084 ns, setup met after the tree, global route -0.284 ns with TNS -3.4 ns and no overflow; build/r2 (commit 8f5e80b) placed with timing at four threads, -0.495 ns with TNS -6.3 ns at global route
+     - build/x1 (build/i1's netlist placed this way, three and four threads): placed +0.084 ns, setup met after the tree, global route -0.284 ns with TNS -3.4 ns and no overflow; build/k1 (commit 8f5e80b) placed with timing at four threads, -0.495 ns with TNS -6.3 ns at global route
    * - R48
      - on build/n1 the post-route repair left 17 slew and 9 capacitance misses by its own extraction, and sign-off's extraction of the same layout read 23 and 12
      - minor
      - the post-route repair fixes design rules 20% inside their limits (commit 8f5e80b)
      - post-route repair of build/i1 and the electrical check of its sign-off run
+   * - R49
+     - build/i1's GDS fails the density deck's M2Fil.h in five 800 um windows of the core centre (24.93% of Metal2 against 25%), which build/n1 passed with the same fill
+     - minor
+     - the Metal2 fill squares in open areas grow from 3.5 to 4.0 um in their 5 um cells, which keeps 1.0 um between squares and 0.7 um to the wiring (commit e82a8ab)
+     - density deck on build/i1's GDS made again from the same final database

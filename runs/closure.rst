@@ -479,7 +479,7 @@ Placement now reweights once, at 0.64 (R47, commit e1b9834). The weights then ho
    * - stage
      - build/i1 (no timing-driven placement)
      - build/x1 (reweight at 0.64)
-     - build/r2 (commit 8f5e80b)
+     - build/k1 (commit 8f5e80b)
    * - placed func setup (ns)
      - +0.100
      - +0.084
@@ -505,7 +505,39 @@ Placement now reweights once, at 0.64 (R47, commit e1b9834). The weights then ho
      - none
      - none
 
-On build/x1 the interpolator's ``product3`` leads at global route. build/r2 is the RTL and scripts of commit 8f5e80b at four threads: the traceback's candidate registers (R46), this placement and the post-route repair's design-rule margin (R48). Synthesis gave 97,369 logic cells and 23,654 flops in 2,526,381 um2 (52.19% of the same core). Its global route misses at the branch-metric unit's ``product_high``, ``product`` and ``kappa_first_re`` (-0.34 to -0.50 ns) and the estimator's acquisition sums and squares (-0.20 to -0.39 ns). The traceback left the list: on global-route parasitics the candidate registers have 1.37 ns of slack and ``trace_state_q`` 4.89 ns, where build/t1's ``branch_q`` read -0.67 ns at the same stage. Hold repair at the tree stage took 5,971 buffers (+2.8% of cell area) against 1,646 on build/i1 (+3.0%), with smaller cells.
+On build/x1 the interpolator's ``product3`` leads at global route. build/k1 is the RTL and scripts of commit 8f5e80b at four threads: the traceback's candidate registers (R46), this placement and the post-route repair's design-rule margin (R48). Synthesis gave 97,369 logic cells and 23,654 flops in 2,526,381 um2 (52.19% of the same core). Its global route misses at the branch-metric unit's ``product_high``, ``product`` and ``kappa_first_re`` (-0.34 to -0.50 ns) and the estimator's acquisition sums and squares (-0.20 to -0.39 ns). The traceback left the list: on global-route parasitics the candidate registers have 1.37 ns of slack and ``trace_state_q`` 4.89 ns, where build/t1's ``branch_q`` read -0.67 ns at the same stage. Hold repair at the tree stage took 5,971 buffers (+2.8% of cell area) against 1,646 on build/i1 (+3.0%), with smaller cells.
+
+build/i1 routed, repaired and checked
+-------------------------------------
+
+build/i1 (the RTL and scripts of commit f3300d1, placed without timing-driven placement after the abort) went on from its global route through ``make signoff`` at ten threads, with the design-rule margin of R48 in its post-route repair. Detailed route took 133 minutes and ended with no violation and no antenna net after three repair rounds. Its extraction before and after the post-route repair (53 minutes, 258 design-rule buffers, 101 cells sized up for setup, 330 hold buffers, 1,426 nets rerouted, clean after two antenna rounds):
+
+.. code-block:: text
+
+   timing 5_route slow func: setup -0.515 ns (TNS -9.247), hold -0.213 ns (TNS -9.556), slew 54, capacitance 27, fanout 64 misses
+   timing 5_route fast func: setup 5.055 ns (TNS 0.000), hold -0.076 ns (TNS -1.863), slew 0, capacitance 1, fanout 64 misses
+   timing 5_3_eco slow func: setup -0.224 ns (TNS -1.579), hold 0.050 ns (TNS 0.000), slew 3, capacitance 1, fanout 9 misses
+   timing 5_3_eco slow shift: setup 0.718 ns (TNS 0.000), hold 0.011 ns (TNS 0.000), slew 3, capacitance 1, fanout 9 misses
+   timing 5_3_eco fast func: setup 5.120 ns (TNS 0.000), hold 0.045 ns (TNS 0.000), slew 0, capacitance 0, fanout 9 misses
+   timing 5_3_eco fast shift: setup 2.967 ns (TNS 0.000), hold -0.043 ns (TNS -0.043), slew 0, capacitance 0, fanout 9 misses
+
+Setup on the unrepaired route is already better than global route's -0.655 ns (TNS -37.4 ns), and the repair passed its check.
+
+Finishing then stopped at the density deck: five 800 um windows in the core centre held 24.93% of Metal2 against the 25% of M2Fil.h (window (800, 800) to (1600, 1600) um, 420 um2 short). build/n1 had passed with the same fill. The Metal2 fill squares in open areas grow from 3.5 to 4.0 um (commit e82a8ab), and the GDS was made again from the same final database.
+
+The sign-off command ran on that final database for every check that does not read the GDS (``--only rtl,slack,clocks,electrical,power,ir,routing,antenna,placement,crossings``, four cores, build/signoff_i1):
+
+.. code-block:: text
+
+   FAIL  rtl          7 of 8 items passed: nothing fails under the pending row stcpm_chip:rtl: remove the row
+   OPEN  slack        setup/func/slow: -0.24722 ns, read_x[156] to branch_sum[194] of ACS unit 1; 22 of 48067 endpoints miss, by 1.993 ns in all
+                      hold/shift/slow: -0.017745 ns, u_ctl.u_fifo.ovf_toggle_q to u_ovf_sync.stage1; 1 of 48050 endpoints
+   OPEN  electrical   slew/func/slow: 3 pins over, survivor RAM 0's A_DIN[62] 0.6288 ns (at most 0.5952)
+                      capacitance/func/slow: 1 pin over, fanout24957/X 336.9 fF (at most 300); 311.8 fF at the typical corner
+   OPEN  clocks       port_skew/shift/slow/clk: 1.3355 ns, u_ctl.u_fifo.dropping_q at 3.667 against a mean of 5.002; 36 of 2797 port registers over
+   PASS  placement, crossings, antenna, power, routing
+
+The rtl check now finds no register whose next state differs from the RTL, so the sign-copy fix (R41) holds on a layout and its pending row is gone. Setup misses on 22 endpoints by at most 0.247 ns (TNS -1.99 ns against -5.47 ns on build/n1 after its repair), led by the ACS array's read network into ``branch_sum`` and ``read_metric`` and the branch-metric unit's projection; hold misses once, in shift, into the overflow synchronizer of the host FIFO. The electrical misses fall from 23 slew and 12 capacitance to 3 and 1: the slew misses are survivor RAM data inputs against the SRAM's own input limit of 0.595 ns, which the repair's margin did not cover (the nets are not yet traced), and the capacitance miss is one fan-out buffer. The ADC domain's ``pair_valid`` is no longer the worst port register in shift; the miss moved to the host domain, whose port registers come out up to 1.34 ns ahead of the mean on the routed tree.
 
 Design rules on build/p10c
 --------------------------

@@ -362,13 +362,13 @@ The runs of the closure work (``closure.rst``), with the stage reached, slow-cor
      - 0
      - router 0, antenna 0 after three repair rounds
      - core 2479.68 um, die 3206 um
-   * - build/i1: the RTL of commit f3300d1 (the estimator's idle power changes added), through ``make grt`` at eight threads; timing-driven placement aborted, placed without it
-     - global route, not detail-routed
-     - +0.100 placed; -0.039 after the tree; -0.655 at global route
-     - 0 placed; -0.1 after the tree; -37.4 at global route
-     - met after the tree (1,646 buffers); met at global route in both modes (1,158 buffers)
+   * - build/i1: the RTL of commit f3300d1 (the estimator's idle power changes added), through ``make grt`` at eight threads (timing-driven placement aborted, placed without it), then routed, repaired (design-rule margin of commit 8f5e80b) and finished at ten threads; GDS made again with the fill of commit e82a8ab
+     - routed, repaired, finished; sign-off without the GDS checks (build/signoff_i1)
+     - +0.100 placed; -0.039 after the tree; -0.655 at global route; -0.515 routed; -0.224 repaired; -0.247 in sign-off
+     - 0 placed; -0.1 after the tree; -37.4 at global route; -9.2 routed; -1.6 repaired; -1.99 in sign-off
+     - met after the tree (1,646 buffers); met at global route (1,158 buffers); -0.213 routed; +0.011 (slow) and -0.043 (fast shift) repaired; -0.018 (shift, slow) in sign-off
      - 0
-     - n/a
+     - router 0, antenna 0 after three repair rounds, and after the repair's two
      - core 2479.68 um, die 3206 um
    * - build/x1: build/i1's netlist placed with one timing-driven reweight at an overflow of 0.64 (commit e1b9834, three threads), tree and global route at four threads
      - global route, not detail-routed
@@ -378,7 +378,7 @@ The runs of the closure work (``closure.rst``), with the stage reached, slow-cor
      - 0
      - n/a
      - core 2479.68 um, die 3206 um
-   * - build/r2: commit 8f5e80b (traceback candidate registers, the single reweight) through ``make grt`` at four threads
+   * - build/k1: commit 8f5e80b (traceback candidate registers, the single reweight) through ``make grt`` at four threads
      - global route
      - +0.101 placed; met after the tree; -0.495 at global route
      - 0 placed; 0 after the tree; -6.3 at global route
