@@ -256,4 +256,4 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - build/i1's GDS fails the density deck's M2Fil.h in five 800 um windows of the core centre (24.93% of Metal2 against 25%), which build/n1 passed with the same fill
      - minor
      - the Metal2 fill squares in open areas grow from 3.5 to 4.0 um in their 5 um cells, which keeps 1.0 um between squares and 0.7 um to the wiring (commit e82a8ab)
-     - density deck on build/i1's GDS made again from the same final database
+     - density deck on build/i1's GDS made again from the same final database: Metal2 over the die from 37.40% to 42.40%, but four windows still short (24.79% to 24.95%), so the finding stays open

@@ -507,6 +507,8 @@ Placement now reweights once, at 0.64 (R47, commit e1b9834). The weights then ho
 
 On build/x1 the interpolator's ``product3`` leads at global route. build/k1 is the RTL and scripts of commit 8f5e80b at four threads: the traceback's candidate registers (R46), this placement and the post-route repair's design-rule margin (R48). Synthesis gave 97,369 logic cells and 23,654 flops in 2,526,381 um2 (52.19% of the same core). Its global route misses at the branch-metric unit's ``product_high``, ``product`` and ``kappa_first_re`` (-0.34 to -0.50 ns) and the estimator's acquisition sums and squares (-0.20 to -0.39 ns). The traceback left the list: on global-route parasitics the candidate registers have 1.37 ns of slack and ``trace_state_q`` 4.89 ns, where build/t1's ``branch_q`` read -0.67 ns at the same stage. Hold repair at the tree stage took 5,971 buffers (+2.8% of cell area) against 1,646 on build/i1 (+3.0%), with smaller cells.
 
+A clean clone of commit c6bd3fe ran ``make grt`` at the committed twelve threads in 71 minutes. Its placement reweighted once without an abort, and every figure above, from the placed slack to the hold buffers and the global route's -0.495 ns, equals build/k1's at four threads, so these stages repeat across thread counts on this machine. Its detailed route was not started in this session.
+
 build/i1 routed, repaired and checked
 -------------------------------------
 
@@ -523,7 +525,7 @@ build/i1 (the RTL and scripts of commit f3300d1, placed without timing-driven pl
 
 Setup on the unrepaired route is already better than global route's -0.655 ns (TNS -37.4 ns), and the repair passed its check.
 
-Finishing then stopped at the density deck: five 800 um windows in the core centre held 24.93% of Metal2 against the 25% of M2Fil.h (window (800, 800) to (1600, 1600) um, 420 um2 short). build/n1 had passed with the same fill. The Metal2 fill squares in open areas grow from 3.5 to 4.0 um (commit e82a8ab), and the GDS was made again from the same final database.
+Finishing then stopped at the density deck: five 800 um windows in the core centre held 24.93% of Metal2 against the 25% of M2Fil.h (window (800, 800) to (1600, 1600) um, 420 um2 short). build/n1 had passed with the same fill. The Metal2 fill squares in open areas grow from 3.5 to 4.0 um (commit e82a8ab), and the GDS was made again from the same final database. That took Metal2 over the die from 37.40% to 42.40% but left four of the windows short (24.79% to 24.95%), since the core centre has few open areas and its fill sits in the gaps between wires. A trial that also cut what was still free between the wires into pieces of up to 5 x 5 um, each as wide as its gap, passed the density deck (Metal2 42.76%, no marker), but a probe of one 800 um window of it found 17 places where parts of those pieces stand less than 0.42 um apart, so it was not committed. build/i1 therefore has no GDS that passes the density deck, and drc and lvs did not run on it.
 
 The sign-off command ran on that final database for every check that does not read the GDS (``--only rtl,slack,clocks,electrical,power,ir,routing,antenna,placement,crossings``, four cores, build/signoff_i1):
 
@@ -535,9 +537,11 @@ The sign-off command ran on that final database for every check that does not re
    OPEN  electrical   slew/func/slow: 3 pins over, survivor RAM 0's A_DIN[62] 0.6288 ns (at most 0.5952)
                       capacitance/func/slow: 1 pin over, fanout24957/X 336.9 fF (at most 300); 311.8 fF at the typical corner
    OPEN  clocks       port_skew/shift/slow/clk: 1.3355 ns, u_ctl.u_fifo.dropping_q at 3.667 against a mean of 5.002; 36 of 2797 port registers over
-   PASS  placement, crossings, antenna, power, routing
+   PASS  placement, crossings, antenna, power, routing, ir
 
 The rtl check now finds no register whose next state differs from the RTL, so the sign-copy fix (R41) holds on a layout and its pending row is gone. Setup misses on 22 endpoints by at most 0.247 ns (TNS -1.99 ns against -5.47 ns on build/n1 after its repair), led by the ACS array's read network into ``branch_sum`` and ``read_metric`` and the branch-metric unit's projection; hold misses once, in shift, into the overflow synchronizer of the host FIFO. The electrical misses fall from 23 slew and 12 capacitance to 3 and 1: the slew misses are survivor RAM data inputs against the SRAM's own input limit of 0.595 ns, which the repair's margin did not cover (the nets are not yet traced), and the capacitance miss is one fan-out buffer. The ADC domain's ``pair_valid`` is no longer the worst port register in shift; the miss moved to the host domain, whose port registers come out up to 1.34 ns ahead of the mean on the routed tree.
+
+Our scripts ran on the same final database with typical and slow SPEF written from it by the hand-off script (the hand-off target itself waits for the GDS). Idle power is 16.3% of full load (15.679 of 95.984 mW) and quarter rate 30.7%, both within their limits on a routed layout for the first time, with the estimator's idle changes (R39); 99.70% of flops sit behind clock gates. The core-domain skew reads 1.406 ns against 0.6 ns, from survivor RAM 1's clock pin at 4.197 ns, 1.1 ns ahead of the flops by design, to a branch-metric store flop at 5.603 ns; build/n1 read 3.143 ns with one ACS store group's gated net at 7.36 ns, and no store group is the latest here. Scan shift, the four-state simulation and IR drop had not finished on build/i1 when these records were written.
 
 Design rules on build/p10c
 --------------------------

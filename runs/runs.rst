@@ -386,5 +386,13 @@ The runs of the closure work (``closure.rst``), with the stage reached, slow-cor
      - 0
      - n/a
      - core 2479.68 um, die 3206 um
+   * - clean clone of commit c6bd3fe: ``make grt`` at the committed twelve threads (71 minutes), the start of the next ``make signoff``
+     - global route
+     - the same as build/k1 at every stage, to the last digit
+     - the same as build/k1
+     - the same as build/k1
+     - 0
+     - n/a
+     - core 2479.68 um, die 3206 um
 
 Other records: ``idle_power.rst`` (the estimator's idle power), ``sram_clock.rst`` (SRAM clock offsets), ``bench.rst`` (bench checks), ``cross_timing.rst`` (the cross-term register stage, synthesis and benches only), ``rtl_points.rst`` (the rtl check's points on build/p10c), ``mutants.rst`` (mutant draw and survivors), ``power.rst`` (power, skew and gating scripts), ``gds.rst`` (finishing scripts on a placed database).

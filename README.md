@@ -8,24 +8,28 @@ The routed chip of build/n1 (`make picture`): survivor RAMs on the east edge bel
 
 ## Status
 
-The chip is not signed off. Release 1.0 (commit 1ec105c, `runs/release.rst`) is still the last `make signoff` from a clean clone. The latest complete sign-off run is build/n1: the RTL and scripts of commit 300161d, placed, clocked and globally routed at three threads, then taken through the rest of `make signoff` (detailed route at 12 threads, finishing, hand-off, `signoff run --record` and our scripts). It ended SIGNOFF OPEN: 25 checks passed, and rtl, slack, clocks and electrical stay open under their pending rows. The post-route repair then passed its own check for the first time on that route, and the sign-off command's slack, electrical and clocks checks on a final database made from the repaired route give the figures marked "repaired" below (`runs/closure.rst`, "build/n1 routed, repaired and signed off"). `runs/signoff.csv` holds what build/n1's `--record` wrote.
+The chip is not signed off. Release 1.0 (commit 1ec105c, `runs/release.rst`) is still the last `make signoff` from a clean clone, and build/n1 (the RTL and scripts of commit 300161d) is the latest run of the sign-off command in full: SIGNOFF OPEN with 25 checks passed (`runs/closure.rst`, "build/n1 routed, repaired and signed off"; `runs/signoff.csv` holds what its `--record` wrote).
 
-Closed in build/n1:
-- in the sign-off command: lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions and goals;
-- our scripts: the floorplan check, scan shift through all four chains (5,882 to 5,883 flops, two lockup latches), the four-state reset simulation, 99.69% of flops behind clock gates, IR drop of 1.241% (VDD) and 1.389% (VSS) at 1.25 times full load against 2%, and 0.993% and 1.111% at full load against 1.6%;
-- DRC with the main rules and density; the kit's extra rule sets, left out of `make signoff` because they take about four hours on this die (a release above 10,000 cells leaves them out too), last ran on build/p10c with no marker; the 866 Pad.fR markers inside the kit's pad cells are recommended rules that the check does not count;
-- the landing check: a rehearsal of `.ci/run` on a clean clone with an empty HOME passed in 1,197 s at commit f3300d1 (the RTL on main, with every unit bench), with mutants at 27 of 30.
+The latest layout is build/i1: the RTL of commit f3300d1, placed, clocked and globally routed at eight threads, then taken through detailed route, the post-route repair (with the design-rule margin of commit 8f5e80b) and finishing at ten threads. Its GDS failed the density deck by 0.07% of Metal2 in five windows, and the fill of commit e82a8ab made it again from the same final database. The sign-off command then ran every check that does not read the GDS on it (build/signoff_i1; `runs/closure.rst`, "build/i1 routed, repaired and checked"). drc, lvs and the checks that need the whole run (goals, record) have not run on build/i1.
+
+Closed:
+- in build/n1's full run: lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions and goals;
+- in build/i1: rtl (no register of the layout differs from the RTL, review R41), with placement, crossings, antenna, power, routing and ir passing again;
+- our scripts on build/i1: idle power 16.3% of full load (15.679 of 95.984 mW, typical SPEF) against 20%, quarter rate 30.7% against 40%, and 99.70% of flops behind clock gates; scan shift, the four-state simulation and IR drop were still running on build/i1 at this commit;
+- our scripts on build/n1: the floorplan check, scan shift through all four chains (5,882 to 5,883 flops, two lockup latches), the four-state reset simulation, 99.69% of flops behind clock gates, IR drop of 1.241% (VDD) and 1.389% (VSS) at 1.25 times full load against 2%, and 0.993% and 1.111% at full load against 1.6%;
+- DRC with the main rules and density on build/n1; the kit's extra rule sets, left out of `make signoff` because they take about four hours on this die (a release above 10,000 cells leaves them out too), last ran on build/p10c with no marker; the 866 Pad.fR markers inside the kit's pad cells are recommended rules that the check does not count;
+- the landing check: a rehearsal of `.ci/run` on a clean clone of commit 8f5e80b with an empty HOME passed in 1,839 s at low priority beside two layout runs, with mutants at 27 of 30 and every unit bench.
 
 Open, each in `signoff/pending` with its figure:
-- slack: func setup -0.791 ns at the slow corner on 66 endpoints (TNS -5.47 ns) repaired, led by the branch-metric unit's `product_high` and the ACS array's `read_x` inputs; -1.850 ns on 180 endpoints (TNS -59.95 ns) on the unrepaired route of the full run; hold -0.004 ns on one scan input at the fast corner repaired, -0.063 ns (slow) to -0.004 ns (fast) on 1 to 7 endpoints unrepaired;
-- electrical: 23 slew and 12 capacitance misses at the slow corner repaired (61 and 19 unrepaired), and up to 6 capacitance misses at the typical and fast corners;
-- clocks: the register clock at the shift ports lies 1.38 ns from the mean (limit 1.2 ns) at the ADC domain's `pair_valid`, whose test clock input sits on a leaf of the core tree in this layout (review R37);
-- rtl: 14 registers differ from the RTL, all behind the sign-copy bits that commit da9a95b removes (review R41);
-- our scripts: core-domain skew 3.143 ns against 0.6 ns (one ACS store group's gated net, 7.36 ns against a 99th percentile of 6.05 ns; review R43), idle power 21.6% against 20% (quarter rate 31.2% is within its limit); the RTL on main reads 16.3% at the tree stage (build/i1, `runs/closure.rst`).
+- slack: func setup -0.247 ns at the slow corner on 22 endpoints (TNS -1.99 ns) on build/i1 after its repair, led by the ACS array's read network and the branch-metric unit's projection (-0.791 ns and TNS -5.47 ns on build/n1); hold -0.018 ns in shift on one endpoint;
+- electrical: 3 slew misses on survivor RAM data inputs and 1 capacitance miss on build/i1 (23 and 12 on build/n1);
+- clocks: the register clock at the shift ports lies 1.34 ns from the mean (limit 1.2 ns) at the host FIFO's `dropping_q` on build/i1, while the ADC domain, 1.38 ns off on build/n1, no longer leads (review R37);
+- density: build/i1's GDS misses the density deck's M2Fil.h in four 800 um windows of the core centre (24.79% to 24.95% of Metal2 against 25%) with the larger Metal2 fill of commit e82a8ab, so drc and lvs have not run on it (`runs/closure.rst`);
+- our scripts: core-domain skew 1.406 ns against 0.6 ns on build/i1, from a survivor RAM's clock pin, 1.1 ns ahead of the flops by design, to a branch-metric store flop (3.143 ns on build/n1).
+
+Main at this commit carries changes that no routed layout has yet: the traceback's branch candidates registered beside each survivor RAM (review R46), timing-driven placement with one reweight at an overflow of 0.64, which places the present netlist where the default reweights made OpenROAD abort (R47), the post-route repair's design-rule margin (R48) and the larger Metal2 fill (R49). Through global route, build/x1 (build/i1's netlist with that placement) reads -0.284 ns with TNS -3.4 ns against build/i1's -0.655 ns and -37.4 ns, and build/k1 (commit 8f5e80b, four threads) reads -0.495 ns with TNS -6.3 ns, no overflow, and the traceback off the list with 1.37 ns of slack on its candidate registers. A clean clone of commit c6bd3fe ran `make grt` at the committed twelve threads in 71 minutes with the same figures as build/k1 to the last digit; the next step is `make signoff` of this commit from a clean clone, which with the post-route repair takes about six hours.
 
 Known functional weaknesses: the detector's floor of about 0.7% block errors at high SNR (design plan, Performance; review R20), and acquisition can put transmitter 2 on the grid point beyond its start, from which the timing loop needs more than the long case's four intervals to pull in, so the bench's long and noisy cases accept the model's decisions for each start (`model/gen_vectors.py`).
-
-Main at this commit carries changes that no complete layout has yet, each with its review row: the ACS store's group selects registered one-hot a cycle ahead (R40), no register bits that copy a sign bit (R41), the estimator's idle power changes (R39, estimated at 4.8 mW less in idle, `runs/idle_power.rst`), the test clock inputs moved ahead of the core tree (R37), timing-driven placement with a fallback for OpenROAD's abort in it (R42), the tree's late balance cells taken out after its repair (R43), the post-route repair as the source of the final database (R45), and every unit bench in the landing check (R44). Through global route, build/t1 (all but the idle power changes, placed timing-driven) reads -0.668 ns with TNS -2.6 ns, hold met in both modes and a register spread of 0.542 ns after the tree, and build/i1 (this RTL, placed without timing-driven placement after its abort) reads -0.655 ns with TNS -37.4 ns, hold met in both modes and a spread of 0.529 ns (`runs/closure.rst`). build/t1 is detail-routed with no violation: before any post-route repair it misses setup only at the traceback's four read registers (-1.466 ns, TNS -5.2 ns against build/n1's -53.0 ns), with hold misses on scan inputs that the repair cleared on build/n1. The next step is one `make signoff` of this commit from a clean clone, which with the post-route repair takes about six and a half hours. The SRAM clock offsets count against the core-domain skew as `make clock-report` measures it; whether the 0.6 ns limit holds over the SRAM clock pins as well is open.
 
 ## RTL freeze
 
@@ -33,34 +37,34 @@ The RTL is frozen at commit e82efb7, the RTL of build/p2 and build/r2. At 52% ut
 
 ## Targets and results
 
-Figures come from build/n1 (the RTL and scripts of commit 300161d): its full sign-off run on the unrepaired route, the sign-off command's slack, electrical and clocks checks on the repaired route (build/signoff_eco), and our scripts on its final database with the hand-off SPEF (`runs/closure.rst`). Other runs are named where they appear; release 1.0's figures are in `runs/release.rst`.
+Figures come from build/i1 (the RTL of commit f3300d1, repaired and finished with the scripts of commit 8f5e80b) where it has them: the sign-off command's checks that do not read the GDS (build/signoff_i1) and our scripts on its final database with SPEF written from it. The rest come from build/n1 (the RTL and scripts of commit 300161d) and its full sign-off run (`runs/closure.rst`). Other runs are named where they appear; release 1.0's figures are in `runs/release.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115.2 MHz (8.68 ns), slow corner with OCV | func setup -0.791 ns on 66 endpoints, TNS -5.47 ns after the post-route repair; -1.850 ns, 180 endpoints, TNS -59.95 ns on the unrepaired route; build/t1 (main's flow, without the idle power changes) reads -0.668 ns, TNS -2.6 ns at global route and -1.466 ns, TNS -5.2 ns routed before repair, all at the traceback's read | build/n1 repaired (build/signoff_eco) and full run; build/t1 (`runs/closure.rst`) |
-| placed timing | within 5% of the period (-0.43 ns) in both modes | func -0.238 ns, shift met; +0.100 ns for the RTL on main (build/i1), +0.120 ns timing-driven (build/t1) | build/n1; build/i1, build/t1 |
+| core clock | 115.2 MHz (8.68 ns), slow corner with OCV | func setup -0.247 ns on 22 endpoints, TNS -1.99 ns after the post-route repair (-0.515 ns, TNS -9.2 ns before it); build/n1 -0.791 ns, TNS -5.47 ns repaired; on main build/k1 reads -0.495 ns, TNS -6.3 ns at global route | build/i1 (build/signoff_i1); build/n1; build/k1 (`runs/closure.rst`) |
+| placed timing | within 5% of the period (-0.43 ns) in both modes | func -0.238 ns, shift met; +0.100 ns on build/i1; +0.101 ns for the RTL on main, timing-driven (build/k1) | build/n1; build/i1, build/k1 |
 | scan shift | 25 MHz | setup met at every corner | build/n1 |
-| hold | every corner | -0.004 ns at the fast corner on one scan input after the post-route repair, met at the slow corner; -0.063 ns (slow), -0.016 ns (typical), -0.004 ns (fast) on 1 to 7 endpoints unrepaired | build/n1 repaired and full run |
+| hold | every corner | -0.018 ns in shift at the slow corner on one endpoint after the post-route repair, met in func at every corner | build/i1 (build/signoff_i1) |
 | ACS units N | 2 to 8 | 2 (FIGURE acs_units 2) | bench `+test=workload` |
 | cycles per trellis step | at most 64/N + 8 = 40 | 40 (FIGURE symbol_cycles 40) | bench `+test=workload` |
 | throughput 2000 / (period x C) | at least 5.76 Mbit/s | 5.76 Mbit/s by the formula; a step carries 4 bits, so the trellis capacity is 11.5 Mbit/s and the channel rate at SPS = 2 is 9.6 Mbit/s (payload 8.47 Mbit/s at D = 256, P = 34) | bench `+test=workload` |
-| planned size | 196,000 cells (the first synthesis, 97,594, twice), at most 1.5 times that | 97,694 logic cells; 97,641 after the release (commit 9120cd4); 98,465 for the RTL on main (commit f3300d1) | size check of the release run; landing-check rehearsals |
+| planned size | 196,000 cells (the first synthesis, 97,594, twice), at most 1.5 times that | 97,694 logic cells; 97,641 after the release (commit 9120cd4); 98,465 for commit f3300d1; 97,369 (23,654 flops) for the RTL on main (commit 8f5e80b) | size check of the release run; landing-check rehearsals |
 | die area | at most 10,278,436 um2 | 3206 x 3206 um, 10,278,436 um2 | floorplan |
 | core utilization | 52% | within 52 +- 2% on the placed database, core 2479.68 um; 52.24% expected from the cells of the RTL on main | `make check-floorplan` in build/n1; floorplan of build/i1 |
 | kept-free corner | 6% of the core | 6.03%, hard blockage, outline (2233.98, 2233.98) to (2842.56, 2842.56) um | `make check-floorplan`; `doc/integration.rst` |
-| skew in the core domain | 0.6 ns | 3.143 ns on the routed layout (slow SPEF), a survivor RAM pin earliest and one ACS store group's flops latest; over the flops 4.58 to 7.36 ns; 0.529 ns over the flops after the tree on main's RTL and scripts | `make clock-report` in build/n1; build/i1 |
-| register clock at the shift ports | within 1.2 ns of the mean | 1.38 ns at the ADC domain's `pair_valid` (slow), repaired and unrepaired; after the tree on main both test clock domains are centred within 0.13 ns | build/n1; build/t1, build/i1 |
-| flops behind clock gates | at least 95% | 99.69% (23,466 of 23,538) | `make clock-report` in build/n1 |
+| skew in the core domain | 0.6 ns | 1.406 ns on the routed layout (slow SPEF), from survivor RAM 1's clock pin at 4.197 ns (1.1 ns ahead of the flops by design) to a branch-metric store flop at 5.603 ns; 3.143 ns on build/n1; after the tree 0.529 ns over the flops on build/i1 and 0.555 ns on build/k1 | `make clock-report` in build/i1 and build/n1 |
+| register clock at the shift ports | within 1.2 ns of the mean | 1.336 ns at the host FIFO's `dropping_q` (slow, 36 of 2,797 port registers over); 1.38 ns at the ADC domain's `pair_valid` on build/n1 | build/i1 (build/signoff_i1); build/n1 |
+| flops behind clock gates | at least 95% | 99.70% (23,577 of 23,649) | `make clock-report` in build/i1 |
 | SRAM enable in idle | none | none in the 12 bench runs (simulation check in `stcpm_core`, seen to fail on a bad copy) | `make bench`, `make sram-idle-bad` (`runs/bench.rst`) |
-| idle power | at most 20% of full load | 21.6% (20.797 of 96.269 mW, typical SPEF); on the tree stage with placement parasitics the RTL on main reads 16.3% against 21.2% for the RTL before its idle changes | `make power` in build/n1, build/t1 and build/i1 (`runs/closure.rst`; method in `runs/power.rst`) |
-| quarter-rate power | at most 40% of full load | 31.2%; sample-rate share C = -0.133; off 2.4% | `make power` in build/n1 |
+| idle power | at most 20% of full load | 16.3% (15.679 of 95.984 mW, typical SPEF from the final database); 21.6% on build/n1 | `make power` in build/i1 and build/n1 (`runs/closure.rst`; method in `runs/power.rst`) |
+| quarter-rate power | at most 40% of full load | 30.7%; sample-rate share C = -0.087; off 1.9% | `make power` in build/i1 |
 | routing | no overflow, Metal1 to Metal5 | no global-route overflow, detailed route with no violation and no antenna net after three repair rounds, and after the post-route repair's two; routing and antenna pass | build/n1 |
 | IR drop | 2% at 1.25 times full load (1.6% at full load) | VDD 0.993% and 1.241%, VSS 1.111% and 1.389% at 1.0 and 1.25 times, fed at the pads; ir passes | `make ir-report` in build/n1 (`runs/closure.rst`; method in `runs/ir.rst`) |
 | density | the kit's density rules | no marker (Activ 39.14%, Metal2 37.52%, Metal5 54.46%) | `make gds` in build/n1 |
 | scan chains | four, balanced | chains of 5,882 to 5,883 flops shift through, scan_out low in func | `make scan-sim` in build/n1 |
 | control outputs after reset | never unknown | every output known | `make xprop-sim` in build/n1 |
 | DRC, LVS | no marker, every pin on its net | DRC passes with the main rules and density; LVS passes (24 of 24 items); the extra rule sets passed on build/p10c; 866 Pad.fR markers inside the kit's pad cells, which are recommended rules and not counted | build/n1; build/signoff_p10c_drc (`runs/closure.rst`) |
-| mutants | at least 26 of 30 | 26 of 30 caught (four survivors), 18 of 20 in the control draw; 27 of 30 and 17 of 20 on the RTL on main | build/n1; landing-check rehearsal of commit f3300d1 |
+| mutants | at least 26 of 30 | 27 of 30 and 18 of 20 in the control draw on the RTL on main; 26 of 30 in build/n1's full run | landing-check rehearsal of commit 8f5e80b; build/n1 |
 
 ## Documents
 
