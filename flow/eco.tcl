@@ -4,7 +4,8 @@ set build_dir $::env(STCPM_BUILD)
 
 read_db $build_dir/5_route.odb
 source $flow_dir/corners.tcl
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
+set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_sdc $flow_dir/stcpm_func.sdc
 set_propagated_clock [all_clocks]
@@ -68,6 +69,116 @@ unset_case_analysis [get_ports test_mode]
 set_dont_use $weak_buffers
 repair_design -slew_margin 20 -cap_margin 20
 unset_dont_use $weak_buffers
+
+# drivers left over a limit
+# repair_design judges a net by its own estimate, so a few nets that the
+# extraction puts over a limit stay as they were. On build/i1 a buf_1 drove
+# 0.33 pF against 0.30, and survivor RAM data inputs at the end of 0.75 mm
+# wires from sdfrbpq_1 flops saw 0.60 to 0.62 ns against the SRAM's 0.595 ns
+# (sign-off's extraction read 0.629). Drivers of the nets that the
+# extraction shows over a limit, and of SRAM inputs over 80% of theirs, are
+# sized up to at most four times their drive. An SRAM input still over 80%
+# gets a buffer beside the SRAM. Clock nets are left to the tree.
+proc stronger_cell {master} {
+  if {![regexp {^(.*)_([0-9]+)$} $master -> base drive]} {
+    return ""
+  }
+  set best ""
+  foreach size {2 4 8 16} {
+    set name ${base}_$size
+    if {$size > $drive && $size <= 4 * $drive && $name ni $::dont_use_cells
+        && [llength [get_lib_cells -quiet $name]]} {
+      set best $name
+    }
+  }
+  return $best
+}
+
+proc driver_of {pin} {
+  if {[get_property $pin direction] eq "output"} {
+    return $pin
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} {
+    return ""
+  }
+  return [get_pins -quiet -of_objects $net -filter "direction == output"]
+}
+
+proc size_up {pin} {
+  set driver [driver_of $pin]
+  if {![llength $driver]} {
+    return 0
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set name [$inst getName]
+  if {[string match clkbuf_* $name] || [string match clock_* $name] || [[$inst getMaster] isBlock]
+      || [string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set stronger [stronger_cell [[$inst getMaster] getName]]
+  if {$stronger eq ""} {
+    return 0
+  }
+  replace_cell [get_cells -of_objects $driver] $stronger
+  return 1
+}
+
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violators [sta::redirect_string_end]
+set over {}
+foreach line [split $violators "\n"] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    if {![string match u_pad_* $pin_name]} {
+      dict set over $pin_name 1
+    }
+  }
+}
+set sram_inputs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin]} {
+        lappend sram_inputs [list $pin $iterm]
+      }
+    }
+  }
+}
+set sram_slew [expr {0.8 * 0.5952}]
+foreach entry $sram_inputs {
+  set pin [lindex $entry 0]
+  if {[get_property $pin slew_max] > $sram_slew} {
+    dict set over [get_full_name $pin] 1
+  }
+}
+set sized 0
+foreach pin_name [dict keys $over] {
+  incr sized [size_up [get_pins $pin_name]]
+}
+set buffered 0
+foreach entry $sram_inputs {
+  lassign $entry pin iterm
+  if {[get_property $pin slew_max] <= $sram_slew} continue
+  lassign [$iterm getAvgXY] found x y
+  set box [[$iterm getInst] getBBox]
+  set gaps [list [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}] [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}]]
+  set side [lsearch $gaps [tcl::mathfunc::min {*}$gaps]]
+  set step [ord::microns_to_dbu 6.0]
+  switch $side {
+    0 { set y [expr {[$box yMin] - $step}] }
+    1 { set y [expr {[$box yMax] + $step}] }
+    2 { set x [expr {[$box xMin] - $step}] }
+    3 { set x [expr {[$box xMax] + $step}] }
+  }
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name sram_input_buffer_$buffered -net_name sram_input_net_$buffered
+  incr buffered
+}
+puts "eco: [dict size $over] pins over a limit, $sized drivers sized up, $buffered SRAM inputs buffered"
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(STCPM_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
@@ -80,6 +191,27 @@ set_false_path -hold -to [get_ports {out_d[*] out_valid}]
 repair_timing -hold -hold_margin $::env(STCPM_HOLD_MARGIN) -setup_margin $::env(STCPM_HOLD_SETUP_MARGIN) \
   -max_buffer_percent 0.5 -verbose
 set_case_analysis 0 [get_ports scan_en]
+
+# hold in shift
+# In shift the ADC and host domains run on clk through the test clock muxes,
+# so paths that are crossings in func get hold checks (build/i1: the host
+# FIFO's overflow toggle into its synchronizer missed by 0.018 ns). The
+# session changes to the shift constraints for a second hold repair. On
+# build/k1's global route this switch gave the same 40 worst hold endpoints,
+# setup and port paths as a shift session of its own.
+delete_generated_clock [get_clocks out_clk]
+delete_clock [all_clocks]
+unset_disable_timing -from A1 -to X [get_cells {u_core.u_adc_clkmux.u_cell u_core.u_host_clkmux.u_cell}]
+unset_path_exceptions -from [get_ports {scan_in[*]}]
+unset_path_exceptions -from [get_ports {rst_n adc_rst_n host_rst_n}]
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+read_sdc $flow_dir/stcpm_shift.sdc
+set_propagated_clock [all_clocks]
+report_state shift
+repair_timing -hold -hold_margin $::env(STCPM_HOLD_MARGIN) -setup_margin $::env(STCPM_HOLD_SETUP_MARGIN) \
+  -max_buffer_percent 0.5 -verbose
+report_state "shift repaired"
 
 # legalization
 # Only new and resized cells may move.

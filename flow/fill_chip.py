@@ -25,10 +25,10 @@ def layer(number, datatype):
 # under a 5.0 x 1.4 um GatPoly bar, which overhangs by 0.8 um on both sides.
 # A metal fill square is 3.5 um on a 5 um pitch. What is left takes 1 um
 # squares on Metal1, and on Metal2 to Metal5 1 x 4 um bars along the routing
-# direction and then 1 um squares, 0.45 um apart, each placed from the origin
-# that fits most of them into each free area. What is still free on Metal2
-# to Metal5 is filled as drawn polygons, at least 1 um wide and cut into
-# pieces of at most 4.05 um, since the router leaves gaps of every shape. TopMetal fill is 8 um on an 11 um pitch.
+# direction, each placed from the origin that fits most of them into each
+# free area. What is still free takes 1 um squares, 0.45 um apart, on Metal3
+# to Metal5, and pieces of the free area itself on Metal2 (fill_pieces).
+# TopMetal fill is 8 um on an 11 um pitch.
 # Metal1 is also filled over the rows' fill cells, between their supply rails,
 # with 1.0 x 1.7 um bars. A row's free band is 2.4 um high and lies off any
 # common grid, so these bars take their origin from each free area.
@@ -142,6 +142,37 @@ def fill_leftover(region, number):
     return squares.count()
 
 
+def fill_pieces(region, number):
+    # Metal2 is short of M2Fil.h in the core's centre, where the free areas
+    # are too narrow or too ragged for squares. There the free area less
+    # 0.225 um is cut on a 5.42 um grid with 0.42 um gaps, so no piece is over
+    # 5 um (M2Fil.a2), and opened by 0.5 um, so none is under 1 um wide. A
+    # piece that still breaks the width or space rule on its own, at a step
+    # left by the opening, is dropped.
+    allowed = region.sized(-um(0.225)).merged()
+    if allowed.is_empty():
+        return 0
+    box = allowed.bbox()
+    pitch = um(5.42)
+    side = um(5.0)
+    cells = pya.Region()
+    y = (box.bottom // pitch) * pitch
+    while y < box.top:
+        x = (box.left // pitch) * pitch
+        while x < box.right:
+            cells.insert(pya.Box(x, y, x + side, y + side))
+            x += pitch
+        y += pitch
+    pieces = allowed & cells
+    pieces = pieces.sized(-um(0.5)).sized(um(0.5)) & pieces
+    markers = pieces.width_check(um(1.0)).polygons(1) + pieces.space_check(um(0.42)).polygons(1)
+    pieces = pieces.not_interacting(markers)
+    if pieces.is_empty():
+        return 0
+    top.shapes(layer(number, 22)).insert(pieces)
+    return pieces.count()
+
+
 def fill_tiles(label, area, pitch_x, pitch_y, keep_out, passes, leftover=None):
     start = time.time()
     shapes = 0
@@ -165,7 +196,10 @@ def fill_tiles(label, area, pitch_x, pitch_y, keep_out, passes, leftover=None):
                 top.fill_region(region, cell_index, footprint, origin, parts, pya.Vector(), unfilled, pya.Box())
                 region = parts + unfilled
             if leftover is not None and not region.is_empty():
-                shapes += fill_leftover(region, leftover)
+                if leftover == metals["Metal2"]:
+                    shapes += fill_pieces(region, leftover)
+                else:
+                    shapes += fill_leftover(region, leftover)
             x += um(tile_x)
         y += um(tile_y)
     for cell_index, footprint, origin in passes:
