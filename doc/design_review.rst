@@ -256,4 +256,9 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - build/i1's GDS fails the density deck's M2Fil.h in five 800 um windows of the core centre (24.93% of Metal2 against 25%), which build/n1 passed with the same fill
      - minor
      - the Metal2 fill squares in open areas grow from 3.5 to 4.0 um in their 5 um cells, which keeps 1.0 um between squares and 0.7 um to the wiring (commit e82a8ab)
-     - density deck on build/i1's GDS made again from the same final database: Metal2 over the die from 37.40% to 42.40%, but four windows still short (24.79% to 24.95%), so the finding stays open
+     - density deck on build/i1's GDS made again from the same final database: Metal2 over the die from 37.40% to 42.40%, but four windows still short (24.79% to 24.95%). What the squares and bars leave free on Metal2 is now filled with pieces of the free area itself, cut on a 5.42 um grid with 0.42 um gaps, opened by 0.5 um, and dropped where a piece breaks the width or space rule on its own (commit 9cd722c). On build/i1's final database again: Metal2 42.75% over the die and no density marker, and a window-by-window check of all Metal2 fill found no shape under 1.0 um wide, none closer than 0.42 um to another or to the wiring, and none over 5 um
+   * - R50
+     - the post-route repair of build/i1 repaired hold in func only, so shift kept -0.018 ns on the host FIFO's overflow toggle into its synchronizer; and it left three survivor RAM data inputs at 0.60 to 0.62 ns (SRAM limit 0.595 ns) and one ``buf_1`` at 0.33 pF (limit 0.30), which its own extraction showed, because repair_design judges each net on its own estimate
+     - serious
+     - the repair sizes up the drivers of nets that the extraction puts over a limit, and of SRAM inputs over 80% of theirs, to at most four times their drive, and buffers an SRAM input that is still over; after the func hold repair it deletes the func clocks and exceptions, reads the shift constraints and repairs hold again (commit 9cd722c)
+     - on build/k1's global route the switch of constraints inside one session gave the same 40 worst hold endpoints, setup and port paths as a shift session of its own; a session on build/i1's route with only the new steps (no design-rule, setup or func hold repair) found 100 pins over a limit, sized up 51 drivers, left no SRAM input over 80% and took shift hold from -0.213 to +0.050 ns with 298 buffers; the full repair runs in the next routed layout
