@@ -543,6 +543,21 @@ The rtl check now finds no register whose next state differs from the RTL, so th
 
 Our scripts ran on the same final database with typical and slow SPEF written from it by the hand-off script (the hand-off target itself waits for the GDS). Idle power is 16.3% of full load (15.679 of 95.984 mW) and quarter rate 30.7%, both within their limits on a routed layout for the first time, with the estimator's idle changes (R39); 99.70% of flops sit behind clock gates. The core-domain skew reads 1.406 ns against 0.6 ns, from survivor RAM 1's clock pin at 4.197 ns, 1.1 ns ahead of the flops by design, to a branch-metric store flop at 5.603 ns; build/n1 read 3.143 ns with one ACS store group's gated net at 7.36 ns, and no store group is the latest here. Scan shift, the four-state simulation and IR drop had not finished on build/i1 when these records were written.
 
+Metal2 fill pieces and the repair's leftovers
+----------------------------------------------
+
+The Metal2 fill now takes pieces of the free area itself where squares and bars leave room (review R49, commit 9cd722c). What is left free after them, less 0.225 um, is cut on a 5.42 um grid with 0.42 um gaps, so that no piece is over 5 um (M2Fil.a2), and opened by 0.5 um, so that none is under 1 um wide. A piece that still breaks the width or space rule on its own, where the opening leaves a step, is dropped. Made again from build/i1's final database:
+
+.. code-block:: text
+
+   fill: Metal2 424237 cells and 13228 shapes in 163 s
+   Metal2       42.75%  Min = 35.00%,  Max = 60.00%
+   density: no markers
+
+A probe read the Metal2 fill of the whole die window by window (400 um windows with 10 um overlap) and found no fill shape under 1.0 um wide, none closer than 0.42 um to another fill shape or to the wiring, and none whose outline exceeds 5 um. The kit's filler rules themselves (M2Fil.a1, .b, .c, .a2) run only in the drc check of a full sign-off run.
+
+The post-route repair gains two steps (review R50, commit 9cd722c). After repair_design, the drivers of nets that the extraction still puts over a slew or capacitance limit, and of SRAM inputs over 80% of their 0.595 ns, are sized up to at most four times their drive, and an SRAM input still over 80% gets a ``buf_8`` beside the SRAM. After the func hold repair, the session deletes the func clocks and the exceptions on the scan and reset ports, reads the shift constraints and repairs hold again. On build/k1's global route (placement parasitics, one thread) the switch gave the same 40 worst hold endpoints, the same setup and the same port paths as a shift session of its own. A session on build/i1's route with only the new steps (no design-rule, setup or func hold repair) found 100 pins over a limit, sized up 51 drivers, left no SRAM input over 80% and took shift hold from -0.213 to +0.050 ns with 298 buffers. The full repair with both steps has not run on a route at this commit.
+
 Design rules on build/p10c
 --------------------------
 
