@@ -554,7 +554,7 @@ The Metal2 fill now takes pieces of the free area itself where squares and bars 
    Metal2       42.75%  Min = 35.00%,  Max = 60.00%
    density: no markers
 
-A probe read the Metal2 fill of the whole die window by window (400 um windows with 10 um overlap) and found no fill shape under 1.0 um wide, none closer than 0.42 um to another fill shape or to the wiring, and none whose outline exceeds 5 um. The kit's filler rules themselves (M2Fil.a1, .b, .c, .a2) run only in the drc check of a full sign-off run.
+A probe read the Metal2 fill of the whole die window by window (400 um windows with 10 um overlap) and found no fill shape under 1.0 um wide, none closer than 0.42 um to another fill shape or to the wiring, and none whose outline exceeds 5 um. The kit's filler rule decks (M2Fil.a1, .b, .c, .a2) were not run on this GDS.
 
 The post-route repair gains two steps (review R50, commit 9cd722c). After repair_design, the drivers of nets that the extraction still puts over a slew or capacitance limit, and of SRAM inputs over 80% of their 0.595 ns, are sized up to at most four times their drive, and an SRAM input still over 80% gets a ``buf_8`` beside the SRAM. After the func hold repair, the session deletes the func clocks and the exceptions on the scan and reset ports, reads the shift constraints and repairs hold again. On build/k1's global route (placement parasitics, one thread) the switch gave the same 40 worst hold endpoints, the same setup and the same port paths as a shift session of its own. A session on build/i1's route with only the new steps (no design-rule, setup or func hold repair) found 100 pins over a limit, sized up 51 drivers, left no SRAM input over 80% and took shift hold from -0.213 to +0.050 ns with 298 buffers. The full repair with both steps has not run on a route at this commit.
 
