@@ -118,6 +118,7 @@ proc size_up {pin} {
   }
   set stronger [stronger_cell [[$inst getMaster] getName]]
   if {$stronger eq ""} {
+    dict set ::weak_drivers [get_full_name $driver] $inst
     return 0
   }
   replace_cell [get_cells -of_objects $driver] $stronger
@@ -155,8 +156,22 @@ foreach entry $sram_inputs {
   }
 }
 set sized 0
+set weak_drivers {}
 foreach pin_name [dict keys $over] {
   incr sized [size_up [get_pins $pin_name]]
+}
+
+# A driver with no stronger cell (build/k1's route: an o21ai_1 on 160 um and
+# a nor3_2 on 480 um, 2.6 to 2.9 ns against 2.51) gets a buf_4 beside it,
+# which then drives the wire.
+set driver_buffers 0
+dict for {pin_name inst} $weak_drivers {
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name weak_driver_buffer_$driver_buffers -net_name weak_driver_net_$driver_buffers
+  incr driver_buffers
 }
 set buffered 0
 foreach entry $sram_inputs {
@@ -178,7 +193,7 @@ foreach entry $sram_inputs {
     -buffer_name sram_input_buffer_$buffered -net_name sram_input_net_$buffered
   incr buffered
 }
-puts "eco: [dict size $over] pins over a limit, $sized drivers sized up, $buffered SRAM inputs buffered"
+puts "eco: [dict size $over] pins over a limit, $sized drivers sized up, $driver_buffers buffered, $buffered SRAM inputs buffered"
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(STCPM_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
