@@ -286,13 +286,32 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
+# Nets whose extraction fell in two parts on the route are rerouted as well
+# (build/q1: one net, whose wire the DEF shows joined at a point where a
+# second path starts, but whose extracted resistors left three of its loads
+# apart from the driver).
+set split_file [open $::env(STCPM_SPLIT)]
+set split 0
+foreach name [split [string trim [read $split_file]] "\n"] {
+  if {$name eq ""} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {"\\" ""} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "eco: split net $name not found"
+  }
+  dict set touched $name $net
+  incr split
+}
+close $split_file
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: $added cells added, $resized resized or moved, [dict size $touched] nets rerouted"
+puts "eco: $added cells added, $resized resized or moved, [dict size $touched] nets rerouted, $split of them split in the extraction"
 global_route -end_incremental -allow_congestion
 
 # route
