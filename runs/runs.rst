@@ -394,5 +394,21 @@ The runs of the closure work (``closure.rst``), with the stage reached, slow-cor
      - 0
      - n/a
      - core 2479.68 um, die 3206 um
+   * - build/q1: the clean clone of commit c6bd3fe brought to commit afdd0ec (post-route repair with the sizing and shift hold steps, Metal2 fill pieces), then ``make route`` and ``make signoff`` at twelve threads
+     - routed, repaired, finished, full sign-off run and our scripts
+     - -0.495 at global route; -0.048 routed; -0.008 repaired; -0.027 in sign-off on one endpoint
+     - -6.3 at global route; -0.147 routed; -0.008 repaired; -0.027 in sign-off
+     - -0.232 (slow) and -0.108 (fast) routed; met in both modes at both corners after the repair (162 buffers); met in sign-off at every corner
+     - 0
+     - router 0, antenna 0 after three repair rounds, and after the repair's one; density deck no marker
+     - core 2479.68 um, die 3206 um
+   * - build/o1: build/q1's placement with the SRAM clock offsets at zero, tree and global route at three threads, detailed route at six
+     - global route, detail-routed as an experiment
+     - met after the tree; -0.503 at global route
+     - 0 after the tree; -6.3 at global route
+     - -0.074 after the tree (6,524 buffers)
+     - 0
+     - n/a
+     - core 2479.68 um, die 3206 um
 
 Other records: ``idle_power.rst`` (the estimator's idle power), ``sram_clock.rst`` (SRAM clock offsets), ``bench.rst`` (bench checks), ``cross_timing.rst`` (the cross-term register stage, synthesis and benches only), ``rtl_points.rst`` (the rtl check's points on build/p10c), ``mutants.rst`` (mutant draw and survivors), ``power.rst`` (power, skew and gating scripts), ``gds.rst`` (finishing scripts on a placed database).
