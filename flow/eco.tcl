@@ -161,7 +161,7 @@ foreach pin_name [dict keys $over] {
   incr sized [size_up [get_pins $pin_name]]
 }
 
-# A driver with no stronger cell (build/k1's route: an o21ai_1 on 160 um and
+# A driver with no stronger cell (build/q1's repair: an o21ai_1 on 160 um and
 # a nor3_2 on 480 um, 2.6 to 2.9 ns against 2.51) gets a buf_4 beside it,
 # which then drives the wire.
 set driver_buffers 0
