@@ -4,30 +4,27 @@ stcpm is the detector chip of a dual-transmitter telemetry receiver. It takes 8-
 
 ![routed chip](runs/layout.png)
 
-The routed chip of build/n1 (`make picture`): survivor RAMs on the east edge below the kept-free corner, sample buffers and gain RAM in the south-west, the signal pads on the open core edges and the supply pads in front of the SRAMs and the corner.
+The routed chip of build/q1 (`make picture`): survivor RAMs on the east edge below the kept-free corner, sample buffers and gain RAM in the south-west, the signal pads on the open core edges and the supply pads in front of the SRAMs and the corner.
 
 ## Status
 
-The chip is not signed off. Release 1.0 (commit 1ec105c, `runs/release.rst`) is still the last `make signoff` from a clean clone, and build/n1 (the RTL and scripts of commit 300161d) is the latest run of the sign-off command in full: SIGNOFF OPEN with 25 checks passed (`runs/closure.rst`, "build/n1 routed, repaired and signed off"; `runs/signoff.csv` holds what its `--record` wrote).
+The chip is not signed off. The latest complete run is build/q1: a clean clone whose `make grt` at commit c6bd3fe matched build/k1 to the last digit, brought to commit afdd0ec (which changes only the post-route repair, the fill and documents) and taken through `make route` and `make signoff` at the committed twelve threads, so it is what `make signoff` of commit afdd0ec gives from a clean checkout (`runs/closure.rst`, "build/q1: make signoff from a clean clone"). Its sign-off run ended SIGNOFF FAIL with 25 checks passed, parasitics failed and slack, clocks and electrical open; `runs/signoff.csv` holds what its `--record` wrote. Route and sign-off took 98 minutes and 3 h 24 min. Release 1.0 (commit 1ec105c, `runs/release.rst`) is still the last release.
 
-The latest layout is build/i1: the RTL of commit f3300d1, placed, clocked and globally routed at eight threads, then taken through detailed route, the post-route repair (with the design-rule margin of commit 8f5e80b) and finishing at ten threads. Its GDS failed the density deck by 0.07% of Metal2 in five windows, and the fill of commit e82a8ab made it again from the same final database. The sign-off command then ran every check that does not read the GDS on it (build/signoff_i1; `runs/closure.rst`, "build/i1 routed, repaired and checked"). drc, lvs and the checks that need the whole run (goals, record) have not run on build/i1.
-
-Closed:
-- in build/n1's full run: lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions and goals;
-- in build/i1: rtl (no register of the layout differs from the RTL, review R41), with placement, crossings, antenna, power, routing and ir passing again;
-- our scripts on build/i1: idle power 16.3% of full load (15.679 of 95.984 mW, typical SPEF) against 20%, quarter rate 30.7% against 40%, and 99.70% of flops behind clock gates; scan shift, the four-state simulation and IR drop were still running on build/i1 at this commit;
-- our scripts on build/n1: the floorplan check, scan shift through all four chains (5,882 to 5,883 flops, two lockup latches), the four-state reset simulation, 99.69% of flops behind clock gates, IR drop of 1.241% (VDD) and 1.389% (VSS) at 1.25 times full load against 2%, and 0.993% and 1.111% at full load against 1.6%;
-- DRC with the main rules and density on build/n1; the kit's extra rule sets, left out of `make signoff` because they take about four hours on this die (a release above 10,000 cells leaves them out too), last ran on build/p10c with no marker; the 866 Pad.fR markers inside the kit's pad cells are recommended rules that the check does not count;
+Closed in build/q1:
+- in its sign-off run: lock, design, bench, coverage, mutants (27 of 30, and 18 of 20 in the control draw), gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc (main rules and density; 866 Pad.fR markers inside the kit's pad cells are recommended rules and not counted), lvs (24 of 24 items), corners, sdc, constrained, exceptions and goals, 25 checks in all;
+- hold in both modes at every corner, after the post-route repair repaired shift as well (review R50);
+- our scripts on its final database: the floorplan check, scan shift through all four chains (5,913 to 5,914 flops, two lockup latches), the four-state reset simulation, idle power 16.8% of full load (19.600 of 99.031 mW, typical SPEF) against 20%, quarter rate 30.9% against 40%, IR drop of 0.980% (VDD) and 0.974% (VSS) at full load against 1.6% and 1.225% and 1.218% at 1.25 times against 2%, and 99.70% of flops behind clock gates;
+- density: the GDS passes the density deck with no marker (Metal2 42.75%), with the Metal2 fill pieces of review R49;
 - the landing check: a rehearsal of `.ci/run` on a clean clone of commit 8f5e80b with an empty HOME passed in 1,839 s at low priority beside two layout runs, with mutants at 27 of 30 and every unit bench.
 
 Open, each in `signoff/pending` with its figure:
-- slack: func setup -0.247 ns at the slow corner on 22 endpoints (TNS -1.99 ns) on build/i1 after its repair, led by the ACS array's read network and the branch-metric unit's projection (-0.791 ns and TNS -5.47 ns on build/n1); hold -0.018 ns in shift on one endpoint;
-- electrical: 3 slew misses on survivor RAM data inputs and 1 capacitance miss on build/i1 (23 and 12 on build/n1);
-- clocks: the register clock at the shift ports lies 1.34 ns from the mean (limit 1.2 ns) at the host FIFO's `dropping_q` on build/i1, while the ADC domain, 1.38 ns off on build/n1, no longer leads (review R37);
-- density: build/i1's GDS misses the density deck's M2Fil.h in four 800 um windows of the core centre (24.79% to 24.95% of Metal2 against 25%) with the larger Metal2 fill of commit e82a8ab, so drc and lvs have not run on it (`runs/closure.rst`);
-- our scripts: core-domain skew 1.406 ns against 0.6 ns on build/i1, from a survivor RAM's clock pin, 1.1 ns ahead of the flops by design, to a branch-metric store flop (3.143 ns on build/n1).
+- slack: func setup -0.027 ns at the slow corner on one of 48,086 endpoints (the acquisition's sum of squares), where the flow's own extraction read -0.008 ns after the repair;
+- electrical: two nets over the slew limit (2.894 and 2.625 ns against 2.507 ns), driven by an `o21ai_1` and a `nor3_2` that have no stronger cell;
+- parasitics: one net whose extracted resistors fall in two parts although its wire is joined (review R51);
+- clocks: the register clock at the shift ports lies 1.781 ns from the mean (limit 1.2 ns) at the ADC domain's read-pointer synchronizer in the capture FIFO, whose test clock input now runs too far ahead of the core tree (review R37; build/i1 read 1.336 ns in the host domain);
+- our scripts: core-domain skew 1.784 ns against 0.6 ns, from a survivor RAM's clock pin 1.1 ns ahead of the flops by design to a survivor-memory word register at 6.250 ns behind its unit gate (review R52).
 
-Main at this commit carries changes that no routed layout has yet: the traceback's branch candidates registered beside each survivor RAM (review R46), timing-driven placement with one reweight at an overflow of 0.64, which places the present netlist where the default reweights made OpenROAD abort (R47), the post-route repair's design-rule margin (R48) and the larger Metal2 fill (R49). Through global route, build/x1 (build/i1's netlist with that placement) reads -0.284 ns with TNS -3.4 ns against build/i1's -0.655 ns and -37.4 ns, and build/k1 (commit 8f5e80b, four threads) reads -0.495 ns with TNS -6.3 ns, no overflow, and the traceback off the list with 1.37 ns of slack on its candidate registers. A clean clone of commit c6bd3fe ran `make grt` at the committed twelve threads in 71 minutes with the same figures as build/k1 to the last digit; the next step is `make signoff` of this commit from a clean clone, which with the post-route repair takes about six hours.
+Main at this commit carries two changes that no routed layout has yet, each aimed at one of those misses: the post-route repair buffers a driver that is over a limit and has no stronger cell (commit 13714c3, for the two slew nets), and reroutes every net that the route's extraction shows split (commit 1719353, for the parasitics miss; `make split-nets-bad` shows its script finding a split net). build/o1 builds build/q1's tree with every SRAM clock offset at zero, which puts the SRAM clocks among the flops' after the tree at the same global-route slack (-0.503 ns against -0.495 ns); the offsets stay on main until a routed layout shows the skew and the traceback's read without them.
 
 Known functional weaknesses: the detector's floor of about 0.7% block errors at high SNR (design plan, Performance; review R20), and acquisition can put transmitter 2 on the grid point beyond its start, from which the timing loop needs more than the long case's four intervals to pull in, so the bench's long and noisy cases accept the model's decisions for each start (`model/gen_vectors.py`).
 
@@ -37,34 +34,34 @@ The RTL is frozen at commit e82efb7, the RTL of build/p2 and build/r2. At 52% ut
 
 ## Targets and results
 
-Figures come from build/i1 (the RTL of commit f3300d1, repaired and finished with the scripts of commit 8f5e80b) where it has them: the sign-off command's checks that do not read the GDS (build/signoff_i1) and our scripts on its final database with SPEF written from it. The rest come from build/n1 (the RTL and scripts of commit 300161d) and its full sign-off run (`runs/closure.rst`). Other runs are named where they appear; release 1.0's figures are in `runs/release.rst`.
+Figures come from build/q1 (the clean-clone `make signoff` of commit afdd0ec) and its full sign-off run (build/signoff_full in that clone, `runs/closure.rst`). Other runs are named where they appear; release 1.0's figures are in `runs/release.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115.2 MHz (8.68 ns), slow corner with OCV | func setup -0.247 ns on 22 endpoints, TNS -1.99 ns after the post-route repair (-0.515 ns, TNS -9.2 ns before it); build/n1 -0.791 ns, TNS -5.47 ns repaired; on main build/k1 reads -0.495 ns, TNS -6.3 ns at global route | build/i1 (build/signoff_i1); build/n1; build/k1 (`runs/closure.rst`) |
-| placed timing | within 5% of the period (-0.43 ns) in both modes | func -0.238 ns, shift met; +0.100 ns on build/i1; +0.101 ns for the RTL on main, timing-driven (build/k1) | build/n1; build/i1, build/k1 |
+| core clock | 115.2 MHz (8.68 ns), slow corner with OCV | func setup -0.027 ns on 1 of 48,086 endpoints in sign-off; -0.048 ns routed and -0.008 ns after the post-route repair by the flow's own extraction; -0.495 ns at global route | build/q1 |
+| placed timing | within 5% of the period (-0.43 ns) in both modes | +0.101 ns, timing-driven, shift met | build/k1, equal in build/q1 |
 | scan shift | 25 MHz | setup met at every corner | build/n1 |
-| hold | every corner | -0.018 ns in shift at the slow corner on one endpoint after the post-route repair, met in func at every corner | build/i1 (build/signoff_i1) |
+| hold | every corner | met in both modes at every corner after the post-route repair | build/q1 |
 | ACS units N | 2 to 8 | 2 (FIGURE acs_units 2) | bench `+test=workload` |
 | cycles per trellis step | at most 64/N + 8 = 40 | 40 (FIGURE symbol_cycles 40) | bench `+test=workload` |
 | throughput 2000 / (period x C) | at least 5.76 Mbit/s | 5.76 Mbit/s by the formula; a step carries 4 bits, so the trellis capacity is 11.5 Mbit/s and the channel rate at SPS = 2 is 9.6 Mbit/s (payload 8.47 Mbit/s at D = 256, P = 34) | bench `+test=workload` |
-| planned size | 196,000 cells (the first synthesis, 97,594, twice), at most 1.5 times that | 97,694 logic cells; 97,641 after the release (commit 9120cd4); 98,465 for commit f3300d1; 97,369 (23,654 flops) for the RTL on main (commit 8f5e80b) | size check of the release run; landing-check rehearsals |
+| planned size | 196,000 cells (the first synthesis, 97,594, twice), at most 1.5 times that | 97,368 of 196,000 in the size check (23,654 flops) | build/q1 |
 | die area | at most 10,278,436 um2 | 3206 x 3206 um, 10,278,436 um2 | floorplan |
-| core utilization | 52% | within 52 +- 2% on the placed database, core 2479.68 um; 52.24% expected from the cells of the RTL on main | `make check-floorplan` in build/n1; floorplan of build/i1 |
+| core utilization | 52% | 52.19% expected from the cells, and within 52 +- 2% on the placed database by the floorplan check; core 2479.68 um | `make check-floorplan` in build/q1 |
 | kept-free corner | 6% of the core | 6.03%, hard blockage, outline (2233.98, 2233.98) to (2842.56, 2842.56) um | `make check-floorplan`; `doc/integration.rst` |
-| skew in the core domain | 0.6 ns | 1.406 ns on the routed layout (slow SPEF), from survivor RAM 1's clock pin at 4.197 ns (1.1 ns ahead of the flops by design) to a branch-metric store flop at 5.603 ns; 3.143 ns on build/n1; after the tree 0.529 ns over the flops on build/i1 and 0.555 ns on build/k1 | `make clock-report` in build/i1 and build/n1 |
-| register clock at the shift ports | within 1.2 ns of the mean | 1.336 ns at the host FIFO's `dropping_q` (slow, 36 of 2,797 port registers over); 1.38 ns at the ADC domain's `pair_valid` on build/n1 | build/i1 (build/signoff_i1); build/n1 |
-| flops behind clock gates | at least 95% | 99.70% (23,577 of 23,649) | `make clock-report` in build/i1 |
+| skew in the core domain | 0.6 ns | 1.784 ns on the routed layout (slow SPEF), from survivor RAM 2's clock pin at 4.466 ns (1.1 ns ahead of the flops by design) to a survivor-memory word register at 6.250 ns; after the tree 0.555 ns over the flops; build/o1 with no SRAM offset puts the SRAM clocks among the flops' after the tree | `make clock-report` in build/q1; build/o1 |
+| register clock at the shift ports | within 1.2 ns of the mean | 1.781 ns at the capture FIFO's read-pointer synchronizer in the ADC domain (slow, 20 of 2,793 port registers over); 1.336 ns in the host domain on build/i1 | build/q1 |
+| flops behind clock gates | at least 95% | 99.70% (23,589 of 23,661) | `make clock-report` in build/q1 |
 | SRAM enable in idle | none | none in the 12 bench runs (simulation check in `stcpm_core`, seen to fail on a bad copy) | `make bench`, `make sram-idle-bad` (`runs/bench.rst`) |
-| idle power | at most 20% of full load | 16.3% (15.679 of 95.984 mW, typical SPEF from the final database); 21.6% on build/n1 | `make power` in build/i1 and build/n1 (`runs/closure.rst`; method in `runs/power.rst`) |
-| quarter-rate power | at most 40% of full load | 30.7%; sample-rate share C = -0.087; off 1.9% | `make power` in build/i1 |
-| routing | no overflow, Metal1 to Metal5 | no global-route overflow, detailed route with no violation and no antenna net after three repair rounds, and after the post-route repair's two; routing and antenna pass | build/n1 |
-| IR drop | 2% at 1.25 times full load (1.6% at full load) | VDD 0.993% and 1.241%, VSS 1.111% and 1.389% at 1.0 and 1.25 times, fed at the pads; ir passes | `make ir-report` in build/n1 (`runs/closure.rst`; method in `runs/ir.rst`) |
-| density | the kit's density rules | no marker (Activ 39.14%, Metal2 37.52%, Metal5 54.46%) | `make gds` in build/n1 |
-| scan chains | four, balanced | chains of 5,882 to 5,883 flops shift through, scan_out low in func | `make scan-sim` in build/n1 |
-| control outputs after reset | never unknown | every output known | `make xprop-sim` in build/n1 |
-| DRC, LVS | no marker, every pin on its net | DRC passes with the main rules and density; LVS passes (24 of 24 items); the extra rule sets passed on build/p10c; 866 Pad.fR markers inside the kit's pad cells, which are recommended rules and not counted | build/n1; build/signoff_p10c_drc (`runs/closure.rst`) |
-| mutants | at least 26 of 30 | 27 of 30 and 18 of 20 in the control draw on the RTL on main; 26 of 30 in build/n1's full run | landing-check rehearsal of commit 8f5e80b; build/n1 |
+| idle power | at most 20% of full load | 16.8% (19.600 of 99.031 mW, typical SPEF from the final database) | `make power` in build/q1 (method in `runs/power.rst`) |
+| quarter-rate power | at most 40% of full load | 30.9%; sample-rate share C = -0.089; off 5.6% with the pads, 1.9% of the cells | `make power` in build/q1 |
+| routing | no overflow, Metal1 to Metal5 | no global-route overflow, detailed route with no violation and no antenna net after three repair rounds, and after the post-route repair's one | build/q1 |
+| IR drop | 2% at 1.25 times full load (1.6% at full load) | VDD 0.980% and 1.225%, VSS 0.974% and 1.218% at 1.0 and 1.25 times, fed at the pads | `make ir-report` in build/q1 (method in `runs/ir.rst`) |
+| density | the kit's density rules | no marker (Metal2 42.75%, Metal5 54.4%) | `make gds` in build/q1 |
+| scan chains | four, balanced | chains of 5,913 to 5,914 flops shift through, scan_out low in func | `make scan-sim` in build/q1 |
+| control outputs after reset | never unknown | every output known | `make xprop-sim` in build/q1 |
+| DRC, LVS | no marker, every pin on its net | DRC passes with the main rules and density; LVS passes (24 of 24 items); the extra rule sets passed on build/p10c; 866 Pad.fR markers inside the kit's pad cells, which are recommended rules and not counted | build/q1; build/signoff_p10c_drc (`runs/closure.rst`) |
+| mutants | at least 26 of 30 | 27 of 30, and 18 of 20 in the control draw (one more equivalent, one set aside by rule) | build/q1 |
 
 ## Documents
 
