@@ -261,15 +261,15 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - the post-route repair of build/i1 repaired hold in func only, so shift kept -0.018 ns on the host FIFO's overflow toggle into its synchronizer; and it left three survivor RAM data inputs at 0.60 to 0.62 ns (SRAM limit 0.595 ns) and one ``buf_1`` at 0.33 pF (limit 0.30), which its own extraction showed, because repair_design judges each net on its own estimate
      - serious
      - the repair sizes up the drivers of nets that the extraction puts over a limit, and of SRAM inputs over 80% of theirs, to at most four times their drive, and buffers an SRAM input that is still over; after the func hold repair it deletes the func clocks and exceptions, reads the shift constraints and repairs hold again (commit 9cd722c)
-     - on build/k1's global route the switch of constraints inside one session gave the same 40 worst hold endpoints, setup and port paths as a shift session of its own; a session on build/i1's route with only the new steps (no design-rule, setup or func hold repair) found 100 pins over a limit, sized up 51 drivers, left no SRAM input over 80% and took shift hold from -0.213 to +0.050 ns with 298 buffers. build/q1's repair (both steps): 34 pins over a limit, 12 drivers sized up, shift hold from -0.099 to +0.050 ns with 20 buffers; sign-off then found hold met at every corner in both modes, no SRAM input or capacitance miss, and two nets whose drivers (``o21ai_1``, ``nor3_2``) have no stronger cell still over the slew limit (2.89 and 2.62 ns against 2.51). Such a driver now gets a ``buf_4`` beside it (commit 13714c3), which in a session on build/q1's route buffered 11 drivers; no routed layout has it yet
+     - on build/k1's global route the switch of constraints inside one session gave the same 40 worst hold endpoints, setup and port paths as a shift session of its own; a session on build/i1's route with only the new steps (no design-rule, setup or func hold repair) found 100 pins over a limit, sized up 51 drivers, left no SRAM input over 80% and took shift hold from -0.213 to +0.050 ns with 298 buffers. build/q1's repair (both steps): 34 pins over a limit, 12 drivers sized up, shift hold from -0.099 to +0.050 ns with 20 buffers; sign-off then found hold met at every corner in both modes, no SRAM input or capacitance miss, and two nets whose drivers (``o21ai_1``, ``nor3_2``) have no stronger cell still over the slew limit (2.89 and 2.62 ns against 2.51). Such a driver now gets a ``buf_4`` beside it (commit 13714c3), which in a repair session on build/q1's route buffered 11 drivers and left no slew or capacitance miss on the flow's own extraction; no full run has it yet
    * - R51
      - sign-off's parasitics check fails build/q1 on one net, ``_147005_``, whose extracted resistor network leaves three loads apart from the driver; the DEF shows the Metal2 wire joined where a second path of the net starts, and the flow's own extraction of the route shows the same split
      - serious
      - ``flow/split_nets.py`` follows each net's resistors from pin to pin in the route's extraction, and the post-route repair reroutes every net it lists; the repaired layout's extraction is listed the same way (commit 1719353)
-     - ``make split-nets-bad`` (a two-net SPEF with one split net, which the script must find); the script finds this net and no other on build/q1's route and none on build/i1's; a repair session on build/q1's route with the reroute (run record "build/q1: make signoff from a clean clone")
+     - ``make split-nets-bad`` (a two-net SPEF with one split net, which the script must find); the script finds this net and no other on build/q1's route and none on build/i1's; a repair session on build/q1's route with the reroute rerouted the net, and the repaired layout's extraction still shows it split in the same two parts, so the finding stays open (run record "SRAM clock offsets at zero (build/o1)")
    * - R52
      - on build/q1's routed layout the core-domain skew is 1.784 ns against 0.6 ns: the survivor RAMs' clock pins are 1.1 ns ahead of the flops by the offset that the old traceback read needed, and the survivor memory's gated tree runs up to 6.25 ns behind its unit gate (``slgcp_1`` at 0.96 ns of slew on 0.153 pF)
      - serious
-     - open. With the traceback's candidate registers (R46) the offset is no longer needed for the read: build/o1 builds the tree with every SRAM offset at zero, which puts the SRAM clocks among the flops' after the tree at the same global-route slack; the unit gate's load is not yet addressed
-     - build/o1 after the tree and at global route (run record "SRAM clock offsets at zero (build/o1)")
+     - open. With the traceback's candidate registers (R46) the offset is no longer needed for the read: build/o1 builds the tree with every SRAM offset at zero, which puts the SRAM clocks among the flops' after the tree at the same global-route slack, but routed the SRAM clocks come out about 1 ns later, the skew is 1.282 ns with an SRAM pin the latest, and the traceback's read misses by 0.699 ns, so the offsets stay; the clock nets routing longer than the tree's estimate is the cause in both layouts and is not yet addressed
+     - build/o1 after the tree, at global route and routed (run record "SRAM clock offsets at zero (build/o1)")
 

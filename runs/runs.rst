@@ -403,12 +403,12 @@ The runs of the closure work (``closure.rst``), with the stage reached, slow-cor
      - router 0, antenna 0 after three repair rounds, and after the repair's one; density deck no marker
      - core 2479.68 um, die 3206 um
    * - build/o1: build/q1's placement with the SRAM clock offsets at zero, tree and global route at three threads, detailed route at six
-     - global route, detail-routed as an experiment
-     - met after the tree; -0.503 at global route
-     - 0 after the tree; -6.3 at global route
-     - -0.074 after the tree (6,524 buffers)
+     - routed (flow's own extraction; core-domain skew 1.282 ns)
+     - met after the tree; -0.503 at global route; -0.699 routed
+     - 0 after the tree; -6.3 at global route; -10.3 routed
+     - -0.074 after the tree (6,524 buffers); -0.157 (slow) and -0.091 (fast) routed
      - 0
-     - n/a
+     - router 0, antenna 0 after two repair rounds
      - core 2479.68 um, die 3206 um
 
 Other records: ``idle_power.rst`` (the estimator's idle power), ``sram_clock.rst`` (SRAM clock offsets), ``bench.rst`` (bench checks), ``cross_timing.rst`` (the cross-term register stage, synthesis and benches only), ``rtl_points.rst`` (the rtl check's points on build/p10c), ``mutants.rst`` (mutant draw and survivors), ``power.rst`` (power, skew and gating scripts), ``gds.rst`` (finishing scripts on a placed database).

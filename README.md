@@ -22,9 +22,9 @@ Open, each in `signoff/pending` with its figure:
 - electrical: two nets over the slew limit (2.894 and 2.625 ns against 2.507 ns), driven by an `o21ai_1` and a `nor3_2` that have no stronger cell;
 - parasitics: one net whose extracted resistors fall in two parts although its wire is joined (review R51);
 - clocks: the register clock at the shift ports lies 1.781 ns from the mean (limit 1.2 ns) at the ADC domain's read-pointer synchronizer in the capture FIFO, whose test clock input now runs too far ahead of the core tree (review R37; build/i1 read 1.336 ns in the host domain);
-- our scripts: core-domain skew 1.784 ns against 0.6 ns, from a survivor RAM's clock pin 1.1 ns ahead of the flops by design to a survivor-memory word register at 6.250 ns behind its unit gate (review R52).
+- our scripts: core-domain skew 1.784 ns against 0.6 ns, from a survivor RAM's clock pin 1.1 ns ahead of the flops by design to a survivor-memory word register at 6.250 ns behind its unit gate (review R52); two attempts on the routed tree so far (the late-branch trim of R43 on build/i1, 1.406 ns, and no SRAM offset on build/o1, 1.282 ns by the flow's own extraction).
 
-Main at this commit carries two changes that no routed layout has yet, each aimed at one of those misses: the post-route repair buffers a driver that is over a limit and has no stronger cell (commit 13714c3, for the two slew nets), and reroutes every net that the route's extraction shows split (commit 1719353, for the parasitics miss; `make split-nets-bad` shows its script finding a split net). build/o1 builds build/q1's tree with every SRAM clock offset at zero, which puts the SRAM clocks among the flops' after the tree at the same global-route slack (-0.503 ns against -0.495 ns); the offsets stay on main until a routed layout shows the skew and the traceback's read without them.
+Main at this commit carries two changes that no full run has yet: the post-route repair buffers a driver that is over a limit and has no stronger cell (commit 13714c3, for the two slew nets), and reroutes every net that the route's extraction shows split (commit 1719353; `make split-nets-bad` shows its script finding a split net). A repair session with both on build/q1's route left no slew or capacitance miss on the flow's own extraction, but the rerouted net came out split again, so the parasitics miss stays open (review R51). build/o1 built build/q1's tree with every SRAM clock offset at zero: after the tree the SRAM clocks lay among the flops', but routed they came out about 1 ns later, the skew read 1.282 ns with an SRAM pin the latest and the traceback's read missed by 0.699 ns, so the offsets stay (review R52). In both layouts the clock nets route longer than the tree's estimate, which is where the core-domain skew has to be fixed next.
 
 Known functional weaknesses: the detector's floor of about 0.7% block errors at high SNR (design plan, Performance; review R20), and acquisition can put transmitter 2 on the grid point beyond its start, from which the timing loop needs more than the long case's four intervals to pull in, so the bench's long and noisy cases accept the model's decisions for each start (`model/gen_vectors.py`).
 
