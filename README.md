@@ -15,7 +15,7 @@ Closed in build/q1:
 - hold in both modes at every corner, after the post-route repair repaired shift as well (review R50);
 - our scripts on its final database: the floorplan check, scan shift through all four chains (5,913 to 5,914 flops, two lockup latches), the four-state reset simulation, idle power 16.8% of full load (19.600 of 99.031 mW, typical SPEF) against 20%, quarter rate 30.9% against 40%, IR drop of 0.980% (VDD) and 0.974% (VSS) at full load against 1.6% and 1.225% and 1.218% at 1.25 times against 2%, and 99.70% of flops behind clock gates;
 - density: the GDS passes the density deck with no marker (Metal2 42.75%), with the Metal2 fill pieces of review R49;
-- the landing check: a rehearsal of `.ci/run` on a clean clone of commit 8f5e80b with an empty HOME passed in 1,839 s at low priority beside two layout runs, with mutants at 27 of 30 and every unit bench.
+- the landing check: a rehearsal of `.ci/run` on a clean clone of commit 91d681f with an empty HOME passed in 2,045 s at low priority beside a detailed route and a repair session (later commits change only documents), with mutants at 27 of 30 and every unit bench.
 
 Open, each in `signoff/pending` with its figure:
 - slack: func setup -0.027 ns at the slow corner on one of 48,086 endpoints (the acquisition's sum of squares), where the flow's own extraction read -0.008 ns after the repair;
