@@ -64,6 +64,33 @@ set_dont_touch $sram_outputs
 set weak_buffers [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}]
 remove_fillers
 global_route -start_incremental
+
+# ADC domain balance
+# The tree stage balances clk alone. In the ADC domain the registers behind
+# the capture clock gate came out up to 2.4 ns after the ungated ones
+# (build/q1, slow corner, shift: the capture FIFO's read-pointer
+# synchronizer and the state synchronizers at 3.68 ns, the falling-edge data
+# registers at 5.85 to 6.04 ns after their edge). In shift that whole domain
+# hangs on one test clock input, so no delay there can bring both ends within
+# the port-skew limit of the core's mean (the clocks check read 1.781 ns on
+# build/q1). The early branches get delay cells as the tree stage gives them
+# in clk (flow/clock_balance.tcl), with each register's latency taken after
+# the edge that clocks it. A 104 ns clock loses nothing in func by it.
+source $flow_dir/clock_balance.tcl
+proc clock_sink_arrivals {clock} {
+  set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set latency [register_clock_latency $pin $half]
+    if {$latency ne ""} {
+      lappend arrivals [list $pin $latency]
+    }
+  }
+  return $arrivals
+}
+puts "eco: [report_clock_spread adc_clk]"
+set adc_delay_cells [balance_clock_latency adc_clk 0.3 0.15]
+puts "eco: [report_clock_spread adc_clk] after $adc_delay_cells delay cells"
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set_dont_use $weak_buffers
