@@ -275,6 +275,28 @@ def rewrite(net, raw_ops, pins, tech):
         raise ValueError("no driver on the wire")
     layer_of = {l.getName(): l for l in tech.getLayers()}
 
+    # the tree, planned before anything is written
+    plan = []
+    reached = {driver}
+    used = set()
+    stack = [driver]
+    while stack:
+        node = stack.pop()
+        for k, other in adjacent[node]:
+            if k in used:
+                continue
+            used.add(k)
+            if other in reached:
+                raise ValueError("loop at %s" % (other,))
+            reached.add(other)
+            plan.append((node, k, other))
+            stack.append(other)
+    if len(used) != len(edges):
+        raise ValueError("%d of %d wire pieces not reached from the driver" % (len(edges) - len(used), len(edges)))
+    for node, _ in patches:
+        if node not in reached:
+            raise ValueError("patch on an unreached point")
+
     wire = net.getWire()
     enc = odb.dbWireEncoder()
     enc.begin(wire)
@@ -290,40 +312,26 @@ def rewrite(net, raw_ops, pins, tech):
     enc.newPath(layer_of[driver[0]], "ROUTED")
     jid[driver] = enc.addPoint(driver[1], driver[2])
     attach(driver)
-    used = set()
-    stack = [driver]
-    while stack:
-        node = stack.pop()
-        for k, other in adjacent[node]:
-            if k in used:
-                continue
-            used.add(k)
-            if other in jid:
-                raise ValueError("loop at %s" % (other,))
-            e = edges[k]
-            if e[0] == "seg":
-                here_ext, there_ext = e[3] if e[1] == node else (e[3][1], e[3][0])
-                if here_ext is None:
-                    enc.newPath(jid[node])
-                else:
-                    enc.newPathExt(jid[node], here_ext)
-                if there_ext is None:
-                    jid[other] = enc.addPoint(other[1], other[2])
-                else:
-                    jid[other] = enc.addPoint(other[1], other[2], there_ext)
-            else:
+    for node, k, other in plan:
+        e = edges[k]
+        if e[0] == "seg":
+            here_ext, there_ext = e[3] if e[1] == node else (e[3][1], e[3][0])
+            if here_ext is None:
                 enc.newPath(jid[node])
-                jid[other] = enc.addTechVia(e[3])
-            attach(other)
-            stack.append(other)
+            else:
+                enc.newPathExt(jid[node], here_ext)
+            if there_ext is None:
+                jid[other] = enc.addPoint(other[1], other[2])
+            else:
+                jid[other] = enc.addPoint(other[1], other[2], there_ext)
+        else:
+            enc.newPath(jid[node])
+            jid[other] = enc.addTechVia(e[3])
+        attach(other)
     for node, d in patches:
-        if node not in jid:
-            raise ValueError("patch on an unreached point")
         enc.newPath(jid[node])
         enc.addRect(*d)
     enc.end()
-    if len(used) != len(edges):
-        raise ValueError("%d of %d wire pieces not reached from the driver" % (len(edges) - len(used), len(edges)))
     net.setWireOrdered(True)
 
 
@@ -376,9 +384,15 @@ def main():
             failed.append("%s: geometry changed" % name)
             continue
         lines.append("wire order: %s written as one tree from its driver (%d pins)" % (name, len(pins)))
-    # the rewritten nets, ordered again in a scratch copy, must come out whole
     lines += ["wire order: not written: " + f for f in failed]
+    if failed:
+        lines.append("wire order: database not written")
+        with open(report, "w") as f:
+            f.write("\n".join(lines) + "\n")
+        print("\n".join(lines))
+        sys.exit(1)
     odb.write_db(db, dst)
+    # the rewritten nets, ordered again in a copy read back, must come out whole
     check = odb.dbDatabase.create()
     odb.read_db(check, dst)
     cblock = check.getChip().getBlock()
@@ -388,8 +402,8 @@ def main():
     with open(report, "w") as f:
         f.write("\n".join(lines) + "\n")
     print("\n".join(lines))
-    if failed or left:
+    if left:
         sys.exit(1)
 
-
-main()
+if __name__ == "__main__":
+    main()
