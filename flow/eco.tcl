@@ -78,12 +78,19 @@ global_route -start_incremental
 # the edge that clocks it. A 104 ns clock loses nothing in func by it.
 source $flow_dir/clock_balance.tcl
 proc clock_sink_arrivals {clock} {
-  set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
   set arrivals {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set latency [register_clock_latency $pin $half]
-    if {$latency ne ""} {
-      lappend arrivals [list $pin $latency]
+  if {$clock eq "adc_clk"} {
+    # data registers on either edge
+    set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set latency [register_clock_latency $pin $half]
+      if {$latency ne ""} {
+        lappend arrivals [list $pin $latency]
+      }
+    }
+  } else {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      lappend arrivals [list $pin [get_property $pin arrival_max_rise]]
     }
   }
   return $arrivals
@@ -91,6 +98,80 @@ proc clock_sink_arrivals {clock} {
 puts "eco: [report_clock_spread adc_clk]"
 set adc_delay_cells [balance_clock_latency adc_clk 0.3 0.15]
 puts "eco: [report_clock_spread adc_clk] after $adc_delay_cells delay cells"
+
+# core clock trim
+# The tree stage balances clk on placement estimates, and the routed clock
+# nets come out longer in places. On build/q1's final layout the flops' clock
+# spread over 5.156 to 6.250 ns (99% of them within 5.277 to 5.800 ns): the
+# survivor memory's registers were the latest, 6.0 to 6.25 ns, behind its
+# unit gate (slgcp_1 on 0.153 pF, 0.96 ns slew, 0.74 ns) and tree buffers
+# of drive 4 on 0.25 pF (0.41 ns slew, 0.57 ns); the earliest were ACS stage
+# registers (review R52). The trim works on the routed parasitics: first the
+# slow drivers of branches whose every flop is later than the median get
+# more drive (a tree buffer one size up, a clock gate a buf_16 at its
+# output), then early branches get delay cells up to 0.5 ns behind the
+# latest flop, the SRAMs keeping the tree stage's offsets.
+set sram_offsets {RM_IHPSG13_1P_256x64_* 1.1 RM_IHPSG13_1P_512x32_* 0.0 RM_IHPSG13_1P_256x32_* 0.7}
+proc flop_clock_arrivals {} {
+  set values {}
+  foreach entry [clock_sink_arrivals clk] {
+    lassign $entry pin arrival
+    if {![string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend values $arrival
+    }
+  }
+  return [lsort -real $values]
+}
+proc report_flop_spread {label} {
+  set values [flop_clock_arrivals]
+  puts [format "eco clk flops %s: %d flops, %.3f to %.3f ns, spread %.3f ns" $label [llength $values] \
+    [lindex $values 0] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
+  return $values
+}
+set values [report_flop_spread "before the trim"]
+set median [lindex $values [expr {[llength $values] / 2}]]
+# earliest flop below each tree cell
+array set earliest_below {}
+foreach entry [clock_sink_arrivals clk] {
+  lassign $entry sink arrival
+  if {[string match RM_* [get_property [get_cells -of_objects $sink] ref_name]]} continue
+  set pin $sink
+  while {1} {
+    set found [clock_tree_driver $pin]
+    if {$found eq ""} break
+    lassign $found node_name pin
+    if {[info exists earliest_below($node_name)] && $earliest_below($node_name) <= $arrival} break
+    set earliest_below($node_name) $arrival
+  }
+}
+set upsized 0
+set gate_buffers 0
+foreach node_name [array names earliest_below] {
+  if {$earliest_below($node_name) <= $median} continue
+  if {[string match clock_delay* $node_name] || [string match test_clock_delay* $node_name]} continue
+  set cell [get_cells $node_name]
+  set master [get_property $cell ref_name]
+  set output [get_pins -of_objects $cell -filter "direction==output"]
+  if {[get_property $output slew_max] <= 0.3} continue
+  if {[regexp {^sg13g2_buf_(2|4|8)$} $master -> drive]} {
+    replace_cell $cell sg13g2_buf_[expr {2 * $drive}]
+    incr upsized
+  } elseif {[string match sg13g2_slgcp_* $master]} {
+    set net [get_nets -of_objects $output]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    set inst [sta::sta_to_db_inst $cell]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clock_drive -net_name clock_drive_net
+    incr gate_buffers
+  }
+}
+puts "eco: clk trim: $upsized tree buffers one size up, $gate_buffers clock gates buffered (median flop [format %.3f $median] ns)"
+report_flop_spread "after the drive"
+set clk_delay_cells [balance_clock_latency clk 0.5 0.1 $sram_offsets]
+report_flop_spread "after $clk_delay_cells delay cells"
+report_clock_spread clk $sram_offsets
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set_dont_use $weak_buffers
