@@ -75,6 +75,18 @@ if {$corner eq "slow" && $mode eq "func"} {
     error "no register clock pins on clk"
   }
   set skew [expr {$latest - $earliest}]
+  # The SRAM clock pins are balanced ahead of the flops on purpose (the tree
+  # stage's offsets), so the flops' own spread is given beside the check,
+  # which counts every register clock pin.
+  set flop_arrivals {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {![string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend flop_arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set flop_arrivals [lsort -real $flop_arrivals]
+  puts [format "clk arrival, flops only: %d flops, %.3f to %.3f ns, spread %.3f ns" [llength $flop_arrivals] \
+    [lindex $flop_arrivals 0] [lindex $flop_arrivals end] [expr {[lindex $flop_arrivals end] - [lindex $flop_arrivals 0]}]]
   puts [format "clk arrival: earliest %.3f ns at %s" $earliest $earliest_pin]
   puts [format "clk arrival: latest %.3f ns at %s" $latest $latest_pin]
   puts [format "core-domain skew %.3f ns (limit 0.600)" $skew]

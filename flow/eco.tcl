@@ -100,77 +100,23 @@ set adc_delay_cells [balance_clock_latency adc_clk 0.3 0.15]
 puts "eco: [report_clock_spread adc_clk] after $adc_delay_cells delay cells"
 
 # core clock trim
-# The tree stage balances clk on placement estimates, and the routed clock
-# nets come out longer in places. On build/q1's final layout the flops' clock
-# spread over 5.156 to 6.250 ns (99% of them within 5.277 to 5.800 ns): the
-# survivor memory's registers were the latest, 6.0 to 6.25 ns, behind its
-# unit gate (slgcp_1 on 0.153 pF, 0.96 ns slew, 0.74 ns) and tree buffers
-# of drive 4 on 0.25 pF (0.41 ns slew, 0.57 ns); the earliest were ACS stage
-# registers (review R52). The trim works on the routed parasitics: first the
-# slow drivers of branches whose every flop is later than the median get
-# more drive (a tree buffer one size up, a clock gate a buf_16 at its
-# output), then early branches get delay cells up to 0.5 ns behind the
-# latest flop, the SRAMs keeping the tree stage's offsets.
+# The routed clock nets came out longer than the tree stage's estimate in
+# places (build/q1: flops from 5.156 to 6.250 ns, review R52), so the tree
+# is trimmed on the routed parasitics (flow/clock_trim.tcl): more drive where
+# slow tree cells feed the flops within 0.4 ns of the latest, once (on
+# build/q1's route a second round put buffers behind gates that were not
+# slow and the latest flop came 0.1 ns later), then delay cells for early
+# branches to within 0.45 ns of the latest flop, in two rounds. The SRAMs
+# keep the tree stage's offsets. On build/q1's route, before rerouting, the
+# drive took the flops from 5.153-6.280 to 5.043-5.808 ns.
+source $flow_dir/clock_trim.tcl
 set sram_offsets {RM_IHPSG13_1P_256x64_* 1.1 RM_IHPSG13_1P_512x32_* 0.0 RM_IHPSG13_1P_256x32_* 0.7}
-proc flop_clock_arrivals {} {
-  set values {}
-  foreach entry [clock_sink_arrivals clk] {
-    lassign $entry pin arrival
-    if {![string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend values $arrival
-    }
-  }
-  return [lsort -real $values]
+report_flop_spread clk "before the trim"
+trim_drive clk 0.4
+for {set round 0} {$round < 2} {incr round} {
+  trim_delay clk 0.45 0.05 $sram_offsets
 }
-proc report_flop_spread {label} {
-  set values [flop_clock_arrivals]
-  puts [format "eco clk flops %s: %d flops, %.3f to %.3f ns, spread %.3f ns" $label [llength $values] \
-    [lindex $values 0] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
-  return $values
-}
-set values [report_flop_spread "before the trim"]
-set median [lindex $values [expr {[llength $values] / 2}]]
-# earliest flop below each tree cell
-array set earliest_below {}
-foreach entry [clock_sink_arrivals clk] {
-  lassign $entry sink arrival
-  if {[string match RM_* [get_property [get_cells -of_objects $sink] ref_name]]} continue
-  set pin $sink
-  while {1} {
-    set found [clock_tree_driver $pin]
-    if {$found eq ""} break
-    lassign $found node_name pin
-    if {[info exists earliest_below($node_name)] && $earliest_below($node_name) <= $arrival} break
-    set earliest_below($node_name) $arrival
-  }
-}
-set upsized 0
-set gate_buffers 0
-foreach node_name [array names earliest_below] {
-  if {$earliest_below($node_name) <= $median} continue
-  if {[string match clock_delay* $node_name] || [string match test_clock_delay* $node_name]} continue
-  set cell [get_cells $node_name]
-  set master [get_property $cell ref_name]
-  set output [get_pins -of_objects $cell -filter "direction==output"]
-  if {[get_property $output slew_max] <= 0.3} continue
-  if {[regexp {^sg13g2_buf_(2|4|8)$} $master -> drive]} {
-    replace_cell $cell sg13g2_buf_[expr {2 * $drive}]
-    incr upsized
-  } elseif {[string match sg13g2_slgcp_* $master]} {
-    set net [get_nets -of_objects $output]
-    set loads [get_pins -of_objects $net -filter "direction==input"]
-    set inst [sta::sta_to_db_inst $cell]
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name clock_drive -net_name clock_drive_net
-    incr gate_buffers
-  }
-}
-puts "eco: clk trim: $upsized tree buffers one size up, $gate_buffers clock gates buffered (median flop [format %.3f $median] ns)"
-report_flop_spread "after the drive"
-set clk_delay_cells [balance_clock_latency clk 0.5 0.1 $sram_offsets]
-report_flop_spread "after $clk_delay_cells delay cells"
+report_flop_spread clk "after the trim"
 report_clock_spread clk $sram_offsets
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
