@@ -78,19 +78,12 @@ global_route -start_incremental
 # the edge that clocks it. A 104 ns clock loses nothing in func by it.
 source $flow_dir/clock_balance.tcl
 proc clock_sink_arrivals {clock} {
+  set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
   set arrivals {}
-  if {$clock eq "adc_clk"} {
-    # data registers on either edge
-    set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
-    foreach pin [all_registers -clock $clock -clock_pins] {
-      set latency [register_clock_latency $pin $half]
-      if {$latency ne ""} {
-        lappend arrivals [list $pin $latency]
-      }
-    }
-  } else {
-    foreach pin [all_registers -clock $clock -clock_pins] {
-      lappend arrivals [list $pin [get_property $pin arrival_max_rise]]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set latency [register_clock_latency $pin $half]
+    if {$latency ne ""} {
+      lappend arrivals [list $pin $latency]
     }
   }
   return $arrivals
@@ -98,26 +91,6 @@ proc clock_sink_arrivals {clock} {
 puts "eco: [report_clock_spread adc_clk]"
 set adc_delay_cells [balance_clock_latency adc_clk 0.3 0.15]
 puts "eco: [report_clock_spread adc_clk] after $adc_delay_cells delay cells"
-
-# core clock trim
-# The routed clock nets came out longer than the tree stage's estimate in
-# places (build/q1: flops from 5.156 to 6.250 ns, review R52), so the tree
-# is trimmed on the routed parasitics (flow/clock_trim.tcl): more drive where
-# slow tree cells feed the flops within 0.4 ns of the latest, once (on
-# build/q1's route a second round put buffers behind gates that were not
-# slow and the latest flop came 0.1 ns later), then delay cells for early
-# branches to within 0.45 ns of the latest flop, in two rounds. The SRAMs
-# keep the tree stage's offsets. On build/q1's route, before rerouting, the
-# drive took the flops from 5.153-6.280 to 5.043-5.808 ns.
-source $flow_dir/clock_trim.tcl
-set sram_offsets {RM_IHPSG13_1P_256x64_* 1.1 RM_IHPSG13_1P_512x32_* 0.0 RM_IHPSG13_1P_256x32_* 0.7}
-report_flop_spread clk "before the trim"
-trim_drive clk 0.4
-for {set round 0} {$round < 2} {incr round} {
-  trim_delay clk 0.45 0.05 $sram_offsets
-}
-report_flop_spread clk "after the trim"
-report_clock_spread clk $sram_offsets
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set_dont_use $weak_buffers
