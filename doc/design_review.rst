@@ -265,11 +265,20 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R51
      - sign-off's parasitics check fails build/q1 on one net, ``_147005_``, whose extracted resistor network leaves three loads apart from the driver; the DEF shows the Metal2 wire joined where a second path of the net starts, and the flow's own extraction of the route shows the same split
      - serious
-     - ``flow/split_nets.py`` follows each net's resistors from pin to pin in the route's extraction, and the post-route repair reroutes every net it lists; the repaired layout's extraction is listed the same way (commit 1719353)
-     - ``make split-nets-bad`` (a two-net SPEF with one split net, which the script must find); the script finds this net and no other on build/q1's route and none on build/i1's; a repair session on build/q1's route with the reroute rerouted the net, and the repaired layout's extraction still shows it split in the same two parts, so the finding stays open (run record "SRAM clock offsets at zero (build/o1)")
+     - the cause is the extractor's own wire order: it orders each routed wire into a tree from the driver before extracting (and skips a net already marked ordered), and on this net the second tree ends on a point of the first without a junction. Rerouting the net (commit 1719353) gave the same wire. ``flow/wire_order.py`` finds such nets, writes their wire again as one tree from the driver with the same geometry, and marks them ordered; the post-route repair runs it before its extraction and fails if a split net is left (commits 9270842 and a0aa763)
+     - on build/q1's final database the script found this net and no other, and the flow's extraction of the rewritten database has no split net of 152,657; ``make wire-order-bad`` (one net cut open in the repaired database, on which the script must stop); build/w1's repair rewrote the net (0 of 152,728 split), and sign-off's parasitics check passes on build/w1 (run record "Split extraction: the extractor's wire order")
    * - R52
      - on build/q1's routed layout the core-domain skew is 1.784 ns against 0.6 ns: the survivor RAMs' clock pins are 1.1 ns ahead of the flops by the offset that the old traceback read needed, and the survivor memory's gated tree runs up to 6.25 ns behind its unit gate (``slgcp_1`` at 0.96 ns of slew on 0.153 pF)
      - serious
-     - open. With the traceback's candidate registers (R46) the offset is no longer needed for the read: build/o1 builds the tree with every SRAM offset at zero, which puts the SRAM clocks among the flops' after the tree at the same global-route slack, but routed the SRAM clocks come out about 1 ns later, the skew is 1.282 ns with an SRAM pin the latest, and the traceback's read misses by 0.699 ns, so the offsets stay; the clock nets routing longer than the tree's estimate is the cause in both layouts and is not yet addressed
-     - build/o1 after the tree, at global route and routed (run record "SRAM clock offsets at zero (build/o1)")
-
+     - open after three attempts. With the traceback's candidate registers (R46) the offset is no longer needed for the read: build/o1 builds the tree with every SRAM offset at zero, which puts the SRAM clocks among the flops' after the tree, but routed they come out about 1 ns later, the skew is 1.282 ns with an SRAM pin the latest, and the read misses by 0.699 ns. build/w2 trims the routed tree in the post-route repair on the route's parasitics (commit a9fb255: a ``buf_16`` behind the survivor memory's gate and three tree buffers one size up, then 483 delay cells on early branches); the session put the flops at 5.243 to 5.808 ns, but after rerouting they span 4.561 to 5.741 ns, setup fell to -0.153 ns and hold to -0.112 ns, and the stage's check rejected it; with the SRAM pins trimmed as well (probe build/sz) every pin lies within 4.591 to 5.741 ns, with setup -0.109 ns. The trim is taken out again (commit 7d8220e). What limits it: the routed clock nets differ from the tree's estimate, and the repair's session cannot time edits of a routed tree (R54)
+     - build/o1 after the tree, at global route and routed (run record "SRAM clock offsets at zero (build/o1)"); build/w2 and build/sz, repair sessions on build/q1's route with the flow's own extraction after rerouting (run record "Trim of the routed clock tree"); build/w1: 1.779 ns, the flops alone 1.083 ns
+   * - R53
+     - in shift the ADC domain's registers on its ungated branch come out 1.78 ns ahead of the mean register clock at the ports on build/q1 (limit 1.2 ns, 20 of 2,793 port registers over): the registers behind the capture clock gate lie 2.2 ns after them, and one test clock input feeds both, so no delay there can centre the domain
+     - serious
+     - the post-route repair balances the ADC domain's own tree on the route's parasitics with the tree stage's procedure, each register's latency taken after the edge that clocks it (commit 9270842); on build/q1's route 53 delay cells on 15 branches took its 304 registers from 1.060-3.286 ns to 2.647-3.133 ns in func
+     - build/w1: sign-off's clocks check passes in both modes at every corner (run record "The ADC domain's own tree in shift")
+   * - R54
+     - the post-route repair's session has no estimated parasitics under the route's extraction and falls back to wire-load models for the nets it changes (OpenROAD's EST-0027 warning), and its gains do not hold once those nets are rerouted: on build/w1 the session read +0.103 ns of setup after sizing with a 0.1 ns margin, and the rerouted layout -0.009 ns on the flow's extraction (sign-off -0.028 ns) at the acquisition's ``sum2_re[12]``, a path whose cells it had not changed; the clock trim of R52 came out 0.6 to 0.7 ns from the session's figures
+     - serious
+     - open. Placement estimates under the route's extraction stop the repair with EST-0104 (inconsistent parasitics state, probe on build/q1's route). A second round of the repair on build/w1's repaired layout and its extraction (probe build/r2nd) fixed ``sum2_re[12]`` in its session with one pin swap (-0.009 to +0.030 ns, and +0.100 ns overall after ten swaps), and the rerouted layout read -0.046 ns on the same endpoint, so a pin swap on a routed net is the worst of the moves. To try next: setup sizing without pin swaps, and a round that re-reads a fresh extraction between sizing passes
+     - build/w1's repair log against the extraction of its repaired layout, build/w2's and build/sz's (run record "Trim of the routed clock tree"), and the second round of probe build/r2nd (run record "A second repair round on build/w1's layout")
