@@ -410,5 +410,37 @@ The runs of the closure work (``closure.rst``), with the stage reached, slow-cor
      - 0
      - router 0, antenna 0 after two repair rounds
      - core 2479.68 um, die 3206 um
+   * - build/w1: build/q1's clone brought to commit 9270842 (wire order of split nets, ADC domain balance, setup margin 0.1 ns in the post-route repair), then ``make signoff`` at twelve threads from the repair on
+     - repaired, finished, full sign-off run and our scripts
+     - -0.048 routed; -0.009 repaired; -0.028 in sign-off on one endpoint
+     - -0.147 routed; -0.009 repaired; -0.028 in sign-off
+     - met in both modes at both corners after the repair (144 buffers in func, 25 in shift); met in sign-off at every corner
+     - 0
+     - router 0, antenna 0 after the repair's one round; drc passes (main rules and density), lvs 24 of 24
+     - core 2479.68 um, die 3206 um
+   * - build/w2: as build/w1 with the routed clock tree trimmed in the repair (commit a9fb255)
+     - repaired, rejected by the repair's check
+     - -0.048 routed; -0.153 repaired
+     - -0.147 routed; -0.327 repaired
+     - -0.112 (slow) and -0.009 (fast) after the repair (104 buffers)
+     - 0
+     - router 0, 1 antenna net after two repair rounds
+     - core 2479.68 um, die 3206 um
+   * - build/sz (probe): as build/w2 with the SRAM clock pins trimmed with the flops
+     - repaired, rejected by the repair's check
+     - -0.048 routed; -0.109 repaired
+     - -0.147 routed; -0.205 repaired
+     - -0.164 (slow) and -0.045 (fast) after the repair (607 buffers)
+     - 0
+     - router 0, 1 antenna net
+     - core 2479.68 um, die 3206 um
+   * - build/r2nd (probe): the repair stage once more on build/w1's repaired layout and extraction
+     - repaired again (flow's own extraction)
+     - -0.009 before; -0.046 after
+     - -0.009 before; -0.046 after
+     - 0.078 (slow) and 0.052 (fast)
+     - 0
+     - router 0, antenna 0
+     - core 2479.68 um, die 3206 um
 
 Other records: ``idle_power.rst`` (the estimator's idle power), ``sram_clock.rst`` (SRAM clock offsets), ``bench.rst`` (bench checks), ``cross_timing.rst`` (the cross-term register stage, synthesis and benches only), ``rtl_points.rst`` (the rtl check's points on build/p10c), ``mutants.rst`` (mutant draw and survivors), ``power.rst`` (power, skew and gating scripts), ``gds.rst`` (finishing scripts on a placed database).

@@ -4,27 +4,25 @@ stcpm is the detector chip of a dual-transmitter telemetry receiver. It takes 8-
 
 ![routed chip](runs/layout.png)
 
-The routed chip of build/q1 (`make picture`): survivor RAMs on the east edge below the kept-free corner, sample buffers and gain RAM in the south-west, the signal pads on the open core edges and the supply pads in front of the SRAMs and the corner.
+The routed chip of build/w1 (`make picture`): survivor RAMs on the east edge below the kept-free corner, sample buffers and gain RAM in the south-west, the signal pads on the open core edges and the supply pads in front of the SRAMs and the corner.
 
 ## Status
 
-The chip is not signed off. The latest complete run is build/q1: a clean clone whose `make grt` at commit c6bd3fe matched build/k1 to the last digit, brought to commit afdd0ec (which changes only the post-route repair, the fill and documents) and taken through `make route` and `make signoff` at the committed twelve threads, so it is what `make signoff` of commit afdd0ec gives from a clean checkout (`runs/closure.rst`, "build/q1: make signoff from a clean clone"). Its sign-off run ended SIGNOFF FAIL with 25 checks passed, parasitics failed and slack, clocks and electrical open; `runs/signoff.csv` holds what its `--record` wrote. Route and sign-off took 98 minutes and 3 h 24 min. Release 1.0 (commit 1ec105c, `runs/release.rst`) is still the last release.
+The chip is not signed off. The latest complete run is build/w1: build/q1's clean clone (whose stages up to the detailed route are what `make route` of commit afdd0ec gives from a clean checkout, `runs/closure.rst`, "build/q1: make signoff from a clean clone") brought to commit 9270842, which changes only the post-route repair, and taken through `make signoff` at the committed twelve threads, which redid the repair, the final database, the GDS, the hand-off views, the sign-off run and our scripts (`runs/closure.rst`, "build/w1: the repair of commit 9270842 on build/q1's route"). Its sign-off run ended SIGNOFF FAIL with 25 checks passed, slack open, and electrical, parasitics and clocks failed only on their pending rows, under which nothing failed any more; those rows are removed at this commit. `runs/signoff.csv` holds what its `--record` wrote. The later commits on main change no stage that build/w1 ran, except that the wire-order script writes nothing when a net cannot be made one tree (it wrote every net here), and they add `make wire-order-bad` and the flops' own spread to the clock report. Release 1.0 (commit 1ec105c, `runs/release.rst`) is still the last release.
 
-Closed in build/q1:
-- in its sign-off run: lock, design, bench, coverage, mutants (27 of 30, and 18 of 20 in the control draw), gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc (main rules and density; 866 Pad.fR markers inside the kit's pad cells are recommended rules and not counted), lvs (24 of 24 items), corners, sdc, constrained, exceptions and goals, 25 checks in all;
-- hold in both modes at every corner, after the post-route repair repaired shift as well (review R50);
-- our scripts on its final database: the floorplan check, scan shift through all four chains (5,913 to 5,914 flops, two lockup latches), the four-state reset simulation, idle power 16.8% of full load (19.600 of 99.031 mW, typical SPEF) against 20%, quarter rate 30.9% against 40%, IR drop of 0.980% (VDD) and 0.974% (VSS) at full load against 1.6% and 1.225% and 1.218% at 1.25 times against 2%, and 99.70% of flops behind clock gates;
-- density: the GDS passes the density deck with no marker (Metal2 42.75%), with the Metal2 fill pieces of review R49;
-- the landing check: a rehearsal of `.ci/run` on a clean clone of commit 91d681f with an empty HOME passed in 2,045 s at low priority beside a detailed route and a repair session (later commits change only documents), with mutants at 27 of 30 and every unit bench.
+Closed in build/w1:
+- in its sign-off run: lock, design, size, structure, placement, antenna, crossings, equiv, bench, coverage, corners, grid, power, drc (main rules and density; 866 Pad.fR markers inside the kit's pad cells are recommended rules and not counted), ir, exceptions, constrained, sdc, rtl, routing, macros, gatesim, mutants (27 of 30, and 18 of 20 in the control draw), lvs (24 of 24 items) and goals, 25 checks in all;
+- electrical: no slew, capacitance or fanout miss at any corner in either mode (build/q1: two slew nets), from the weak-driver buffers of commit 13714c3;
+- parasitics: all 152,728 loaded nets extract whole at every corner; the extractor's own wire order had split one net, which the repair now writes again as one tree (review R51, `flow/wire_order.py`);
+- clocks, in both modes at every corner: the register clock at the shift ports lies 1.198 ns from the mean (limit 1.2 ns; build/q1: 1.781 ns), after the repair balanced the ADC domain's own tree (review R53); the worst register is now in the host domain, 2 ps inside the limit;
+- hold in both modes at every corner (0.047 ns at the fast corner);
+- our scripts on its final database: the floorplan check, scan shift through all four chains (5,913 to 5,914 flops, two lockup latches), the four-state reset simulation, idle power 16.8% of full load (19.615 of 99.044 mW, typical SPEF) against 20%, quarter rate 30.9% against 40%, IR drop of 0.980% (VDD) and 0.976% (VSS) at full load against 1.6% and 1.225% and 1.220% at 1.25 times against 2%, and 99.70% of flops behind clock gates;
+- density: the GDS passes the density deck with no marker;
+- the landing check: a rehearsal of `.ci/run` on a clean clone of commit a9fb255 with an empty HOME passed in 1,772 s at low priority beside two repair sessions and a sign-off run (later commits change the post-route repair, the clock report and documents, none of which the landing check runs).
 
 Open, each in `signoff/pending` with its figure:
-- slack: func setup -0.027 ns at the slow corner on one of 48,086 endpoints (the acquisition's sum of squares), where the flow's own extraction read -0.008 ns after the repair;
-- electrical: two nets over the slew limit (2.894 and 2.625 ns against 2.507 ns), driven by an `o21ai_1` and a `nor3_2` that have no stronger cell;
-- parasitics: one net whose extracted resistors fall in two parts although its wire is joined (review R51);
-- clocks: the register clock at the shift ports lies 1.781 ns from the mean (limit 1.2 ns) at the ADC domain's read-pointer synchronizer in the capture FIFO, whose test clock input now runs too far ahead of the core tree (review R37; build/i1 read 1.336 ns in the host domain);
-- our scripts: core-domain skew 1.784 ns against 0.6 ns, from a survivor RAM's clock pin 1.1 ns ahead of the flops by design to a survivor-memory word register at 6.250 ns behind its unit gate (review R52); two attempts on the routed tree so far (the late-branch trim of R43 on build/i1, 1.406 ns, and no SRAM offset on build/o1, 1.282 ns by the flow's own extraction).
-
-Main at this commit carries two changes that no full run has yet: the post-route repair buffers a driver that is over a limit and has no stronger cell (commit 13714c3, for the two slew nets), and reroutes every net that the route's extraction shows split (commit 1719353; `make split-nets-bad` shows its script finding a split net). A repair session with both on build/q1's route left no slew or capacitance miss on the flow's own extraction, but the rerouted net came out split again, so the parasitics miss stays open (review R51). build/o1 built build/q1's tree with every SRAM clock offset at zero: after the tree the SRAM clocks lay among the flops', but routed they came out about 1 ns later, the skew read 1.282 ns with an SRAM pin the latest and the traceback's read missed by 0.699 ns, so the offsets stay (review R52). In both layouts the clock nets route longer than the tree's estimate, which is where the core-domain skew has to be fixed next.
+- slack: func setup -0.028 ns at the slow corner on one of 48,086 endpoints (the acquisition's sum of squares, `sum2_re[12]`). The path's cells are those of the route, where the flow's own extraction read +0.005 ns; the repair's session read every endpoint above +0.1 ns after sizing, and its rerouted layout -0.009 ns. The session falls back to wire-load models for the nets it changes (review R54), and a second repair round made the endpoint worse (-0.046 ns, probe build/r2nd);
+- our scripts: core-domain skew 1.779 ns against 0.6 ns, from a survivor RAM's clock pin 1.1 ns ahead of the flops by design to a survivor-memory word register at 6.238 ns; the flops alone span 1.083 ns. Three attempts have missed (review R52): the late-branch trim of R43 (build/i1, 1.406 ns), the tree with no SRAM offset (build/o1, 1.282 ns, read setup -0.699 ns), and a trim of the routed tree in the repair (build/w2: 1.180 ns over the flops after rerouting and setup -0.153 ns; with the SRAM pins trimmed too, build/sz, 1.150 ns over every pin and setup -0.109 ns), both rejected by the repair's check and taken out again. What limits it: the routed clock nets differ from the tree's estimate (up to 1 ns at the survivor memory), and the repair's session cannot time its own edits of a routed tree (R54). Whether the 0.6 ns limit covers the SRAM clock pins, which the tree offsets on purpose, is undecided, so our check counts them.
 
 Known functional weaknesses: the detector's floor of about 0.7% block errors at high SNR (design plan, Performance; review R20), and acquisition can put transmitter 2 on the grid point beyond its start, from which the timing loop needs more than the long case's four intervals to pull in, so the bench's long and noisy cases accept the model's decisions for each start (`model/gen_vectors.py`).
 
@@ -34,34 +32,34 @@ The RTL is frozen at commit e82efb7, the RTL of build/p2 and build/r2. At 52% ut
 
 ## Targets and results
 
-Figures come from build/q1 (the clean-clone `make signoff` of commit afdd0ec) and its full sign-off run (build/signoff_full in that clone, `runs/closure.rst`). Other runs are named where they appear; release 1.0's figures are in `runs/release.rst`.
+Figures come from build/w1 (`make signoff` of commit 9270842 on build/q1's route) and its full sign-off run (build/signoff_full in that clone, `runs/closure.rst`). Other runs are named where they appear; release 1.0's figures are in `runs/release.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115.2 MHz (8.68 ns), slow corner with OCV | func setup -0.027 ns on 1 of 48,086 endpoints in sign-off; -0.048 ns routed and -0.008 ns after the post-route repair by the flow's own extraction; -0.495 ns at global route | build/q1 |
+| core clock | 115.2 MHz (8.68 ns), slow corner with OCV | func setup -0.028 ns on 1 of 48,086 endpoints in sign-off; -0.048 ns routed and -0.009 ns after the post-route repair by the flow's own extraction; -0.495 ns at global route | build/w1 (route of build/q1) |
 | placed timing | within 5% of the period (-0.43 ns) in both modes | +0.101 ns, timing-driven, shift met | build/k1, equal in build/q1 |
 | scan shift | 25 MHz | setup met at every corner | build/n1 |
-| hold | every corner | met in both modes at every corner after the post-route repair | build/q1 |
+| hold | every corner | met in both modes at every corner after the post-route repair (0.047 ns at the fast corner) | build/w1 |
 | ACS units N | 2 to 8 | 2 (FIGURE acs_units 2) | bench `+test=workload` |
 | cycles per trellis step | at most 64/N + 8 = 40 | 40 (FIGURE symbol_cycles 40) | bench `+test=workload` |
 | throughput 2000 / (period x C) | at least 5.76 Mbit/s | 5.76 Mbit/s by the formula; a step carries 4 bits, so the trellis capacity is 11.5 Mbit/s and the channel rate at SPS = 2 is 9.6 Mbit/s (payload 8.47 Mbit/s at D = 256, P = 34) | bench `+test=workload` |
-| planned size | 196,000 cells (the first synthesis, 97,594, twice), at most 1.5 times that | 97,368 of 196,000 in the size check (23,654 flops) | build/q1 |
+| planned size | 196,000 cells (the first synthesis, 97,594, twice), at most 1.5 times that | 97,368 of 196,000 in the size check (23,654 flops) | build/w1 |
 | die area | at most 10,278,436 um2 | 3206 x 3206 um, 10,278,436 um2 | floorplan |
 | core utilization | 52% | 52.19% expected from the cells, and within 52 +- 2% on the placed database by the floorplan check; core 2479.68 um | `make check-floorplan` in build/q1 |
 | kept-free corner | 6% of the core | 6.03%, hard blockage, outline (2233.98, 2233.98) to (2842.56, 2842.56) um | `make check-floorplan`; `doc/integration.rst` |
-| skew in the core domain | 0.6 ns | 1.784 ns on the routed layout (slow SPEF), from survivor RAM 2's clock pin at 4.466 ns (1.1 ns ahead of the flops by design) to a survivor-memory word register at 6.250 ns; after the tree 0.555 ns over the flops; build/o1 with no SRAM offset puts the SRAM clocks among the flops' after the tree | `make clock-report` in build/q1; build/o1 |
-| register clock at the shift ports | within 1.2 ns of the mean | 1.781 ns at the capture FIFO's read-pointer synchronizer in the ADC domain (slow, 20 of 2,793 port registers over); 1.336 ns in the host domain on build/i1 | build/q1 |
-| flops behind clock gates | at least 95% | 99.70% (23,589 of 23,661) | `make clock-report` in build/q1 |
+| skew in the core domain | 0.6 ns | 1.779 ns on the routed layout (slow SPEF), from survivor RAM 2's clock pin at 4.459 ns (1.1 ns ahead of the flops by design) to a survivor-memory word register at 6.238 ns; the flops alone 1.083 ns; after the tree 0.555 ns over the flops; three attempts missed (build/i1, build/o1, build/w2) | `make clock-report` on build/w1's final database; review R52 |
+| register clock at the shift ports | within 1.2 ns of the mean | 1.198 ns at the host FIFO's `valid_prev_q` (slow, none of 2,793 port registers over); build/q1: 1.781 ns in the ADC domain | build/w1 |
+| flops behind clock gates | at least 95% | 99.70% (23,589 of 23,661) | `make clock-report` in build/w1 |
 | SRAM enable in idle | none | none in the 12 bench runs (simulation check in `stcpm_core`, seen to fail on a bad copy) | `make bench`, `make sram-idle-bad` (`runs/bench.rst`) |
-| idle power | at most 20% of full load | 16.8% (19.600 of 99.031 mW, typical SPEF from the final database) | `make power` in build/q1 (method in `runs/power.rst`) |
-| quarter-rate power | at most 40% of full load | 30.9%; sample-rate share C = -0.089; off 5.6% with the pads, 1.9% of the cells | `make power` in build/q1 |
-| routing | no overflow, Metal1 to Metal5 | no global-route overflow, detailed route with no violation and no antenna net after three repair rounds, and after the post-route repair's one | build/q1 |
-| IR drop | 2% at 1.25 times full load (1.6% at full load) | VDD 0.980% and 1.225%, VSS 0.974% and 1.218% at 1.0 and 1.25 times, fed at the pads | `make ir-report` in build/q1 (method in `runs/ir.rst`) |
-| density | the kit's density rules | no marker (Metal2 42.75%, Metal5 54.4%) | `make gds` in build/q1 |
-| scan chains | four, balanced | chains of 5,913 to 5,914 flops shift through, scan_out low in func | `make scan-sim` in build/q1 |
-| control outputs after reset | never unknown | every output known | `make xprop-sim` in build/q1 |
-| DRC, LVS | no marker, every pin on its net | DRC passes with the main rules and density; LVS passes (24 of 24 items); the extra rule sets passed on build/p10c; 866 Pad.fR markers inside the kit's pad cells, which are recommended rules and not counted | build/q1; build/signoff_p10c_drc (`runs/closure.rst`) |
-| mutants | at least 26 of 30 | 27 of 30, and 18 of 20 in the control draw (one more equivalent, one set aside by rule) | build/q1 |
+| idle power | at most 20% of full load | 16.8% (19.615 of 99.044 mW, typical SPEF from the final database) | `make power` in build/w1 (method in `runs/power.rst`) |
+| quarter-rate power | at most 40% of full load | 30.9% (33.037 mW); sample-rate share C = -0.089; off 5.6% with the pads, 1.9% of the cells | `make power` in build/w1 |
+| routing | no overflow, Metal1 to Metal5 | no global-route overflow, detailed route with no violation and no antenna net after three repair rounds (build/q1), and after the post-route repair's one | build/w1 |
+| IR drop | 2% at 1.25 times full load (1.6% at full load) | VDD 0.980% and 1.225%, VSS 0.976% and 1.220% at 1.0 and 1.25 times, fed at the pads | `make ir-report` in build/w1 (method in `runs/ir.rst`) |
+| density | the kit's density rules | no marker | `make gds` in build/w1 |
+| scan chains | four, balanced | chains of 5,913 to 5,914 flops shift through, scan_out low in func | `make scan-sim` in build/w1 |
+| control outputs after reset | never unknown | every output known | `make xprop-sim` in build/w1 |
+| DRC, LVS | no marker, every pin on its net | DRC passes with the main rules and density; LVS passes (24 of 24 items); the extra rule sets passed on build/p10c; 866 Pad.fR markers inside the kit's pad cells, which are recommended rules and not counted | build/w1; build/signoff_p10c_drc (`runs/closure.rst`) |
+| mutants | at least 26 of 30 | 27 of 30, and 18 of 20 in the control draw (one more equivalent, one set aside by rule) | build/w1 |
 
 ## Documents
 
@@ -85,9 +83,9 @@ The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$
 | `make place` | synthesis, floorplan and timing-driven placement in `build/flow/`, with placed timing in both modes; where OpenROAD aborts inside timing-driven global placement, the stage says so and places without it (review R42) |
 | `make cts`, `make grt`, `make route` | clock tree with leaf splitting and latency balance, global route with design-rule, setup and hold repair on its own parasitics (hold in both modes), and detailed route on the placed database (`flow/Makefile.route.inc`) |
 | `make final`, `make gds`, `make handoff`, `make picture` | final database, GDS with seal ring and fill, hand-off views, layout picture (`flow/Makefile.finish.inc`) |
-| `make eco`, `make eco-check-bad`, `make split-nets-bad` | post-route repair on extracted parasitics as a stage on `5_route.odb`: design rules, drivers still over a limit by the extraction, setup by sizing, hold in func and then in shift, and a reroute of the touched nets and of every net whose extraction falls in two parts (`flow/split_nets.py`); timed one corner and mode a session before and after, and rejected by `flow/eco_check.py` if setup or electrical misses end worse or the route is not clean; each check once on a recorded bad case. `make final` takes its database, so a rejected repair stops `make signoff`. Four runs were rejected (build/p10e, p10f, p10g, r1e); the fifth, on build/n1's route, passed (review R45) |
+| `make eco`, `make eco-check-bad`, `make split-nets-bad`, `make wire-order-bad` | post-route repair on extracted parasitics as a stage on `5_route.odb`: the ADC domain's own clock balance, design rules, drivers still over a limit by the extraction, setup by sizing, hold in func and then in shift, and a reroute of the touched nets and of every net whose extraction falls in two parts (`flow/split_nets.py`); then every net that the extractor's own wire order leaves in parts is written again as one tree with the same geometry (`flow/wire_order.py`, review R51); timed one corner and mode a session before and after, and rejected by `flow/eco_check.py` if setup or electrical misses end worse, if the route is not clean or if a split net is left; each check once on a recorded or made bad case. `make final` takes its database, so a rejected repair stops `make signoff`. Four runs were rejected (build/p10e, p10f, p10g, r1e) before the fifth, on build/n1's route, passed (review R45); build/w2 and build/sz, which trimmed the routed clock tree, were rejected too |
 | `make scan-sim`, `make xprop-sim` | scan shift through every chain and the four-state reset simulation on a netlist, each with its bad-input run (`tests/Makefile.inc`) |
-| `make power`, `make power-units`, `make power-groups`, `make clock-report` | power at idle, quarter and full rate, the same split by unit and clock tree, the estimator's split by register group and the tree's by the gates above it, core-domain skew and the gated-flop share (`flow/Makefile.report.inc`) |
+| `make power`, `make power-units`, `make power-groups`, `make clock-report` | power at idle, quarter and full rate, the same split by unit and clock tree, the estimator's split by register group and the tree's by the gates above it, core-domain skew (every register clock pin, with the flops' own spread beside it) and the gated-flop share (`flow/Makefile.report.inc`) |
 | `make ir-report`, `make pad-list`, `make pad-table` | static IR drop of both rails at 1.0 and 1.25 times full load fed at the pads, the pad list from the final database and its table in `doc/interface.rst`, each with a bad-input run (`ir-report-bad`, `pad-list-bad`) |
 | `make signoff` | everything from a clean checkout to GDS with the flow at 12 threads and the post-route repair, then `signoff run --record` in full on four cores (the kit's extra DRC rule sets left out) with the scripts above beside it; release 1.0 took 5 h 8 min without the repair, which adds about 80 minutes at four threads |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets, and shows it fails on a broken floorplan |
