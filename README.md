@@ -8,7 +8,7 @@ The routed chip of build/w1 (`make picture`): survivor RAMs on the east edge bel
 
 ## Status
 
-The chip is not signed off. The latest complete run is build/w1: build/q1's clean clone (whose stages up to the detailed route are what `make route` of commit afdd0ec gives from a clean checkout, `runs/closure.rst`, "build/q1: make signoff from a clean clone") brought to commit 9270842, which changes only the post-route repair, and taken through `make signoff` at the committed twelve threads, which redid the repair, the final database, the GDS, the hand-off views, the sign-off run and our scripts (`runs/closure.rst`, "build/w1: the repair of commit 9270842 on build/q1's route"). Its sign-off run ended SIGNOFF FAIL with 25 checks passed, slack open, and electrical, parasitics and clocks failed only on their pending rows, under which nothing failed any more; those rows are removed at this commit. `runs/signoff.csv` holds what its `--record` wrote. The later commits on main change no stage that build/w1 ran, except that the wire-order script writes nothing when a net cannot be made one tree (it wrote every net here), and they add `make wire-order-bad` and the flops' own spread to the clock report. Release 1.0 (commit 1ec105c, `runs/release.rst`) is still the last release.
+The chip is not signed off. The latest complete run is build/w1: build/q1's clean clone (whose stages up to the detailed route are what `make route` of commit afdd0ec gives from a clean checkout, `runs/closure.rst`, "build/q1: make signoff from a clean clone") brought to commit 9270842, which changes only the post-route repair, and taken through `make signoff` at the committed twelve threads, which redid the repair, the final database, the GDS, the hand-off views, the sign-off run and our scripts (`runs/closure.rst`, "build/w1: the repair of commit 9270842 on build/q1's route"). Its sign-off run ended SIGNOFF FAIL with 25 checks passed, slack open, and electrical, parasitics and clocks failed only on their pending rows, under which nothing failed any more; those rows are removed at this commit, and a second sign-off run on the same database with this commit's pending file (`signoff run --only lock,electrical,parasitics,clocks,slack`, build/signoff_confirm in that clone) passes lock, electrical, parasitics and clocks, and leaves slack open: one target, setup on one endpoint, is what stands between build/w1 and SIGNOFF PASS, beside our core-skew script. `runs/signoff.csv` holds what the full run's `--record` wrote. The later commits on main change no stage that build/w1 ran, except that the wire-order script writes nothing when a net cannot be made one tree (it wrote every net here), and they add `make wire-order-bad` and the flops' own spread to the clock report. Release 1.0 (commit 1ec105c, `runs/release.rst`) is still the last release.
 
 Closed in build/w1:
 - in its sign-off run: lock, design, size, structure, placement, antenna, crossings, equiv, bench, coverage, corners, grid, power, drc (main rules and density; 866 Pad.fR markers inside the kit's pad cells are recommended rules and not counted), ir, exceptions, constrained, sdc, rtl, routing, macros, gatesim, mutants (27 of 30, and 18 of 20 in the control draw), lvs (24 of 24 items) and goals, 25 checks in all;
