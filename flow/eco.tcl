@@ -223,7 +223,12 @@ foreach entry $sram_inputs {
 puts "eco: [dict size $over] pins over a limit, $sized drivers sized up, $driver_buffers buffered, $buffered SRAM inputs buffered"
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $::env(STCPM_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+# No pin swaps: the session times a net it has changed without its wire
+# (review R54), and a swap, which moves a net to another pin of its cell,
+# cost 0.037 ns once rerouted where the session had counted 0.039 ns of
+# gain (build/r2nd). With sizing alone, build/q1's route ended at +0.031 ns
+# on the flow's extraction, against -0.009 ns with swaps (build/w1).
+repair_timing -setup -setup_margin $::env(STCPM_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -skip_pin_swap \
   -max_iterations $::env(STCPM_REPAIR_ITERATIONS) -verbose
 unset_case_analysis [get_ports scan_en]
 # With both corners in one session the forwarded out_clk takes the slow
