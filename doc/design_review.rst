@@ -280,5 +280,5 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R54
      - the post-route repair's session has no estimated parasitics under the route's extraction and falls back to wire-load models for the nets it changes (OpenROAD's EST-0027 warning), and its gains do not hold once those nets are rerouted: on build/w1 the session read +0.103 ns of setup after sizing with a 0.1 ns margin, and the rerouted layout -0.009 ns on the flow's extraction (sign-off -0.028 ns) at the acquisition's ``sum2_re[12]``, a path whose cells it had not changed; the clock trim of R52 came out 0.6 to 0.7 ns from the session's figures
      - serious
-     - open. Placement estimates under the route's extraction stop the repair with EST-0104 (inconsistent parasitics state, probe on build/q1's route). A second round of the repair on build/w1's repaired layout and its extraction (probe build/r2nd) fixed ``sum2_re[12]`` in its session with one pin swap (-0.009 to +0.030 ns, and +0.100 ns overall after ten swaps), and the rerouted layout read -0.046 ns on the same endpoint, so a pin swap on a routed net is the worst of the moves. To try next: setup sizing without pin swaps, and a round that re-reads a fresh extraction between sizing passes
-     - build/w1's repair log against the extraction of its repaired layout, build/w2's and build/sz's (run record "Trim of the routed clock tree"), and the second round of probe build/r2nd (run record "A second repair round on build/w1's layout")
+     - partly fixed. Placement estimates under the route's extraction stop the repair with EST-0104 (inconsistent parasitics state, probe on build/q1's route). A second round of the repair on build/w1's repaired layout and its extraction (probe build/r2nd) fixed ``sum2_re[12]`` in its session with one pin swap (-0.009 to +0.030 ns, and +0.100 ns overall after ten swaps), and the rerouted layout read -0.046 ns on the same endpoint, so a pin swap on a routed net is the worst of the moves. The repair now sizes without pin swaps (commit b33718c): on build/q1's route (probe build/nps) its session ended at +0.038 ns with 20 cells resized, the rerouted layout read +0.031 ns on the flow's extraction, and sign-off's timing checks on that layout pass (setup +0.025 ns, hold +0.037 ns). The session still times changed nets without their wire, so the finding stays open until a complete run has the change
+     - build/w1's repair log against the extraction of its repaired layout, build/w2's and build/sz's (run record "Trim of the routed clock tree"), the second round of probe build/r2nd (run record "A second repair round on build/w1's layout"), and probe build/nps with a partial sign-off run (run record "Setup sizing without pin swaps (probe build/nps)")

@@ -442,5 +442,13 @@ The runs of the closure work (``closure.rst``), with the stage reached, slow-cor
      - 0
      - router 0, antenna 0
      - core 2479.68 um, die 3206 um
+   * - build/nps (probe): as build/w1 with setup sizing without pin swaps (commit b33718c), then ``make final`` and sign-off's timing checks
+     - repaired, final database, partial sign-off run (lock, electrical, parasitics, clocks, slack)
+     - -0.048 routed; +0.031 repaired; +0.025 in sign-off
+     - -0.147 routed; 0 repaired; 0 in sign-off
+     - met in both modes at both corners after the repair (169 buffers); +0.037 in sign-off at the fast corner
+     - 0
+     - router 0, antenna 0 after the repair's one round
+     - core 2479.68 um, die 3206 um
 
 Other records: ``idle_power.rst`` (the estimator's idle power), ``sram_clock.rst`` (SRAM clock offsets), ``bench.rst`` (bench checks), ``cross_timing.rst`` (the cross-term register stage, synthesis and benches only), ``rtl_points.rst`` (the rtl check's points on build/p10c), ``mutants.rst`` (mutant draw and survivors), ``power.rst`` (power, skew and gating scripts), ``gds.rst`` (finishing scripts on a placed database).

@@ -8,7 +8,7 @@ The routed chip of build/w1 (`make picture`): survivor RAMs on the east edge bel
 
 ## Status
 
-The chip is not signed off. The latest complete run is build/w1: build/q1's clean clone (whose stages up to the detailed route are what `make route` of commit afdd0ec gives from a clean checkout, `runs/closure.rst`, "build/q1: make signoff from a clean clone") brought to commit 9270842, which changes only the post-route repair, and taken through `make signoff` at the committed twelve threads, which redid the repair, the final database, the GDS, the hand-off views, the sign-off run and our scripts (`runs/closure.rst`, "build/w1: the repair of commit 9270842 on build/q1's route"). Its sign-off run ended SIGNOFF FAIL with 25 checks passed, slack open, and electrical, parasitics and clocks failed only on their pending rows, under which nothing failed any more; those rows are removed at this commit, and a second sign-off run on the same database with this commit's pending file (`signoff run --only lock,electrical,parasitics,clocks,slack`, build/signoff_confirm in that clone) passes lock, electrical, parasitics and clocks, and leaves slack open: one target, setup on one endpoint, is what stands between build/w1 and SIGNOFF PASS, beside our core-skew script. `runs/signoff.csv` holds what the full run's `--record` wrote. The later commits on main change no stage that build/w1 ran, except that the wire-order script writes nothing when a net cannot be made one tree (it wrote every net here), and they add `make wire-order-bad` and the flops' own spread to the clock report. Release 1.0 (commit 1ec105c, `runs/release.rst`) is still the last release.
+The chip is not signed off. The latest complete run is build/w1: build/q1's clean clone (whose stages up to the detailed route are what `make route` of commit afdd0ec gives from a clean checkout, `runs/closure.rst`, "build/q1: make signoff from a clean clone") brought to commit 9270842, which changes only the post-route repair, and taken through `make signoff` at the committed twelve threads, which redid the repair, the final database, the GDS, the hand-off views, the sign-off run and our scripts (`runs/closure.rst`, "build/w1: the repair of commit 9270842 on build/q1's route"). Its sign-off run ended SIGNOFF FAIL with 25 checks passed, slack open, and electrical, parasitics and clocks failed only on their pending rows, under which nothing failed any more; those rows are removed at this commit, and a second sign-off run on the same database with this commit's pending file (`signoff run --only lock,electrical,parasitics,clocks,slack`, build/signoff_confirm in that clone) passes lock, electrical, parasitics and clocks, and leaves slack open. Main at this commit also carries commit b33718c, which no complete run has yet: the post-route repair sizes for setup without pin swaps (review R54). On build/q1's route it gave +0.031 ns by the flow's extraction, and sign-off's timing checks on its final database (probe build/nps, `signoff run --only lock,electrical,parasitics,clocks,slack`) pass setup at +0.025 ns and hold at +0.037 ns, with electrical, parasitics and clocks passing too, so the slack row is removed as well; that layout has had no GDS, drc, lvs or our scripts. `runs/signoff.csv` holds what the full run's `--record` wrote. The later commits on main change no stage that build/w1 ran except the post-route repair's setup step (commit b33718c, below) and the wire-order script's handling of a net that it cannot make one tree (it wrote every net here); they also add `make wire-order-bad` and the flops' own spread to the clock report. Release 1.0 (commit 1ec105c, `runs/release.rst`) is still the last release.
 
 Closed in build/w1:
 - in its sign-off run: lock, design, size, structure, placement, antenna, crossings, equiv, bench, coverage, corners, grid, power, drc (main rules and density; 866 Pad.fR markers inside the kit's pad cells are recommended rules and not counted), ir, exceptions, constrained, sdc, rtl, routing, macros, gatesim, mutants (27 of 30, and 18 of 20 in the control draw), lvs (24 of 24 items) and goals, 25 checks in all;
@@ -20,9 +20,9 @@ Closed in build/w1:
 - density: the GDS passes the density deck with no marker;
 - the landing check: a rehearsal of `.ci/run` on a clean clone of commit a9fb255 with an empty HOME passed in 1,772 s at low priority beside two repair sessions and a sign-off run (later commits change the post-route repair, the clock report and documents, none of which the landing check runs).
 
-Open, each in `signoff/pending` with its figure:
-- slack: func setup -0.028 ns at the slow corner on one of 48,086 endpoints (the acquisition's sum of squares, `sum2_re[12]`). The path's cells are those of the route, where the flow's own extraction read +0.005 ns; the repair's session read every endpoint above +0.1 ns after sizing, and its rerouted layout -0.009 ns. The session falls back to wire-load models for the nets it changes (review R54), and a second repair round made the endpoint worse (-0.046 ns, probe build/r2nd);
-- our scripts: core-domain skew 1.779 ns against 0.6 ns, from a survivor RAM's clock pin 1.1 ns ahead of the flops by design to a survivor-memory word register at 6.238 ns; the flops alone span 1.083 ns. Three attempts have missed (review R52): the late-branch trim of R43 (build/i1, 1.406 ns), the tree with no SRAM offset (build/o1, 1.282 ns, read setup -0.699 ns), and a trim of the routed tree in the repair (build/w2: 1.180 ns over the flops after rerouting and setup -0.153 ns; with the SRAM pins trimmed too, build/sz, 1.150 ns over every pin and setup -0.109 ns), both rejected by the repair's check and taken out again. What limits it: the routed clock nets differ from the tree's estimate (up to 1 ns at the survivor memory), and the repair's session cannot time its own edits of a routed tree (R54). Whether the 0.6 ns limit covers the SRAM clock pins, which the tree offsets on purpose, is undecided, so our check counts them.
+Open:
+- slack, in build/w1 (no longer in `signoff/pending`): func setup -0.028 ns at the slow corner on one of 48,086 endpoints (the acquisition's sum of squares, `sum2_re[12]`). The path's cells are those of the route, where the flow's own extraction read +0.005 ns; the repair's session read every endpoint above +0.1 ns after sizing with pin swaps, and its rerouted layout -0.009 ns. The session falls back to wire-load models for the nets it changes (review R54), and a second repair round made the endpoint worse with one more swap (-0.046 ns, probe build/r2nd). Without swaps (commit b33718c, probe build/nps) sign-off's timing checks pass, as above; a complete `make signoff` with it is the next run;
+- our scripts (in `signoff/pending` as clock_skew): core-domain skew 1.779 ns against 0.6 ns, from a survivor RAM's clock pin 1.1 ns ahead of the flops by design to a survivor-memory word register at 6.238 ns; the flops alone span 1.083 ns. Three attempts have missed (review R52): the late-branch trim of R43 (build/i1, 1.406 ns), the tree with no SRAM offset (build/o1, 1.282 ns, read setup -0.699 ns), and a trim of the routed tree in the repair (build/w2: 1.180 ns over the flops after rerouting and setup -0.153 ns; with the SRAM pins trimmed too, build/sz, 1.150 ns over every pin and setup -0.109 ns), both rejected by the repair's check and taken out again. What limits it: the routed clock nets differ from the tree's estimate (up to 1 ns at the survivor memory), and the repair's session cannot time its own edits of a routed tree (R54). Whether the 0.6 ns limit covers the SRAM clock pins, which the tree offsets on purpose, is undecided, so our check counts them.
 
 Known functional weaknesses: the detector's floor of about 0.7% block errors at high SNR (design plan, Performance; review R20), and acquisition can put transmitter 2 on the grid point beyond its start, from which the timing loop needs more than the long case's four intervals to pull in, so the bench's long and noisy cases accept the model's decisions for each start (`model/gen_vectors.py`).
 
@@ -36,7 +36,7 @@ Figures come from build/w1 (`make signoff` of commit 9270842 on build/q1's route
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115.2 MHz (8.68 ns), slow corner with OCV | func setup -0.028 ns on 1 of 48,086 endpoints in sign-off; -0.048 ns routed and -0.009 ns after the post-route repair by the flow's own extraction; -0.495 ns at global route | build/w1 (route of build/q1) |
+| core clock | 115.2 MHz (8.68 ns), slow corner with OCV | func setup -0.028 ns on 1 of 48,086 endpoints in sign-off; -0.048 ns routed and -0.009 ns after the post-route repair by the flow's own extraction; -0.495 ns at global route. Without pin swaps in the repair (commit b33718c): +0.031 ns repaired and +0.025 ns in sign-off's timing checks | build/w1 (route of build/q1); probe build/nps |
 | placed timing | within 5% of the period (-0.43 ns) in both modes | +0.101 ns, timing-driven, shift met | build/k1, equal in build/q1 |
 | scan shift | 25 MHz | setup met at every corner | build/n1 |
 | hold | every corner | met in both modes at every corner after the post-route repair (0.047 ns at the fast corner) | build/w1 |
