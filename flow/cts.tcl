@@ -2,6 +2,10 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set build_dir $::env(STCPM_BUILD)
 set mode $::env(STCPM_MODE)
+# the tree's handling of wires across the SRAMs and its SRAM clock offsets,
+# as `make cts FLOW_CTS_SRAM_ENDS=1 FLOW_CTS_SRAM_OFFSETS="..."` sets them
+# (run record "Clock nets across the SRAMs (probe build/mac)")
+set ::stcpm_sram_ends [expr {[info exists ::env(STCPM_SRAM_ENDS)] && $::env(STCPM_SRAM_ENDS)}]
 
 # A shift session delays the test clock inputs and reports.
 if {$mode eq "func"} {
@@ -33,6 +37,14 @@ if {$mode eq "func"} {
   source $flow_dir/clock_split.tcl
   estimate_parasitics -placement
   split_clock_leaves 120 sg13g2_buf_4
+
+  # wires across the SRAMs (flow/clock_macros.tcl), with STCPM_SRAM_ENDS=1
+  source $flow_dir/clock_balance.tcl
+  source $flow_dir/clock_macros.tcl
+  report_clock_macro_detours 40
+  if {$::stcpm_sram_ends} {
+    route_clock_round_macros 40 sg13g2_buf_4
+  }
 }
 
 # propagated clocks
@@ -64,13 +76,23 @@ if {$mode eq "func"} {
   # stay with the flops. Hold out of the SRAMs had 1.7 ns or more at the
   # fast corner, and the earlier clock only adds hold slack at their inputs.
   set sram_offsets {RM_IHPSG13_1P_256x64_* 1.1 RM_IHPSG13_1P_512x32_* 0.0 RM_IHPSG13_1P_256x32_* 0.7}
+  if {[info exists ::env(STCPM_SRAM_OFFSETS)] && $::env(STCPM_SRAM_OFFSETS) ne ""} {
+    # survivor RAMs, sample buffers, gain RAM
+    lassign $::env(STCPM_SRAM_OFFSETS) survivor sample gain
+    set sram_offsets [list RM_IHPSG13_1P_256x64_* $survivor RM_IHPSG13_1P_512x32_* $sample RM_IHPSG13_1P_256x32_* $gain]
+  }
   report_clock_spread clk $sram_offsets
   for {set pass 0} {$pass < 3} {incr pass} {
     balance_clock_latency clk 0.2 0.1 $sram_offsets
     report_clock_spread clk $sram_offsets
   }
-  # the balance's delay chains can end far from their sinks
+  # the balance's delay chains can end far from their sinks, or across an
+  # SRAM from them
   split_clock_leaves 120 sg13g2_buf_4
+  if {$::stcpm_sram_ends} {
+    route_clock_round_macros 40 sg13g2_buf_4
+    estimate_parasitics -placement
+  }
   report_clock_spread clk $sram_offsets
   detailed_placement
 
@@ -93,6 +115,10 @@ if {$mode eq "func"} {
 
   # late branches that the repair left
   trim_late_delays clk $sram_offsets 5
+  if {$::stcpm_sram_ends} {
+    route_clock_round_macros 40 sg13g2_buf_4
+    estimate_parasitics -placement
+  }
   report_clock_spread clk $sram_offsets
 
   remove_dead_copies

@@ -209,6 +209,11 @@ if {$mode eq "shift"} {
 
 # reports
 estimate_parasitics -global_routing
+if {$mode eq "func"} {
+  # the clock's arrivals on the global route, against the tree's estimate
+  source $flow_dir/clock_balance.tcl
+  report_clock_spread clk
+}
 set report $build_dir/5_1_grt_$mode.rpt
 report_tns -max -digits 3 > $report
 report_wns -max -digits 3 >> $report
