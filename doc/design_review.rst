@@ -270,8 +270,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R52
      - on build/q1's routed layout the core-domain skew is 1.784 ns against 0.6 ns: the survivor RAMs' clock pins are 1.1 ns ahead of the flops by the offset that the old traceback read needed, and the survivor memory's gated tree runs up to 6.25 ns behind its unit gate (``slgcp_1`` at 0.96 ns of slew on 0.153 pF)
      - serious
-     - open after three attempts. With the traceback's candidate registers (R46) the offset is no longer needed for the read: build/o1 builds the tree with every SRAM offset at zero, which puts the SRAM clocks among the flops' after the tree, but routed they come out about 1 ns later, the skew is 1.282 ns with an SRAM pin the latest, and the read misses by 0.699 ns. build/w2 trims the routed tree in the post-route repair on the route's parasitics (commit a9fb255: a ``buf_16`` behind the survivor memory's gate and three tree buffers one size up, then 483 delay cells on early branches); the session put the flops at 5.243 to 5.808 ns, but after rerouting they span 4.561 to 5.741 ns, setup fell to -0.153 ns and hold to -0.112 ns, and the stage's check rejected it; with the SRAM pins trimmed as well (probe build/sz) every pin lies within 4.591 to 5.741 ns, with setup -0.109 ns. The trim is taken out again (commit 7d8220e). What limits it: the routed clock nets differ from the tree's estimate, and the repair's session cannot time edits of a routed tree (R54)
-     - build/o1 after the tree, at global route and routed (run record "SRAM clock offsets at zero (build/o1)"); build/w2 and build/sz, repair sessions on build/q1's route with the flow's own extraction after rerouting (run record "Trim of the routed clock tree"); build/w1: 1.779 ns, the flops alone 1.083 ns
+     - open after three attempts. With the traceback's candidate registers (R46) the offset is no longer needed for the read: build/o1 builds the tree with every SRAM offset at zero, which puts the SRAM clocks among the flops' after the tree, but routed they come out about 1 ns later, the skew is 1.282 ns with an SRAM pin the latest, and the read misses by 0.699 ns. build/w2 trims the routed tree in the post-route repair on the route's parasitics (commit a9fb255: a ``buf_16`` behind the survivor memory's gate and three tree buffers one size up, then 483 delay cells on early branches); the session put the flops at 5.243 to 5.808 ns, but after rerouting they span 4.561 to 5.741 ns, setup fell to -0.153 ns and hold to -0.112 ns, and the stage's check rejected it; with the SRAM pins trimmed as well (probe build/sz) every pin lies within 4.591 to 5.741 ns, with setup -0.109 ns. The trim is taken out again (commit 7d8220e). What limits it: the routed clock nets differ from the tree's estimate, and the repair's session cannot time edits of a routed tree (R54). A fourth attempt finds the larger part of that difference in the clock wires round the SRAMs (R55): probe build/mac, with buffers at the SRAM ends and no SRAM offset, routed at 0.766 ns over every pin (flops 0.716 ns), but its survivor RAM read then misses by 0.330 ns, so it is not adopted
+     - build/o1 after the tree, at global route and routed (run record "SRAM clock offsets at zero (build/o1)"); build/w2 and build/sz, repair sessions on build/q1's route with the flow's own extraction after rerouting (run record "Trim of the routed clock tree"); build/w1: 1.779 ns, the flops alone 1.083 ns; build/m1: 1.771 ns, the flops alone 1.076 ns; probe build/mac routed: 0.766 ns (run record "Clock nets across the SRAMs (probe build/mac)")
    * - R53
      - in shift the ADC domain's registers on its ungated branch come out 1.78 ns ahead of the mean register clock at the ports on build/q1 (limit 1.2 ns, 20 of 2,793 port registers over): the registers behind the capture clock gate lie 2.2 ns after them, and one test clock input feeds both, so no delay there can centre the domain
      - serious
@@ -280,5 +280,10 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R54
      - the post-route repair's session has no estimated parasitics under the route's extraction and falls back to wire-load models for the nets it changes (OpenROAD's EST-0027 warning), and its gains do not hold once those nets are rerouted: on build/w1 the session read +0.103 ns of setup after sizing with a 0.1 ns margin, and the rerouted layout -0.009 ns on the flow's extraction (sign-off -0.028 ns) at the acquisition's ``sum2_re[12]``, a path whose cells it had not changed; the clock trim of R52 came out 0.6 to 0.7 ns from the session's figures
      - serious
-     - partly fixed. Placement estimates under the route's extraction stop the repair with EST-0104 (inconsistent parasitics state, probe on build/q1's route). A second round of the repair on build/w1's repaired layout and its extraction (probe build/r2nd) fixed ``sum2_re[12]`` in its session with one pin swap (-0.009 to +0.030 ns, and +0.100 ns overall after ten swaps), and the rerouted layout read -0.046 ns on the same endpoint, so a pin swap on a routed net is the worst of the moves. The repair now sizes without pin swaps (commit b33718c): on build/q1's route (probe build/nps) its session ended at +0.038 ns with 20 cells resized, the rerouted layout read +0.031 ns on the flow's extraction, and sign-off's timing checks on that layout pass (setup +0.025 ns, hold +0.037 ns). The session still times changed nets without their wire, so the finding stays open until a complete run has the change
-     - build/w1's repair log against the extraction of its repaired layout, build/w2's and build/sz's (run record "Trim of the routed clock tree"), the second round of probe build/r2nd (run record "A second repair round on build/w1's layout"), and probe build/nps with a partial sign-off run (run record "Setup sizing without pin swaps (probe build/nps)")
+     - fixed for setup by sizing without pin swaps. Placement estimates under the route's extraction stop the repair with EST-0104 (inconsistent parasitics state, probe on build/q1's route). A second round of the repair on build/w1's repaired layout and its extraction (probe build/r2nd) fixed ``sum2_re[12]`` in its session with one pin swap (-0.009 to +0.030 ns, and +0.100 ns overall after ten swaps), and the rerouted layout read -0.046 ns on the same endpoint, so a pin swap on a routed net is the worst of the moves. The repair now sizes without pin swaps (commit b33718c): on build/q1's route (probe build/nps) its session ended at +0.038 ns with 20 cells resized, the rerouted layout read +0.031 ns on the flow's extraction, and sign-off's timing checks on that layout pass (setup +0.025 ns, hold +0.037 ns). The session still times changed nets without their wire; with sizing alone that gap stayed within the margin, and the complete run build/m1 (commit 791d7d4) passes sign-off's slack check at +0.025 ns, so the finding is closed for this layout. A repair that re-extracts between passes is still what a larger change would need
+     - build/w1's repair log against the extraction of its repaired layout, build/w2's and build/sz's (run record "Trim of the routed clock tree"), the second round of probe build/r2nd (run record "A second repair round on build/w1's layout"), probe build/nps with a partial sign-off run (run record "Setup sizing without pin swaps (probe build/nps)"), and build/m1's full sign-off run (run record "build/m1: make signoff of commit 791d7d4")
+   * - R55
+     - clock nets whose driver and loads lie on opposite sides of an SRAM route round the SRAM's end while the tree builder, the latency balance and the leaf split estimate a wire through it: on build/q1 the survivor memory's leaves routed 200 to 730 um longer than their pins' spread, and its registers came 0.3 to 0.6 ns later than the tree's estimate, the latest of the core domain
+     - serious
+     - open. ``flow/clock_macros.tcl`` gives such loads a buffer at the SRAM's nearer end on their side, so that the estimate follows the route (commit 33ee6dd, off in the committed flow: ``make cts FLOW_CTS_SRAM_ENDS=1``). With it and no SRAM offset (probe build/mac) the core-domain skew on the route fell to 0.766 ns, but the survivor RAMs' clock pins still came 0.2 to 0.4 ns later, relative to the flops, than the tree put them, and the survivor RAM read missed by 0.330 ns; the flops alone span 0.716 ns, from a second, smaller difference on the trunk towards the south-west units that is not yet explained
+     - probe build/mac to the detailed route with the flow's extraction and the clock report (run record "Clock nets across the SRAMs (probe build/mac)"); on build/q1's tree-stage database the estimate with the end buffers put the latest register at 6.229 ns against 6.238 ns routed on build/w1

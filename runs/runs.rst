@@ -450,5 +450,21 @@ The runs of the closure work (``closure.rst``), with the stage reached, slow-cor
      - 0
      - router 0, antenna 0 after the repair's one round
      - core 2479.68 um, die 3206 um
+   * - build/m1: build/w1's clone brought to commit 791d7d4 (setup sizing without pin swaps), then ``make signoff`` at twelve threads from the repair on
+     - repaired, finished, full sign-off run (SIGNOFF PASS) and our scripts (core-domain skew 1.771 ns)
+     - -0.048 routed; +0.031 repaired; +0.025 in sign-off
+     - -0.147 routed; 0 repaired; 0 in sign-off
+     - met in both modes at both corners after the repair (144 buffers in func, 25 in shift); +0.037 in sign-off at the fast corner
+     - 0
+     - router 0, antenna 0 after the repair's one round; drc passes (main rules and density), lvs 24 of 24
+     - core 2479.68 um, die 3206 um
+   * - build/mac (probe): build/q1's placement, tree with buffers at the SRAM ends and no SRAM clock offset (commit 33ee6dd with ``FLOW_CTS_SRAM_ENDS=1``, offsets 0), tree at four threads, global route at six, detailed route at eight
+     - routed (flow's own extraction; core-domain skew 0.766 ns, flops 0.716 ns)
+     - met after the tree; -0.435 at global route; -0.330 routed
+     - 0 after the tree; -6.1 at global route; -1.592 routed
+     - -0.072 after the tree (6,494 buffers); met in func at global route; -0.125 (slow) and -0.105 (fast) routed
+     - 0
+     - router 0, antenna 0 after two repair rounds
+     - core 2479.68 um, die 3206 um
 
 Other records: ``idle_power.rst`` (the estimator's idle power), ``sram_clock.rst`` (SRAM clock offsets), ``bench.rst`` (bench checks), ``cross_timing.rst`` (the cross-term register stage, synthesis and benches only), ``rtl_points.rst`` (the rtl check's points on build/p10c), ``mutants.rst`` (mutant draw and survivors), ``power.rst`` (power, skew and gating scripts), ``gds.rst`` (finishing scripts on a placed database).

@@ -4,25 +4,23 @@ stcpm is the detector chip of a dual-transmitter telemetry receiver. It takes 8-
 
 ![routed chip](runs/layout.png)
 
-The routed chip of build/w1 (`make picture`): survivor RAMs on the east edge below the kept-free corner, sample buffers and gain RAM in the south-west, the signal pads on the open core edges and the supply pads in front of the SRAMs and the corner.
+The routed chip of build/m1 (`make picture`): survivor RAMs on the east edge below the kept-free corner, sample buffers and gain RAM in the south-west, the signal pads on the open core edges and the supply pads in front of the SRAMs and the corner.
 
 ## Status
 
-The chip is not signed off. The latest complete run is build/w1: build/q1's clean clone (whose stages up to the detailed route are what `make route` of commit afdd0ec gives from a clean checkout, `runs/closure.rst`, "build/q1: make signoff from a clean clone") brought to commit 9270842, which changes only the post-route repair, and taken through `make signoff` at the committed twelve threads, which redid the repair, the final database, the GDS, the hand-off views, the sign-off run and our scripts (`runs/closure.rst`, "build/w1: the repair of commit 9270842 on build/q1's route"). Its sign-off run ended SIGNOFF FAIL with 25 checks passed, slack open, and electrical, parasitics and clocks failed only on their pending rows, under which nothing failed any more; those rows are removed at this commit, and a second sign-off run on the same database with this commit's pending file (`signoff run --only lock,electrical,parasitics,clocks,slack`, build/signoff_confirm in that clone) passes lock, electrical, parasitics and clocks, and leaves slack open. Main at this commit also carries commit b33718c, which no complete run has yet: the post-route repair sizes for setup without pin swaps (review R54). On build/q1's route it gave +0.031 ns by the flow's extraction, and sign-off's timing checks on its final database (probe build/nps, `signoff run --only lock,electrical,parasitics,clocks,slack`) pass setup at +0.025 ns and hold at +0.037 ns, with electrical, parasitics and clocks passing too, so the slack row is removed as well; that layout has had no GDS, drc, lvs or our scripts. `runs/signoff.csv` holds what the full run's `--record` wrote. The later commits on main change no stage that build/w1 ran except the post-route repair's setup step (commit b33718c, below) and the wire-order script's handling of a net that it cannot make one tree (it wrote every net here); they also add `make wire-order-bad` and the flops' own spread to the clock report. Release 1.0 (commit 1ec105c, `runs/release.rst`) is still the last release.
+The sign-off command passes the chip, and one of our own targets is still missed, so the chip is not signed off against every target. The latest complete run is build/m1: build/q1's clean clone (whose stages up to the detailed route are what `make route` of commit afdd0ec gives from a clean checkout, `runs/closure.rst`, "build/q1: make signoff from a clean clone"), brought to commit 791d7d4, which changes only the post-route repair since then, and taken through `make signoff` at the committed twelve threads; make redid the post-route repair, the final database, the GDS, the hand-off views, the sign-off run and our scripts (`runs/closure.rst`, "build/m1: make signoff of commit 791d7d4"). Its sign-off run ended SIGNOFF PASS with 29 checks passed, and `runs/signoff.csv` holds what its `--record` wrote. Our scripts on its final database pass every target but the core-domain skew (1.771 ns against 0.6 ns), which stays in `signoff/pending` after four attempts. The commits after 791d7d4 add an optional tree-stage step that is off in the committed flow (`FLOW_CTS_SRAM_ENDS`, commit 33ee6dd: the stage runs the same commands when it is off, plus two reports) and documents; no complete run has them. Release 1.0 (commit 1ec105c, `runs/release.rst`) is still the last release.
 
-Closed in build/w1:
-- in its sign-off run: lock, design, size, structure, placement, antenna, crossings, equiv, bench, coverage, corners, grid, power, drc (main rules and density; 866 Pad.fR markers inside the kit's pad cells are recommended rules and not counted), ir, exceptions, constrained, sdc, rtl, routing, macros, gatesim, mutants (27 of 30, and 18 of 20 in the control draw), lvs (24 of 24 items) and goals, 25 checks in all;
-- electrical: no slew, capacitance or fanout miss at any corner in either mode (build/q1: two slew nets), from the weak-driver buffers of commit 13714c3;
-- parasitics: all 152,728 loaded nets extract whole at every corner; the extractor's own wire order had split one net, which the repair now writes again as one tree (review R51, `flow/wire_order.py`);
-- clocks, in both modes at every corner: the register clock at the shift ports lies 1.198 ns from the mean (limit 1.2 ns; build/q1: 1.781 ns), after the repair balanced the ADC domain's own tree (review R53); the worst register is now in the host domain, 2 ps inside the limit;
-- hold in both modes at every corner (0.047 ns at the fast corner);
-- our scripts on its final database: the floorplan check, scan shift through all four chains (5,913 to 5,914 flops, two lockup latches), the four-state reset simulation, idle power 16.8% of full load (19.615 of 99.044 mW, typical SPEF) against 20%, quarter rate 30.9% against 40%, IR drop of 0.980% (VDD) and 0.976% (VSS) at full load against 1.6% and 1.225% and 1.220% at 1.25 times against 2%, and 99.70% of flops behind clock gates;
+Closed in build/m1:
+- the sign-off run, all 29 checks: lock, design, size, structure, placement, antenna, crossings, equiv, grid, bench, coverage, parasitics, electrical, slack, corners, exceptions, constrained, clocks, sdc, rtl, power, macros, routing, ir, drc (main rules and density; 866 Pad.fR markers inside the kit's pad cells are recommended rules and not counted), gatesim, mutants (27 of 30, and 18 of 20 in the control draw), lvs (24 of 24 items) and goals;
+- slack: func setup +0.025 ns at the slow corner and hold +0.037 ns at the fast corner in both modes (build/w1: -0.028 ns), from the post-route repair's sizing without pin swaps (commit b33718c, review R54);
+- electrical: no slew, capacitance or fanout miss at any corner in either mode; parasitics: every net extracts whole (review R51);
+- clocks, in both modes at every corner: our recomputation from the run's shift-mode latencies puts the worst port register 1.198 ns from the mean (limit 1.2 ns), as on build/w1 (review R53);
+- our scripts on its final database: the floorplan check, scan shift through all four chains (5,913 to 5,914 flops, two lockup latches), the four-state reset simulation, idle power 16.8% of full load (19.614 of 99.045 mW, typical SPEF) against 20%, quarter rate 30.9% against 40%, IR drop of 0.980% (VDD) and 0.977% (VSS) at full load against 1.6% and 1.225% and 1.221% at 1.25 times against 2%, and 99.70% of flops behind clock gates;
 - density: the GDS passes the density deck with no marker;
-- the landing check: a rehearsal of `.ci/run` on a clean clone of commit a9fb255 with an empty HOME passed in 1,772 s at low priority beside two repair sessions and a sign-off run (later commits change the post-route repair, the clock report and documents, none of which the landing check runs).
+- the landing check: the last rehearsal of `.ci/run` on a clean clone with an empty HOME (commit a9fb255) passed in 1,772 s at low priority beside other runs, and the landing of commit 791d7d4 passed it in 1,477 s; the later commits change no step that it runs.
 
 Open:
-- slack, in build/w1 (no longer in `signoff/pending`): func setup -0.028 ns at the slow corner on one of 48,086 endpoints (the acquisition's sum of squares, `sum2_re[12]`). The path's cells are those of the route, where the flow's own extraction read +0.005 ns; the repair's session read every endpoint above +0.1 ns after sizing with pin swaps, and its rerouted layout -0.009 ns. The session falls back to wire-load models for the nets it changes (review R54), and a second repair round made the endpoint worse with one more swap (-0.046 ns, probe build/r2nd). Without swaps (commit b33718c, probe build/nps) sign-off's timing checks pass, as above; a complete `make signoff` with it is the next run;
-- our scripts (in `signoff/pending` as clock_skew): core-domain skew 1.779 ns against 0.6 ns, from a survivor RAM's clock pin 1.1 ns ahead of the flops by design to a survivor-memory word register at 6.238 ns; the flops alone span 1.083 ns. Three attempts have missed (review R52): the late-branch trim of R43 (build/i1, 1.406 ns), the tree with no SRAM offset (build/o1, 1.282 ns, read setup -0.699 ns), and a trim of the routed tree in the repair (build/w2: 1.180 ns over the flops after rerouting and setup -0.153 ns; with the SRAM pins trimmed too, build/sz, 1.150 ns over every pin and setup -0.109 ns), both rejected by the repair's check and taken out again. What limits it: the routed clock nets differ from the tree's estimate (up to 1 ns at the survivor memory), and the repair's session cannot time its own edits of a routed tree (R54). Whether the 0.6 ns limit covers the SRAM clock pins, which the tree offsets on purpose, is undecided, so our check counts them.
+- our scripts (in `signoff/pending` as clock_skew): core-domain skew 1.771 ns against 0.6 ns on build/m1, from survivor RAM 2's clock pin at 4.459 ns (1.1 ns ahead of the flops by design) to a survivor-memory word register at 6.230 ns; the flops alone span 1.076 ns. Four attempts have missed (review R52): the late-branch trim of R43 (build/i1, 1.406 ns), the tree with no SRAM offset (build/o1, 1.282 ns, read setup -0.699 ns), a trim of the routed tree in the repair (build/w2 and build/sz, 1.150 to 1.180 ns, setup -0.109 to -0.153 ns, rejected), and buffers at the SRAM ends with no SRAM offset (probe build/mac, commit 33ee6dd with `FLOW_CTS_SRAM_ENDS=1`: 0.766 ns over every pin on its route, the best figure, but the survivor RAM read misses by 0.330 ns there, so it is not adopted). What limits it: the routed clock differs from the tree's estimate, most where clock wires go round the SRAMs (review R55, up to 0.6 ns at the survivor memory) and by about 0.4 ns on the trunk towards the south-west units, and the survivor RAMs' clock pins still came 0.2 to 0.4 ns later, relative to the flops, than the tree put them, which the read cannot take without an offset. Whether the 0.6 ns limit covers the SRAM clock pins, which the tree offsets on purpose, is undecided, so our check counts them.
 
 Known functional weaknesses: the detector's floor of about 0.7% block errors at high SNR (design plan, Performance; review R20), and acquisition can put transmitter 2 on the grid point beyond its start, from which the timing loop needs more than the long case's four intervals to pull in, so the bench's long and noisy cases accept the model's decisions for each start (`model/gen_vectors.py`).
 
@@ -32,34 +30,34 @@ The RTL is frozen at commit e82efb7, the RTL of build/p2 and build/r2. At 52% ut
 
 ## Targets and results
 
-Figures come from build/w1 (`make signoff` of commit 9270842 on build/q1's route) and its full sign-off run (build/signoff_full in that clone, `runs/closure.rst`). Other runs are named where they appear; release 1.0's figures are in `runs/release.rst`.
+Figures come from build/m1 (`make signoff` of commit 791d7d4 on build/q1's route) and its full sign-off run (build/signoff_full in that clone, `runs/closure.rst`). Other runs are named where they appear; release 1.0's figures are in `runs/release.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115.2 MHz (8.68 ns), slow corner with OCV | func setup -0.028 ns on 1 of 48,086 endpoints in sign-off; -0.048 ns routed and -0.009 ns after the post-route repair by the flow's own extraction; -0.495 ns at global route. Without pin swaps in the repair (commit b33718c): +0.031 ns repaired and +0.025 ns in sign-off's timing checks | build/w1 (route of build/q1); probe build/nps |
+| core clock | 115.2 MHz (8.68 ns), slow corner with OCV | func setup +0.025 ns in sign-off (shift +1.228 ns); -0.048 ns routed and +0.031 ns after the post-route repair by the flow's own extraction; -0.495 ns at global route | build/m1 (route of build/q1) |
 | placed timing | within 5% of the period (-0.43 ns) in both modes | +0.101 ns, timing-driven, shift met | build/k1, equal in build/q1 |
 | scan shift | 25 MHz | setup met at every corner | build/n1 |
-| hold | every corner | met in both modes at every corner after the post-route repair (0.047 ns at the fast corner) | build/w1 |
+| hold | every corner | met in both modes at every corner after the post-route repair (+0.037 ns at the fast corner in sign-off) | build/m1 |
 | ACS units N | 2 to 8 | 2 (FIGURE acs_units 2) | bench `+test=workload` |
 | cycles per trellis step | at most 64/N + 8 = 40 | 40 (FIGURE symbol_cycles 40) | bench `+test=workload` |
 | throughput 2000 / (period x C) | at least 5.76 Mbit/s | 5.76 Mbit/s by the formula; a step carries 4 bits, so the trellis capacity is 11.5 Mbit/s and the channel rate at SPS = 2 is 9.6 Mbit/s (payload 8.47 Mbit/s at D = 256, P = 34) | bench `+test=workload` |
-| planned size | 196,000 cells (the first synthesis, 97,594, twice), at most 1.5 times that | 97,368 of 196,000 in the size check (23,654 flops) | build/w1 |
+| planned size | 196,000 cells (the first synthesis, 97,594, twice), at most 1.5 times that | 97,368 of 196,000 in the size check | build/m1 |
 | die area | at most 10,278,436 um2 | 3206 x 3206 um, 10,278,436 um2 | floorplan |
 | core utilization | 52% | 52.19% expected from the cells, and within 52 +- 2% on the placed database by the floorplan check; core 2479.68 um | `make check-floorplan` in build/q1 |
 | kept-free corner | 6% of the core | 6.03%, hard blockage, outline (2233.98, 2233.98) to (2842.56, 2842.56) um | `make check-floorplan`; `doc/integration.rst` |
-| skew in the core domain | 0.6 ns | 1.779 ns on the routed layout (slow SPEF), from survivor RAM 2's clock pin at 4.459 ns (1.1 ns ahead of the flops by design) to a survivor-memory word register at 6.238 ns; the flops alone 1.083 ns; after the tree 0.555 ns over the flops; three attempts missed (build/i1, build/o1, build/w2) | `make clock-report` on build/w1's final database; review R52 |
-| register clock at the shift ports | within 1.2 ns of the mean | 1.198 ns at the host FIFO's `valid_prev_q` (slow, none of 2,793 port registers over); build/q1: 1.781 ns in the ADC domain | build/w1 |
-| flops behind clock gates | at least 95% | 99.70% (23,589 of 23,661) | `make clock-report` in build/w1 |
+| skew in the core domain | 0.6 ns | 1.771 ns on the routed layout (slow SPEF), from survivor RAM 2's clock pin at 4.459 ns (1.1 ns ahead of the flops by design) to a survivor-memory word register at 6.230 ns; the flops alone 1.076 ns; after the tree 0.555 ns over the flops; four attempts missed (build/i1, build/o1, build/w2, probe build/mac at 0.766 ns with the read at -0.330 ns) | `make clock-report` on build/m1's final database; review R52, R55 |
+| register clock at the shift ports | within 1.2 ns of the mean | clocks check passed at every corner; 1.198 ns at the slow corner by our recomputation from the run's latencies (2,806 port registers); build/q1: 1.781 ns in the ADC domain | build/m1 |
+| flops behind clock gates | at least 95% | 99.70% (23,589 of 23,661) | `make clock-report` in build/m1 |
 | SRAM enable in idle | none | none in the 12 bench runs (simulation check in `stcpm_core`, seen to fail on a bad copy) | `make bench`, `make sram-idle-bad` (`runs/bench.rst`) |
-| idle power | at most 20% of full load | 16.8% (19.615 of 99.044 mW, typical SPEF from the final database) | `make power` in build/w1 (method in `runs/power.rst`) |
-| quarter-rate power | at most 40% of full load | 30.9% (33.037 mW); sample-rate share C = -0.089; off 5.6% with the pads, 1.9% of the cells | `make power` in build/w1 |
-| routing | no overflow, Metal1 to Metal5 | no global-route overflow, detailed route with no violation and no antenna net after three repair rounds (build/q1), and after the post-route repair's one | build/w1 |
-| IR drop | 2% at 1.25 times full load (1.6% at full load) | VDD 0.980% and 1.225%, VSS 0.976% and 1.220% at 1.0 and 1.25 times, fed at the pads | `make ir-report` in build/w1 (method in `runs/ir.rst`) |
-| density | the kit's density rules | no marker | `make gds` in build/w1 |
-| scan chains | four, balanced | chains of 5,913 to 5,914 flops shift through, scan_out low in func | `make scan-sim` in build/w1 |
-| control outputs after reset | never unknown | every output known | `make xprop-sim` in build/w1 |
-| DRC, LVS | no marker, every pin on its net | DRC passes with the main rules and density; LVS passes (24 of 24 items); the extra rule sets passed on build/p10c; 866 Pad.fR markers inside the kit's pad cells, which are recommended rules and not counted | build/w1; build/signoff_p10c_drc (`runs/closure.rst`) |
-| mutants | at least 26 of 30 | 27 of 30, and 18 of 20 in the control draw (one more equivalent, one set aside by rule) | build/w1 |
+| idle power | at most 20% of full load | 16.8% (19.614 of 99.045 mW, typical SPEF from the final database) | `make power` in build/m1 (method in `runs/power.rst`) |
+| quarter-rate power | at most 40% of full load | 30.9% (33.036 mW); sample-rate share C = -0.089; off 5.6% with the pads, 1.9% of the cells | `make power` in build/m1 |
+| routing | no overflow, Metal1 to Metal5 | no global-route overflow, detailed route with no violation and no antenna net after three repair rounds (build/q1), and after the post-route repair's one | build/m1 |
+| IR drop | 2% at 1.25 times full load (1.6% at full load) | VDD 0.980% and 1.225%, VSS 0.977% and 1.221% at 1.0 and 1.25 times, fed at the pads | `make ir-report` in build/m1 (method in `runs/ir.rst`) |
+| density | the kit's density rules | no marker | `make gds` in build/m1 |
+| scan chains | four, balanced | chains of 5,913 to 5,914 flops shift through, scan_out low in func | `make scan-sim` in build/m1 |
+| control outputs after reset | never unknown | every output known | `make xprop-sim` in build/m1 |
+| DRC, LVS | no marker, every pin on its net | DRC passes with the main rules and density; LVS passes (24 of 24 items); the extra rule sets passed on build/p10c; 866 Pad.fR markers inside the kit's pad cells, which are recommended rules and not counted | build/m1; build/signoff_p10c_drc (`runs/closure.rst`) |
+| mutants | at least 26 of 30 | 27 of 30, and 18 of 20 in the control draw (one more equivalent, one set aside by rule) | build/m1 |
 
 ## Documents
 
@@ -81,7 +79,7 @@ The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$
 | `make ci` | the landing check, run by `.ci/run`: the chip testbench with coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, every unit bench (`make unit`), then synthesis, floorplan and global placement legalized without timing repair or timing-driven placement in `build/ci` (8 threads), with the constraint checks, `signoff run --early` and the floorplan check on that database |
 | `make bench` | the chip testbench on the RTL |
 | `make place` | synthesis, floorplan and timing-driven placement in `build/flow/`, with placed timing in both modes; where OpenROAD aborts inside timing-driven global placement, the stage says so and places without it (review R42) |
-| `make cts`, `make grt`, `make route` | clock tree with leaf splitting and latency balance, global route with design-rule, setup and hold repair on its own parasitics (hold in both modes), and detailed route on the placed database (`flow/Makefile.route.inc`) |
+| `make cts`, `make grt`, `make route` | clock tree with leaf splitting and latency balance, global route with design-rule, setup and hold repair on its own parasitics (hold in both modes), and detailed route on the placed database (`flow/Makefile.route.inc`); `FLOW_CTS_SRAM_ENDS=1` adds buffers at the SRAM ends for clock nets across an SRAM and `FLOW_CTS_SRAM_OFFSETS` sets the SRAM clock offsets (both off in the committed flow; probe build/mac, review R55) |
 | `make final`, `make gds`, `make handoff`, `make picture` | final database, GDS with seal ring and fill, hand-off views, layout picture (`flow/Makefile.finish.inc`) |
 | `make eco`, `make eco-check-bad`, `make split-nets-bad`, `make wire-order-bad` | post-route repair on extracted parasitics as a stage on `5_route.odb`: the ADC domain's own clock balance, design rules, drivers still over a limit by the extraction, setup by sizing, hold in func and then in shift, and a reroute of the touched nets and of every net whose extraction falls in two parts (`flow/split_nets.py`); then every net that the extractor's own wire order leaves in parts is written again as one tree with the same geometry (`flow/wire_order.py`, review R51); timed one corner and mode a session before and after, and rejected by `flow/eco_check.py` if setup or electrical misses end worse, if the route is not clean or if a split net is left; each check once on a recorded or made bad case. `make final` takes its database, so a rejected repair stops `make signoff`. Four runs were rejected (build/p10e, p10f, p10g, r1e) before the fifth, on build/n1's route, passed (review R45); build/w2 and build/sz, which trimmed the routed clock tree, were rejected too |
 | `make scan-sim`, `make xprop-sim` | scan shift through every chain and the four-state reset simulation on a netlist, each with its bad-input run (`tests/Makefile.inc`) |
