@@ -8,7 +8,7 @@ The routed chip of build/m1 (`make picture`): survivor RAMs on the east edge bel
 
 ## Status
 
-The sign-off command passes the chip, and one of our own targets is still missed, so the chip is not signed off against every target. The latest complete run is build/m1: build/q1's clean clone (whose stages up to the detailed route are what `make route` of commit afdd0ec gives from a clean checkout, `runs/closure.rst`, "build/q1: make signoff from a clean clone"), brought to commit 791d7d4, which changes only the post-route repair since then, and taken through `make signoff` at the committed twelve threads; make redid the post-route repair, the final database, the GDS, the hand-off views, the sign-off run and our scripts (`runs/closure.rst`, "build/m1: make signoff of commit 791d7d4"). Its sign-off run ended SIGNOFF PASS with 29 checks passed, and `runs/signoff.csv` holds what its `--record` wrote. Our scripts on its final database pass every target but the core-domain skew (1.771 ns against 0.6 ns), which stays in `signoff/pending` after four attempts. The commits after 791d7d4 add an optional tree-stage step that is off in the committed flow (`FLOW_CTS_SRAM_ENDS`, commit 33ee6dd: the stage runs the same commands when it is off, plus two reports) and documents; no complete run has them. Release 1.0 (commit 1ec105c, `runs/release.rst`) is still the last release.
+The chip is not signed off: the sign-off command passes it (SIGNOFF PASS), and one of our own targets, the core-domain skew, is still missed. The latest complete run is build/m1: build/q1's clean clone (whose stages up to the detailed route are what `make route` of commit afdd0ec gives from a clean checkout, `runs/closure.rst`, "build/q1: make signoff from a clean clone"), brought to commit 791d7d4, which changes only the post-route repair since then, and taken through `make signoff` at the committed twelve threads; make redid the post-route repair, the final database, the GDS, the hand-off views, the sign-off run and our scripts (`runs/closure.rst`, "build/m1: make signoff of commit 791d7d4"). Its sign-off run ended SIGNOFF PASS with 29 checks passed, and `runs/signoff.csv` holds what its `--record` wrote. Our scripts on its final database pass every target but the core-domain skew (1.771 ns against 0.6 ns), which stays in `signoff/pending` after four attempts. The commits after 791d7d4 add an optional tree-stage step that is off in the committed flow (`FLOW_CTS_SRAM_ENDS`, commit 33ee6dd: the stage runs the same commands when it is off, plus two reports) and documents; no complete run has them. Release 1.0 (commit 1ec105c, `runs/release.rst`) is still the last release.
 
 Closed in build/m1:
 - the sign-off run, all 29 checks: lock, design, size, structure, placement, antenna, crossings, equiv, grid, bench, coverage, parasitics, electrical, slack, corners, exceptions, constrained, clocks, sdc, rtl, power, macros, routing, ir, drc (main rules and density; 866 Pad.fR markers inside the kit's pad cells are recommended rules and not counted), gatesim, mutants (27 of 30, and 18 of 20 in the control draw), lvs (24 of 24 items) and goals;
