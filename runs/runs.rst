@@ -459,12 +459,12 @@ The runs of the closure work (``closure.rst``), with the stage reached, slow-cor
      - router 0, antenna 0 after the repair's one round; drc passes (main rules and density), lvs 24 of 24
      - core 2479.68 um, die 3206 um
    * - build/mac (probe): build/q1's placement, tree with buffers at the SRAM ends and no SRAM clock offset (commit 33ee6dd with ``FLOW_CTS_SRAM_ENDS=1``, offsets 0), tree at four threads, global route at six, detailed route at eight
-     - routed (flow's own extraction; core-domain skew 0.766 ns, flops 0.716 ns)
-     - met after the tree; -0.435 at global route; -0.330 routed
-     - 0 after the tree; -6.1 at global route; -1.592 routed
-     - -0.072 after the tree (6,494 buffers); met in func at global route; -0.125 (slow) and -0.105 (fast) routed
+     - routed (flow's own extraction; core-domain skew 0.766 ns, flops 0.716 ns); repaired, rejected by the repair's check
+     - met after the tree; -0.435 at global route; -0.330 routed; -0.283 repaired
+     - 0 after the tree; -6.1 at global route; -1.592 routed; -1.096 repaired
+     - -0.072 after the tree (6,494 buffers); met in func at global route; -0.125 (slow) and -0.105 (fast) routed; +0.071 and +0.004 repaired
      - 0
-     - router 0, antenna 0 after two repair rounds
+     - router 0, antenna 0 after two repair rounds; after the repair router 0, 1 antenna net
      - core 2479.68 um, die 3206 um
 
 Other records: ``idle_power.rst`` (the estimator's idle power), ``sram_clock.rst`` (SRAM clock offsets), ``bench.rst`` (bench checks), ``cross_timing.rst`` (the cross-term register stage, synthesis and benches only), ``rtl_points.rst`` (the rtl check's points on build/p10c), ``mutants.rst`` (mutant draw and survivors), ``power.rst`` (power, skew and gating scripts), ``gds.rst`` (finishing scripts on a placed database).

@@ -17,7 +17,7 @@ Closed in build/m1:
 - clocks, in both modes at every corner: our recomputation from the run's shift-mode latencies puts the worst port register 1.198 ns from the mean (limit 1.2 ns), as on build/w1 (review R53);
 - our scripts on its final database: the floorplan check, scan shift through all four chains (5,913 to 5,914 flops, two lockup latches), the four-state reset simulation, idle power 16.8% of full load (19.614 of 99.045 mW, typical SPEF) against 20%, quarter rate 30.9% against 40%, IR drop of 0.980% (VDD) and 0.977% (VSS) at full load against 1.6% and 1.225% and 1.221% at 1.25 times against 2%, and 99.70% of flops behind clock gates;
 - density: the GDS passes the density deck with no marker;
-- the landing check: the last rehearsal of `.ci/run` on a clean clone with an empty HOME (commit a9fb255) passed in 1,772 s at low priority beside other runs, and the landing of commit 791d7d4 passed it in 1,477 s; the later commits change no step that it runs.
+- the landing check: a rehearsal of `.ci/run` on a clean clone of commit 687365c with an empty HOME passed in 1,389 s at low priority beside a post-route repair session; the later commits change only documents.
 
 Open:
 - our scripts (in `signoff/pending` as clock_skew): core-domain skew 1.771 ns against 0.6 ns on build/m1, from survivor RAM 2's clock pin at 4.459 ns (1.1 ns ahead of the flops by design) to a survivor-memory word register at 6.230 ns; the flops alone span 1.076 ns. Four attempts have missed (review R52): the late-branch trim of R43 (build/i1, 1.406 ns), the tree with no SRAM offset (build/o1, 1.282 ns, read setup -0.699 ns), a trim of the routed tree in the repair (build/w2 and build/sz, 1.150 to 1.180 ns, setup -0.109 to -0.153 ns, rejected), and buffers at the SRAM ends with no SRAM offset (probe build/mac, commit 33ee6dd with `FLOW_CTS_SRAM_ENDS=1`: 0.766 ns over every pin on its route, the best figure, but the survivor RAM read misses by 0.330 ns there, so it is not adopted). What limits it: the routed clock differs from the tree's estimate, most where clock wires go round the SRAMs (review R55, up to 0.6 ns at the survivor memory) and by about 0.4 ns on the trunk towards the south-west units, and the survivor RAMs' clock pins still came 0.2 to 0.4 ns later, relative to the flops, than the tree put them, which the read cannot take without an offset. Whether the 0.6 ns limit covers the SRAM clock pins, which the tree offsets on purpose, is undecided, so our check counts them.
