@@ -270,7 +270,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R52
      - on build/q1's routed layout the core-domain skew is 1.784 ns against 0.6 ns: the survivor RAMs' clock pins are 1.1 ns ahead of the flops by the offset that the old traceback read needed, and the survivor memory's gated tree runs up to 6.25 ns behind its unit gate (``slgcp_1`` at 0.96 ns of slew on 0.153 pF)
      - serious
-     - open after three attempts. With the traceback's candidate registers (R46) the offset is no longer needed for the read: build/o1 builds the tree with every SRAM offset at zero, which puts the SRAM clocks among the flops' after the tree, but routed they come out about 1 ns later, the skew is 1.282 ns with an SRAM pin the latest, and the read misses by 0.699 ns. build/w2 trims the routed tree in the post-route repair on the route's parasitics (commit a9fb255: a ``buf_16`` behind the survivor memory's gate and three tree buffers one size up, then 483 delay cells on early branches); the session put the flops at 5.243 to 5.808 ns, but after rerouting they span 4.561 to 5.741 ns, setup fell to -0.153 ns and hold to -0.112 ns, and the stage's check rejected it; with the SRAM pins trimmed as well (probe build/sz) every pin lies within 4.591 to 5.741 ns, with setup -0.109 ns. The trim is taken out again (commit 7d8220e). What limits it: the routed clock nets differ from the tree's estimate, and the repair's session cannot time edits of a routed tree (R54). A fourth attempt finds the larger part of that difference in the clock wires round the SRAMs (R55): probe build/mac, with buffers at the SRAM ends and no SRAM offset, routed at 0.766 ns over every pin (flops 0.716 ns), but its survivor RAM read then misses by 0.330 ns, so it is not adopted
+     - open after four attempts. With the traceback's candidate registers (R46) the offset is no longer needed for the read: build/o1 builds the tree with every SRAM offset at zero, which puts the SRAM clocks among the flops' after the tree, but routed they come out about 1 ns later, the skew is 1.282 ns with an SRAM pin the latest, and the read misses by 0.699 ns. build/w2 trims the routed tree in the post-route repair on the route's parasitics (commit a9fb255: a ``buf_16`` behind the survivor memory's gate and three tree buffers one size up, then 483 delay cells on early branches); the session put the flops at 5.243 to 5.808 ns, but after rerouting they span 4.561 to 5.741 ns, setup fell to -0.153 ns and hold to -0.112 ns, and the stage's check rejected it; with the SRAM pins trimmed as well (probe build/sz) every pin lies within 4.591 to 5.741 ns, with setup -0.109 ns. The trim is taken out again (commit 7d8220e). What limits it: the routed clock nets differ from the tree's estimate, and the repair's session cannot time edits of a routed tree (R54). A fourth attempt finds the larger part of that difference in the clock wires round the SRAMs (R55): probe build/mac, with buffers at the SRAM ends and no SRAM offset, routed at 0.766 ns over every pin (flops 0.716 ns), but its survivor RAM read then misses by 0.330 ns, so it is not adopted
      - build/o1 after the tree, at global route and routed (run record "SRAM clock offsets at zero (build/o1)"); build/w2 and build/sz, repair sessions on build/q1's route with the flow's own extraction after rerouting (run record "Trim of the routed clock tree"); build/w1: 1.779 ns, the flops alone 1.083 ns; build/m1: 1.771 ns, the flops alone 1.076 ns; probe build/mac routed: 0.766 ns (run record "Clock nets across the SRAMs (probe build/mac)")
    * - R53
      - in shift the ADC domain's registers on its ungated branch come out 1.78 ns ahead of the mean register clock at the ports on build/q1 (limit 1.2 ns, 20 of 2,793 port registers over): the registers behind the capture clock gate lie 2.2 ns after them, and one test clock input feeds both, so no delay there can centre the domain
