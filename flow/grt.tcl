@@ -45,10 +45,9 @@ if {$mode eq "func"} {
   # global route
   # The router stops on any overflow. The route as the router leaves it is
   # kept in a database of its own, from which the congestion map is drawn,
-  # since the later incremental routes do not update the gcell usage. With
-  # STCPM_GRT_ALLOW_CONGESTION set to 1 the stage goes on past an overflow,
-  # which then stays a listed miss of design review R8 and is left to the
-  # detailed router.
+  # since the later incremental routes do not update the gcell usage. A probe
+  # run with STCPM_GRT_ALLOW_CONGESTION set to 1 goes on past an overflow to
+  # the detailed router.
   set congestion $build_dir/5_1_grt_congestion.rpt
   set congestion_options {}
   if {[info exists ::env(STCPM_GRT_ALLOW_CONGESTION)] && $::env(STCPM_GRT_ALLOW_CONGESTION)} {
