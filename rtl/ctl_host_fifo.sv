@@ -1,5 +1,6 @@
 // Host byte capture and the 16-entry Gray-pointer FIFO into the core domain.
-// Each entry holds a packet byte and a start-of-packet bit. A full FIFO drops
+// Each entry holds a packet byte, a start-of-packet bit and an end bit that
+// says host_valid was low in the cycle after the byte. A full FIFO drops
 // the rest of the packet and reports the cut through a toggle. A host reset
 // reaches the read side only as a synchronous clear, and the write pointer
 // takes one flop more than the clear, so the clear always acts first.
@@ -16,6 +17,7 @@ module ctl_host_fifo (
   output logic       lost,
   output logic       rd_valid,
   output logic       rd_sop,
+  output logic       rd_eop,
   output logic [7:0] rd_byte,
   output logic [4:0] rd_ptr,
   input  logic       rd_take,
@@ -98,7 +100,7 @@ module ctl_host_fifo (
 
   // storage and write pointer, clocked only on a write
   logic       write_clk;
-  logic [8:0] storage [16];
+  logic [9:0] storage [16];
 
   stcpm_clkgate u_write_cg (
     .clk         (host_clk),
@@ -107,8 +109,10 @@ module ctl_host_fifo (
     .gclk        (write_clk)
   );
 
+  // The byte written now was captured in the last cycle, so host_valid
+  // low at this edge marks it as the last byte of its packet.
   always_ff @(posedge write_clk) begin
-    storage[wr_bin_q[3:0]] <= {sop, byte_q};
+    storage[wr_bin_q[3:0]] <= {sop, ~host_valid, byte_q};
   end
 
   always_ff @(posedge write_clk or negedge host_rst_n) begin
@@ -221,12 +225,13 @@ module ctl_host_fifo (
   logic [4:0] rd_bin_q;
   logic [4:0] rd_bin_next;
   logic [3:0] head_address;
-  logic [8:0] head;
+  logic [9:0] head;
 
   assign rd_bin_next = rd_bin_q + 5'd1;
   assign advance     = rd_take & rd_valid;
   assign rd_valid    = (rd_gray_q != wr_gray_core_q) & ~clear;
-  assign rd_sop      = head[8];
+  assign rd_sop      = head[9];
+  assign rd_eop      = head[8];
   assign rd_byte     = head[7:0];
   assign rd_ptr      = rd_bin_q;
 

@@ -2,9 +2,12 @@
 // A packet starts at an entry with the start bit and ends at the next start,
 // after the FIFO has stayed empty for END_WAIT cycles, or at a host reset. Only
 // then is it checked and acted on, so a packet with extra bytes is dropped as a
-// whole. Replies wait in one register until the framer takes them, and the
-// parser stalls behind a reply that has not left.
-module ctl_parser (
+// whole. A host reset ends a packet only if its last byte came with the end
+// bit, and aborts it otherwise. Replies wait in one register until the framer
+// takes them, and the parser stalls behind a reply that has not left.
+module ctl_parser
+  import stcpm_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -12,6 +15,7 @@ module ctl_parser (
   input  logic        lost,
   input  logic        rd_valid,
   input  logic        rd_sop,
+  input  logic        rd_eop,
   input  logic [7:0]  rd_byte,
   input  logic [4:0]  rd_ptr,
   output logic        rd_take,
@@ -23,6 +27,13 @@ module ctl_parser (
   output logic [7:0]  reg_address,
   output logic [7:0]  reg_value,
   input  logic [15:0] read_value,
+  input  logic [1:0]  rx_state,
+  input  logic [4:0]  cur_sps,
+  input  logic [10:0] cur_data_len,
+  input  logic [6:0]  cur_pilot_len,
+  input  logic [4:0]  last_sps,
+  input  logic [10:0] last_data_len,
+  input  logic [6:0]  last_pilot_len,
   output logic        mode_write,
   output logic        mode_value,
   output logic        rate_accept,
@@ -71,14 +82,13 @@ module ctl_parser (
   logic [7:0]  byte3_q;
   logic [7:0]  byte4_q;
   logic [7:0]  checksum_q;
+  logic        eop_seen_q;
   logic        abort_pending_q;
   logic [7:0]  abort_command_q;
   logic        cut_armed_q;
   logic        cut_written_q;
   logic [4:0]  cut_ptr_q;
   logic [7:0]  cut_command_q;
-  logic [11:0] fit_sum_q;
-  logic [16:0] fit_product_q;
   logic        range_ok_q;
   logic [27:0] reply_q;
   logic        reply_long_q;
@@ -122,7 +132,7 @@ module ctl_parser (
   assign cut_here   = cut_armed_q & (rd_ptr == cut_ptr_q);
   assign idle_abort = (state_q == S_IDLE) & abort_pending_q & ~clear;
   assign idle_cut   = (state_q == S_IDLE) & ~abort_pending_q & cut_here & ~cut_written_q & ~clear;
-  assign abort_cut  = (state_q == S_PACKET) & clear & (count_q != expected_length);
+  assign abort_cut  = (state_q == S_PACKET) & clear & ~eop_seen_q;
   assign packet_end = (state_q == S_PACKET) & ~abort_cut & (clear | (rd_valid & rd_sop) | (wait_q == END_WAIT));
 
   assign rd_take = ~clear & rd_valid & ~idle_abort & ~idle_cut & ((state_q == S_IDLE) | ((state_q == S_PACKET) & ~rd_sop));
@@ -153,25 +163,77 @@ module ctl_parser (
     end
   end
 
-  // rate range: SPS 2..16, D even 64..1024, P 34 or 66
+  // rate range: SPS even 2..16, D even 64..1024, P 34 or 66
   logic [10:0] rate_d;
   logic        range_ok;
-  logic [10:0] fit_limit;
 
   assign rate_d   = {byte2_q[2:0], byte3_q};
-  assign range_ok = (byte1_q >= 8'd2) & (byte1_q <= 8'd16) & (byte2_q[7:3] == 5'd0) & ~rate_d[0] & (rate_d >= 11'd64) & (rate_d <= 11'd1024) & ((byte4_q == 8'd34) | (byte4_q == 8'd66));
+  assign range_ok = ~byte1_q[0] & (byte1_q >= 8'd2) & (byte1_q <= 8'd16) & (byte2_q[7:3] == 5'd0) & ~rate_d[0] & (rate_d >= 11'd64) & (rate_d <= 11'd1024) & ((byte4_q == 8'd34) | (byte4_q == 8'd66));
 
-  // buffer fit: SPS (D + 2P + 8) <= 2040 - ceil(Delta / 12)
+  // An interval at S, D, P is held with the next pilot at S', P' and its
+  // estimation: S (D + P) + S' (P' + 2) + 6 max(S, S') <= 2040 - ceil(Delta' / 12).
+  // The new settings are the pilot. They are checked as the held interval
+  // too, and outside the off state so are the settings in use and the last
+  // accepted ones, because either can come before the boundary where the
+  // change applies.
+  localparam logic [2:0] FIT_LAST_STEP = 3'd5;
+
+  logic [10:0] fit_limit;
+  logic [2:0]  fit_step_q;
+  logic [4:0]  fit_sps_q;
+  logic [11:0] fit_len_q;
+  logic [7:0]  fit_span_q;
+  logic [16:0] fit_product_q;
+  logic [11:0] fit_pilot_q;
+  logic        fit_ok_q;
+
   assign fit_limit = (byte4_q == 8'd34) ? 11'd1998 : 11'd1977;
+
+  // operands by step: new pilot, then the interval held before it
+  logic [4:0]  held_sps;
+  logic [10:0] held_data_len;
+  logic [6:0]  held_pilot_len;
+  logic [4:0]  wider_sps;
+
+  always_comb begin
+    case (fit_step_q[1:0])
+      2'd0: begin
+        held_sps       = byte1_q[4:0];
+        held_data_len  = 11'd2;
+        held_pilot_len = byte4_q[6:0];
+      end
+      2'd1: begin
+        held_sps       = byte1_q[4:0];
+        held_data_len  = rate_d;
+        held_pilot_len = byte4_q[6:0];
+      end
+      2'd2: begin
+        held_sps       = cur_sps;
+        held_data_len  = cur_data_len;
+        held_pilot_len = cur_pilot_len;
+      end
+      default: begin
+        held_sps       = last_sps;
+        held_data_len  = last_data_len;
+        held_pilot_len = last_pilot_len;
+      end
+    endcase
+  end
+
+  assign wider_sps = (held_sps > byte1_q[4:0]) ? held_sps : byte1_q[4:0];
 
   // state machine
   logic       check_state;
+  logic       fit_state;
+  logic       fit_compare;
   logic       rate_state;
   logic       rate_fits;
 
   assign check_state = (state_q == S_CHECK);
+  assign fit_state   = (state_q == S_FIT);
+  assign fit_compare = fit_state & ((fit_step_q == 3'd3) | ((fit_step_q > 3'd3) & (rx_state != RX_OFF)));
   assign rate_state  = (state_q == S_RATE);
-  assign rate_fits   = range_ok_q & (fit_product_q <= {6'd0, fit_limit});
+  assign rate_fits   = range_ok_q & fit_ok_q;
 
   always_ff @(posedge parser_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -180,6 +242,7 @@ module ctl_parser (
       wait_q         <= 4'd0;
       command_q      <= 8'd0;
       checksum_q     <= 8'd0;
+      eop_seen_q     <= 1'b0;
       overflow_cut_q <= 1'b0;
       reply_q        <= 28'd0;
       reply_long_q   <= 1'b0;
@@ -197,6 +260,7 @@ module ctl_parser (
           end else if (rd_take & rd_sop) begin
             command_q      <= rd_byte;
             checksum_q     <= rd_byte;
+            eop_seen_q     <= rd_eop;
             count_q        <= 3'd1;
             wait_q         <= 4'd0;
             overflow_cut_q <= 1'b0;
@@ -214,6 +278,7 @@ module ctl_parser (
             state_q        <= S_CHECK;
           end else if (rd_take) begin
             checksum_q <= checksum_q ^ rd_byte;
+            eop_seen_q <= rd_eop;
             wait_q     <= 4'd0;
             if (count_q != 3'd7) begin
               count_q <= count_q + 3'd1;
@@ -240,7 +305,9 @@ module ctl_parser (
         end
 
         S_FIT: begin
-          state_q <= S_RATE;
+          if (fit_step_q == FIT_LAST_STEP) begin
+            state_q <= S_RATE;
+          end
         end
 
         S_RATE: begin
@@ -284,19 +351,37 @@ module ctl_parser (
     end
   end
 
-  // fit arithmetic over two cycles
+  // Fit arithmetic: operands, product and sum, then the compare, one step
+  // a cycle. The new pilot's own term comes out of step 0 and is added to
+  // each held interval's product two cycles later.
   always_ff @(posedge parser_clk or negedge rst_n) begin
     if (!rst_n) begin
-      fit_sum_q     <= 12'd0;
-      fit_product_q <= 17'd0;
       range_ok_q    <= 1'b0;
+      fit_ok_q      <= 1'b0;
+      fit_step_q    <= 3'd0;
+      fit_sps_q     <= 5'd0;
+      fit_len_q     <= 12'd0;
+      fit_span_q    <= 8'd0;
+      fit_product_q <= 17'd0;
+      fit_pilot_q   <= 12'd0;
     end else begin
       if (check_state) begin
-        fit_sum_q  <= {1'b0, rate_d} + {3'd0, byte4_q, 1'b0} + 12'd8;
         range_ok_q <= range_ok;
+        fit_ok_q   <= 1'b1;
+        fit_step_q <= 3'd0;
       end
-      if (state_q == S_FIT) begin
-        fit_product_q <= byte1_q[4:0] * fit_sum_q;
+      if (fit_state) begin
+        fit_step_q    <= fit_step_q + 3'd1;
+        fit_sps_q     <= held_sps;
+        fit_len_q     <= 12'(held_data_len) + 12'(held_pilot_len);
+        fit_span_q    <= (fit_step_q == 3'd0) ? 8'd0 : ({1'b0, wider_sps, 2'd0} + {2'd0, wider_sps, 1'b0});
+        fit_product_q <= (fit_sps_q * fit_len_q) + {9'd0, fit_span_q};
+        if (fit_step_q == 3'd2) begin
+          fit_pilot_q <= fit_product_q[11:0];
+        end
+        if (fit_compare) begin
+          fit_ok_q <= fit_ok_q & (({1'b0, fit_product_q} + {6'd0, fit_pilot_q}) <= {7'd0, fit_limit});
+        end
       end
     end
   end

@@ -43,6 +43,7 @@ module ctl_top (
   logic       lost;
   logic       rd_valid;
   logic       rd_sop;
+  logic       rd_eop;
   logic [7:0] rd_byte;
   logic [4:0] rd_ptr;
   logic       rd_take;
@@ -64,6 +65,7 @@ module ctl_top (
     .lost           (lost),
     .rd_valid       (rd_valid),
     .rd_sop         (rd_sop),
+    .rd_eop         (rd_eop),
     .rd_byte        (rd_byte),
     .rd_ptr         (rd_ptr),
     .rd_take        (rd_take),
@@ -100,6 +102,7 @@ module ctl_top (
     .lost              (lost),
     .rd_valid          (rd_valid),
     .rd_sop            (rd_sop),
+    .rd_eop            (rd_eop),
     .rd_byte           (rd_byte),
     .rd_ptr            (rd_ptr),
     .rd_take           (rd_take),
@@ -111,6 +114,13 @@ module ctl_top (
     .reg_address       (reg_address),
     .reg_value         (reg_value),
     .read_value        (read_value),
+    .rx_state          (rx_state),
+    .cur_sps           (cur_sps),
+    .cur_data_len      (cur_data_len),
+    .cur_pilot_len     (cur_pilot_len),
+    .last_sps          (rate_sps),
+    .last_data_len     (rate_data_len),
+    .last_pilot_len    (rate_pilot_len),
     .mode_write        (mode_write),
     .mode_value        (mode_value),
     .rate_accept       (rate_accept),

@@ -255,6 +255,46 @@ module ctl_tb;
     repeat (3) @(posedge host_clk);
   endtask
 
+  // Bytes one a cycle with host_valid high until the bytes run out or the
+  // host reset has been released. The reset falls reset_after host cycles
+  // after the edge that captures the first byte and is held for hold cycles.
+  task automatic send_cut(input logic [7:0] bytes [$], input int reset_after, input int hold);
+    bit released;
+    released = 1'b0;
+    fork
+      begin
+        foreach (bytes[i]) begin
+          @(posedge host_clk);
+          #2.0;
+          if (released) begin
+            break;
+          end
+          host_d = bytes[i];
+          host_valid = 1'b1;
+        end
+        while (!released) begin
+          @(posedge host_clk);
+          #2.0;
+          host_valid = 1'b0;
+        end
+        @(posedge host_clk);
+        #2.0;
+        host_valid = 1'b0;
+        host_d = 8'd0;
+      end
+      begin
+        repeat (reset_after + 2) @(posedge host_clk);
+        #1.3;
+        host_rst_raw_n = 1'b0;
+        repeat (hold) @(posedge host_clk);
+        #7.7;
+        host_rst_raw_n = 1'b1;
+        released = 1'b1;
+      end
+    join
+    repeat (3) @(posedge host_clk);
+  endtask
+
   // data frames from a stand-in block source
   task automatic send_blocks(input int count, input logic [1:0] flags, input int seed);
     for (int i = 0; i < count; i++) begin
@@ -408,6 +448,10 @@ module ctl_tb;
     reject_rate(15, 64, 34);
     reject_rate(2, 850, 66);
     reject_rate(2, 62, 34);
+    reject_rate(3, 128, 34);
+    reject_rate(5, 64, 66);
+    reject_rate(7, 128, 34);
+    reject_rate(9, 64, 34);
     read_register(8'h02, 16'h0000);
     request_rate(14, 64, 34);
     request_rate(2, 848, 66);
@@ -421,6 +465,49 @@ module ctl_tb;
     cur_sps = 5'd2;
     cur_data_len = 11'd64;
     cur_pilot_len = 7'd34;
+    read_register(8'h02, 16'h0000);
+
+    // Outside the off state a rate packet must also fit after the settings
+    // in use and after the last accepted ones. 2/256/66 after 2/922/34 needs
+    // 2,131 samples, after 2/880/34 exactly 2,047.
+    send('{8'h14, 8'h01}, 1'b1);
+    settle(40);
+    request_rate(2, 922, 34);
+    reject_rate(2, 256, 66);
+    cur_data_len = 11'd922;
+    reject_rate(2, 256, 66);
+    request_rate(2, 880, 34);
+    reject_rate(2, 256, 66);
+    cur_data_len = 11'd880;
+    request_rate(2, 256, 66);
+    cur_data_len = 11'd256;
+    cur_pilot_len = 7'd66;
+
+    // the span of the faster side counts across an SPS change
+    request_rate(2, 882, 34);
+    cur_data_len = 11'd882;
+    cur_pilot_len = 7'd34;
+    reject_rate(4, 64, 34);
+    request_rate(2, 880, 34);
+    cur_data_len = 11'd880;
+    request_rate(4, 64, 34);
+    cur_sps = 5'd4;
+    cur_data_len = 11'd64;
+
+    // tracking, and back off, where the new settings count alone
+    pulse(ev_pilot_found);
+    settle(2);
+    if (rx_state != RX_TRACK) fail("pilot found does not start tracking");
+    request_rate(2, 922, 34);
+    cur_sps = 5'd2;
+    cur_data_len = 11'd922;
+    reject_rate(8, 64, 34);
+    read_register(8'h03, 16'h0002);
+    send('{8'h14, 8'h00}, 1'b1);
+    settle(40);
+    request_rate(8, 172, 34);
+    request_rate(2, 64, 34);
+    cur_data_len = 11'd64;
     read_register(8'h02, 16'h0000);
     read_register(8'h01, 16'h0040);
     send('{8'h11, 8'h01, 8'h00, 8'hff}, 1'b1);
@@ -447,6 +534,28 @@ module ctl_tb;
     read_register(8'h06, 16'h0080);
     read_register(8'h01, 16'h0080);
     send('{8'h11, 8'h01, 8'h00, 8'hff}, 1'b1);
+
+    // A write whose five bytes reach the core before a host reset, with
+    // host_valid still high, is cut and must not be carried out.
+    for (int cycles = 2; cycles <= 9; cycles++) begin
+      send_cut('{8'h11, 8'h06, 8'h00, 8'h1a, 8'h0d, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07}, cycles, 4);
+      expect_frame("e511");
+      read_register(8'h06, 16'h0080);
+      read_register(8'h01, 16'h0080);
+      send('{8'h11, 8'h01, 8'h00, 8'hff}, 1'b1);
+    end
+
+    // a complete write: cut when the reset falls before host_valid has
+    // been seen low, carried out when it falls a cycle after that
+    send_cut('{8'h11, 8'h06, 8'h00, 8'h1a, 8'h0d}, 4, 4);
+    expect_frame("e511");
+    read_register(8'h06, 16'h0080);
+    read_register(8'h01, 16'h0080);
+    send('{8'h11, 8'h01, 8'h00, 8'hff}, 1'b1);
+    send_cut('{8'h11, 8'h06, 8'h00, 8'h1a, 8'h0d}, 6, 4);
+    read_register(8'h06, 16'h001a);
+    read_register(8'h01, 16'h0000);
+    send('{8'h11, 8'h06, 8'h00, 8'h80}, 1'b1);
 
     // host reset held across a whole packet drops it without a reply
     settle(40);
