@@ -663,7 +663,7 @@ Every reference is the clock's edge at its pad. The clock trees' latency lies in
 Host port
 ---------
 
-A packet is one run of consecutive ``host_clk`` cycles with ``host_valid`` high, and packets are separated by at least one cycle with ``host_valid`` low. A reset of the host side ends two ``host_clk`` cycles after ``host_rst_n`` rises, when its synchronizer releases; bytes in those two cycles are dropped, and after that the host side waits for ``host_valid`` low before it takes a packet. A packet cut by a host reset is answered with an abort reply once its first byte has reached the core; a packet none of whose bytes had crossed into the core when the reset began is lost without a reply. The first byte is the command, the last byte is a checksum: the XOR of all earlier bytes of the packet. A packet whose length does not match its command, whose checksum is wrong, or whose command is unknown is dropped and answered with an error reply. The host sends a status request only after the previous reply has ended.
+A packet is one run of consecutive ``host_clk`` cycles with ``host_valid`` high, and packets are separated by at least one cycle with ``host_valid`` low. A reset of the host side ends two ``host_clk`` cycles after ``host_rst_n`` rises, when its synchronizer releases; bytes in those two cycles are dropped, and after that the host side waits for ``host_valid`` low before it takes a packet. The first byte is the command, the last byte is a checksum: the XOR of all earlier bytes of the packet. A packet whose length does not match its command, whose checksum is wrong, or whose command is unknown is dropped and answered with an error reply. The host sends a status request only after the previous reply has ended.
 
 .. list-table::
    :header-rows: 1
@@ -679,10 +679,28 @@ A packet is one run of consecutive ``host_clk`` cycles with ``host_valid`` high,
      - sends a status reply with the register's value
    * - 0x13 rate
      - 0x13, SPS, D[10:8], D[7:0], P, checksum
-     - requests new settings, applied at the next pilot boundary; rejected with an error reply when they do not fit or are out of range
+     - requests new settings, applied at the next pilot boundary; rejected with error code 4 when SPS is odd or outside 2 to 16, D is odd or outside 64 to 1024, P is not 34 or 66, or the settings do not fit the sample buffer (design plan, Buffer fit)
    * - 0x14 mode
      - 0x14, mode, checksum
      - mode 0 is off, mode 1 starts acquisition; other values are errors
+
+A packet met by a host reset is judged by where ``host_rst_n`` falls among the rising ``host_clk`` edges, counted from the one that captures the first byte (edge 0). A packet of n bytes has ended when ``host_valid`` is low at edge n. A cut packet is answered with an abort reply (E 5 and the packet's command), which sets flag 7 and has no other effect, even when the bytes that reached the core match the command's length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``host_rst_n`` falls
+     - outcome
+   * - before edge 1
+     - lost without a reply
+   * - between edges 1 and 2
+     - lost or aborted
+   * - after edge 2, with ``host_valid`` high at every edge before
+     - aborted
+   * - between edges n and n + 1
+     - aborted, or carried out as below
+   * - after edge n + 1
+     - carried out as if no reset had followed: acted on, or answered with its own reply or error reply
 
 Registers
 ---------

@@ -35,7 +35,7 @@ The receiver takes the phase reference of interval k from pilot k. The phase at 
 Rates
 ~~~~~
 
-The ADC rate is fixed at 9.6 MS/s. SPS, the samples per symbol, is 2 to 16, so the symbol rate is 9.6 / SPS Msym/s and the channel rate 19.2 / SPS Mbit/s: 9.6 Mbit/s at full rate (SPS = 2) and 2.4 Mbit/s at quarter rate (SPS = 8). The payload rate is the channel rate times D / (D + P), for example 8.99 Mbit/s at SPS = 2, D = 992, P = 66.
+The ADC rate is fixed at 9.6 MS/s. SPS, the samples per symbol, is even, from 2 to 16, so the symbol rate is 9.6 / SPS Msym/s and the channel rate 19.2 / SPS Mbit/s: 9.6 Mbit/s at full rate (SPS = 2) and 2.4 Mbit/s at quarter rate (SPS = 8). The payload rate is the channel rate times D / (D + P), for example 8.99 Mbit/s at SPS = 2, D = 992, P = 66.
 
 
 Trellis
@@ -210,11 +210,15 @@ N is set after the first synthesis at N = 4: the value of 2, 4 or 8 whose synthe
 Buffer fit
 ~~~~~~~~~~
 
-Interval k is held whole until pilot k+1 has been estimated. A configuration fits when
+Interval k is held whole until pilot k+1 has been estimated. With S, D and P the settings of interval k, and S' and P' those of pilot k+1, the two fit when
 
-    SPS (D + P) + SPS (P + 2) + ceil(Delta / 12) + W <= 2048
+    S (D + P) + S' (P' + 2) + ceil(Delta' / 12) + W <= 2048
 
-with W = 6 SPS + 8, the interpolator and matched-filter span in samples. A rate change that does not fit, or that has D or P out of range, is rejected with an error reply.
+where Delta' = 8 (P' - 2) + 240 is the pilot pass and estimation of pilot k+1 and W = 6 max(S, S') + 8 is the interpolator and matched-filter span in samples. Within one setting S' = S and P' = P. The parser moves the constant terms to the right, S (D + P) + S' (P' + 2) + 6 max(S, S') <= 2040 - ceil(Delta' / 12), which gives a limit of 1,998 for P' = 34 and 1,977 for P' = 66.
+
+A rate packet is accepted when its settings are in range and fit after themselves. Unless the receiver is off, they must also fit after the settings in use and after the last accepted settings, because either can be the interval held before the boundary where the change applies. A pending change is normally replaced by the new one, but it can be applied in the few cycles before the new packet reaches the writer. While the receiver is off the writer is idle and takes a change at once, so the new settings are checked alone. Any other rate packet is rejected with an error reply.
+
+For example, while we track at S = 2, D = 922, P = 34, a packet for 2, 256, 66 needs 2 (922 + 34) + 2 (66 + 2) + 63 + 20 = 2,131 samples and is rejected. With D = 880 in use the sum is 2,047, and the packet is accepted. The parser takes six cycles for the three checks, so an accepted rate packet raises its request eight cycles after the parser has found the end of the packet.
 
 
 Memories

@@ -644,6 +644,44 @@ class Receiver:
         return decoded
 
 
+# Rate packets
+
+SAMPLE_BUFFER = 2048
+
+
+def estimation_cycles(pilot_length):
+    """Delta: core cycles of the pilot pass and estimation of one pilot block."""
+    return 8 * (pilot_length - 2) + 240
+
+
+def buffer_fits(held, new):
+    """Whether an interval at held = (SPS, D, P) fits the sample buffer with a following pilot at new."""
+    sps, data_length, pilot_length = held
+    new_sps, _, new_pilot_length = new
+    samples = sps * (data_length + pilot_length) + new_sps * (new_pilot_length + 2)
+    span = 6 * max(sps, new_sps) + 8
+    return samples + -(-estimation_cycles(new_pilot_length) // 12) + span <= SAMPLE_BUFFER
+
+
+def rate_in_range(sps, data_length, pilot_length):
+    return (sps % 2 == 0 and 2 <= sps <= 16 and data_length % 2 == 0 and 64 <= data_length <= 1024
+            and pilot_length in (34, 66))
+
+
+def rate_accepted(new, in_use, accepted, receiver_off):
+    """Whether a rate packet for new = (SPS, D, P) is taken.
+
+    in_use is the writer's settings and accepted the last accepted packet's.
+    Outside the off state either can be the interval held before the pilot
+    boundary where new applies, so new must fit after both as well as after
+    itself.
+    """
+    if not rate_in_range(*new):
+        return False
+    held = [new] if receiver_off else [new, in_use, accepted]
+    return all(buffer_fits(settings, new) for settings in held)
+
+
 # Test cases
 
 def simulate(sps, data_length, pilot_length, intervals, delays, gains, freq_hz=0.0, snr_db=None,
