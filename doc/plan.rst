@@ -218,7 +218,7 @@ where Delta' = 8 (P' - 2) + 240 is the pilot pass and estimation of pilot k+1 an
 
 A rate packet is accepted when its settings are in range and fit after themselves. Unless the receiver is off, they must also fit after the settings in use and after the last accepted settings, because either can be the interval held before the boundary where the change applies. A pending change is normally replaced by the new one, but it can be applied in the few cycles before the new packet reaches the writer. While the receiver is off the writer is idle and takes a change at once, so the new settings are checked alone. Any other rate packet is rejected with an error reply.
 
-For example, while we track at S = 2, D = 922, P = 34, a packet for 2, 256, 66 needs 2 (922 + 34) + 2 (66 + 2) + 63 + 20 = 2,131 samples and is rejected. With D = 880 in use the sum is 2,047, and the packet is accepted. The parser takes six cycles for the three checks, so an accepted rate packet raises its request eight cycles after the parser has found the end of the packet.
+For example, while we track at S = 2, D = 922, P = 34, a packet for 2, 256, 66 needs 2 (922 + 34) + 2 (66 + 2) + 63 + 20 = 2,131 samples and is rejected. With D = 880 in use the sum is 2,047, and the packet is accepted. The parser spends five core cycles on the three checks and gives its verdict on a rate packet seven cycles after it has found the end of the packet.
 
 
 Memories

@@ -176,20 +176,23 @@ module ctl_parser
   // too, and outside the off state so are the settings in use and the last
   // accepted ones, because either can come before the boundary where the
   // change applies.
-  localparam logic [2:0] FIT_LAST_STEP = 3'd5;
+  localparam logic [2:0] FIT_LAST_STEP = 3'd4;
 
   logic [10:0] fit_limit;
+  logic [11:0] pilot_term;
   logic [2:0]  fit_step_q;
+  logic [11:0] fit_pilot_q;
   logic [4:0]  fit_sps_q;
   logic [11:0] fit_len_q;
-  logic [7:0]  fit_span_q;
   logic [16:0] fit_product_q;
-  logic [11:0] fit_pilot_q;
   logic        fit_ok_q;
 
   assign fit_limit = (byte4_q == 8'd34) ? 11'd1998 : 11'd1977;
 
-  // operands by step: new pilot, then the interval held before it
+  // S' (P' + 2) for P' of 34 or 66
+  assign pilot_term = (byte4_q == 8'd34) ? ({2'd0, byte1_q[4:0], 5'd0} + {5'd0, byte1_q[4:0], 2'd0}) : ({1'b0, byte1_q[4:0], 6'd0} + {5'd0, byte1_q[4:0], 2'd0});
+
+  // held interval by step: the new settings, those in use, the last accepted
   logic [4:0]  held_sps;
   logic [10:0] held_data_len;
   logic [6:0]  held_pilot_len;
@@ -199,15 +202,10 @@ module ctl_parser
     case (fit_step_q[1:0])
       2'd0: begin
         held_sps       = byte1_q[4:0];
-        held_data_len  = 11'd2;
-        held_pilot_len = byte4_q[6:0];
-      end
-      2'd1: begin
-        held_sps       = byte1_q[4:0];
         held_data_len  = rate_d;
         held_pilot_len = byte4_q[6:0];
       end
-      2'd2: begin
+      2'd1: begin
         held_sps       = cur_sps;
         held_data_len  = cur_data_len;
         held_pilot_len = cur_pilot_len;
@@ -220,7 +218,7 @@ module ctl_parser
     endcase
   end
 
-  assign wider_sps = (held_sps > byte1_q[4:0]) ? held_sps : byte1_q[4:0];
+  assign wider_sps = (fit_sps_q > byte1_q[4:0]) ? fit_sps_q : byte1_q[4:0];
 
   // state machine
   logic       check_state;
@@ -231,7 +229,7 @@ module ctl_parser
 
   assign check_state = (state_q == S_CHECK);
   assign fit_state   = (state_q == S_FIT);
-  assign fit_compare = fit_state & ((fit_step_q == 3'd3) | ((fit_step_q > 3'd3) & (rx_state != RX_OFF)));
+  assign fit_compare = fit_state & ((fit_step_q == 3'd2) | ((fit_step_q > 3'd2) & (rx_state != RX_OFF)));
   assign rate_state  = (state_q == S_RATE);
   assign rate_fits   = range_ok_q & fit_ok_q;
 
@@ -351,34 +349,28 @@ module ctl_parser
     end
   end
 
-  // Fit arithmetic: operands, product and sum, then the compare, one step
-  // a cycle. The new pilot's own term comes out of step 0 and is added to
-  // each held interval's product two cycles later.
+  // fit arithmetic, one held interval a cycle: operands, product, compare
   always_ff @(posedge parser_clk or negedge rst_n) begin
     if (!rst_n) begin
       range_ok_q    <= 1'b0;
       fit_ok_q      <= 1'b0;
       fit_step_q    <= 3'd0;
+      fit_pilot_q   <= 12'd0;
       fit_sps_q     <= 5'd0;
       fit_len_q     <= 12'd0;
-      fit_span_q    <= 8'd0;
       fit_product_q <= 17'd0;
-      fit_pilot_q   <= 12'd0;
     end else begin
       if (check_state) begin
-        range_ok_q <= range_ok;
-        fit_ok_q   <= 1'b1;
-        fit_step_q <= 3'd0;
+        range_ok_q  <= range_ok;
+        fit_ok_q    <= 1'b1;
+        fit_step_q  <= 3'd0;
+        fit_pilot_q <= pilot_term;
       end
       if (fit_state) begin
         fit_step_q    <= fit_step_q + 3'd1;
         fit_sps_q     <= held_sps;
         fit_len_q     <= 12'(held_data_len) + 12'(held_pilot_len);
-        fit_span_q    <= (fit_step_q == 3'd0) ? 8'd0 : ({1'b0, wider_sps, 2'd0} + {2'd0, wider_sps, 1'b0});
-        fit_product_q <= (fit_sps_q * fit_len_q) + {9'd0, fit_span_q};
-        if (fit_step_q == 3'd2) begin
-          fit_pilot_q <= fit_product_q[11:0];
-        end
+        fit_product_q <= (fit_sps_q * fit_len_q) + {9'd0, wider_sps, 2'd0} + {10'd0, wider_sps, 1'b0};
         if (fit_compare) begin
           fit_ok_q <= fit_ok_q & (({1'b0, fit_product_q} + {6'd0, fit_pilot_q}) <= {7'd0, fit_limit});
         end
