@@ -243,11 +243,12 @@ def symbol_time(samples, clock):
     return n + (samples - starts[n]) / clock[n]
 
 
-def channel(symbols, sps, delays, gains, sample_count, freq_hz=0.0, snr_db=None, rng=None):
+def channel(symbols, sps, delays, gains, sample_count, freq_hz=0.0, snr_db=None, rng=None, silent=None):
     """ADC samples (8-bit I and Q) of both paths; delays in ADC samples, gains in ADC LSB.
 
     sps is one value, or one per symbol for a stream whose rate changes.
     snr_db is the power of path 1 over the noise power of one complex ADC sample.
+    silent is a window of symbol times in which both transmitters are off.
     """
     index = np.arange(sample_count)
     signal = np.zeros(sample_count, dtype=complex)
@@ -257,7 +258,10 @@ def channel(symbols, sps, delays, gains, sample_count, freq_hz=0.0, snr_db=None,
         else:
             t = symbol_time(index - delays[tx], sps)
         phase = cpm_phase_fast(symbols[tx], np.maximum(t, 0.0))
-        signal += gains[tx] * np.exp(1j * np.pi / 16 * phase) * (t >= 0)
+        on = t >= 0
+        if silent is not None:
+            on &= (t < silent[0]) | (t >= silent[1])
+        signal += gains[tx] * np.exp(1j * np.pi / 16 * phase) * on
     signal *= np.exp(2j * np.pi * freq_hz * index / ADC_RATE)
     if snr_db is not None:
         sigma = np.abs(gains[1]) * 10 ** (-snr_db / 20) / np.sqrt(2)
@@ -282,6 +286,13 @@ def sat(value, bits):
 def div_trunc(numerator, denominator):
     quotient = abs(int(numerator)) // abs(int(denominator))
     return quotient if (numerator >= 0) == (denominator >= 0) else -quotient
+
+
+def magnitude(re, im):
+    """max + min / 2 of integer parts."""
+    a = np.abs(np.asarray(re, dtype=np.int64))
+    b = np.abs(np.asarray(im, dtype=np.int64))
+    return np.maximum(a, b) + (np.minimum(a, b) >> 1)
 
 
 class Complex:
@@ -383,6 +394,33 @@ class DriftPredictor:
             self.drift = Complex(self.drift.re + asr(measured.re - self.drift.re, self.average_shift),
                                  self.drift.im + asr(measured.im - self.drift.im, self.average_shift))
         return delta
+
+
+class LostPilotTest:
+    """Declares a pilot lost when a gain falls to the floor or moves by a factor of four from the last pilot."""
+
+    RATIO_SHIFT = 2
+    FLOOR_SHIFT = 2
+
+    def __init__(self, threshold=0x40):
+        self.threshold_half = (threshold & 0xFF) >> 1
+        self.previous = {1: None, 2: None}
+        self.records = []
+
+    def check(self, estimates, powers, pilot_length):
+        lost = False
+        for tx in (1, 2):
+            gain = estimates[tx][0]
+            size = int(magnitude(gain.re, gain.im))
+            floor = (powers[tx] * self.threshold_half) >> (gain_shift(pilot_length) - 6 + self.FLOOR_SHIFT)
+            previous = self.previous[tx]
+            self.records.append(dict(tx=tx, magnitude=size, floor=floor, previous=previous))
+            lost |= size <= floor
+            if previous is not None:
+                lost |= (size << self.RATIO_SHIFT) <= previous
+                lost |= (previous << self.RATIO_SHIFT) <= size
+            self.previous[tx] = size
+        return lost
 
 
 def branch_moves():
@@ -518,13 +556,15 @@ class Trellis:
 class Receiver:
     """Tracking receiver from a known pilot position."""
 
-    def __init__(self, tables, sps, data_length, pilot_length, timing=(2, 4), drift_shift=2):
+    def __init__(self, tables, sps, data_length, pilot_length, timing=(2, 4), drift_shift=2, threshold=0x40):
         self.tables = tables
         self.sps = sps
         self.data_length = data_length
         self.pilot_length = pilot_length
         self.loops = {tx: TimingLoop(*timing) for tx in (1, 2)}
         self.predictors = {tx: DriftPredictor(drift_shift) for tx in (1, 2)}
+        self.lost_test = LostPilotTest(threshold)
+        self.lost_pilot = None
         self.log = []
 
     def stream(self, adc, position, first, count):
@@ -540,7 +580,8 @@ class Receiver:
         derivative = y.mul_conj(slope)
         gain = Complex(correlation.re.sum(), correlation.im.sum()).shift(shift).sat(TABLE_BITS)
         slope_gain = Complex(derivative.re.sum(), derivative.im.sum()).shift(shift).sat(TABLE_BITS)
-        return gain, slope_gain
+        power = int(magnitude(y.re, y.im).sum()) >> 6
+        return gain, slope_gain, power
 
     def pilot_estimates(self, adc_i, adc_q, positions):
         """Gains and slopes of both transmitters with the other pilot's leakage removed."""
@@ -548,8 +589,9 @@ class Receiver:
         row = 0 if self.pilot_length == 34 else 1
         cross = [Complex(int(c.real), int(c.imag)) for c in self.tables.pilot_cross[row]]
         rho, sigma1, sigma2 = cross
-        g1, h1 = raw[1]
-        g2, h2 = raw[2]
+        g1, h1, _ = raw[1]
+        g2, h2, _ = raw[2]
+        self.powers = {tx: raw[tx][2] for tx in (1, 2)}
         leak1 = g2.mul(rho).shift(10)
         leak2 = g1.mul_conj(rho).shift(10)
         gain1 = Complex(g1.re - leak1.re, g1.im - leak1.im).sat(TABLE_BITS)
@@ -589,8 +631,12 @@ class Receiver:
         kappa = block_gain[2].mul_conj(block_gain[1]).shift(BMU_K_SHIFT).mul(xk).shift(7)
         return branch_tables(self.tables, w[1, 0], w[1, 1], w[2, 0], w[2, 1], kappa, trellis.parity)
 
-    def run(self, adc_i, adc_q, pilot_starts, intervals):
-        """Decode intervals from the pilot at ADC samples pilot_starts[tx]; returns nibbles per interval."""
+    def run(self, adc_i, adc_q, pilot_starts, intervals, decode=True):
+        """Decode intervals from the pilot at ADC samples pilot_starts[tx]; returns nibbles per interval.
+
+        Decoding stops at a lost pilot, whose number is left in lost_pilot.
+        With decode off only the pilots are tracked.
+        """
         sps, data, pilot = self.sps, self.data_length, self.pilot_length
         span = (data + pilot) * sps * 256
         parity = ((data + pilot) // 2) % 2
@@ -600,21 +646,27 @@ class Receiver:
         for tx in (1, 2):
             position[tx] = 256 * pilot_starts[tx]
         estimates = self.pilot_estimates(adc_i, adc_q, position)
+        decoded = []
+        self.peak = 0
+        if self.lost_test.check(estimates, self.powers, self.pilot_length):
+            self.lost_pilot = 0
+            return decoded
         for tx in (1, 2):
             gains[tx], slope = estimates[tx]
             correction, _ = self.loops[tx].correction(gains[tx], slope, sps)
             following[tx] = position[tx] + span - correction
 
-        decoded = []
-        self.peak = 0
         for k in range(intervals):
 
-            # pilot pass of the next pilot
+            # pilot pass of the next pilot; a lost pilot ends tracking before the data pass
             newer = {}
             steps = {}
             raw = {}
             record = {}
             estimates = self.pilot_estimates(adc_i, adc_q, following)
+            if self.lost_test.check(estimates, self.powers, self.pilot_length):
+                self.lost_pilot = k + 1
+                break
             for tx in (1, 2):
                 raw[tx], slope = estimates[tx]
                 correction, timing_error = self.loops[tx].correction(raw[tx], slope, sps)
@@ -624,17 +676,20 @@ class Receiver:
                                   gain=gains[tx].value(), step=steps[tx])
 
             # data pass
-            y = {}
-            count = 2 * (pilot + data) + 6
-            for tx in (1, 2):
-                y[tx] = Complex(self.stream(adc_i, position[tx], 0, count),
-                                self.stream(adc_q, position[tx], 0, count))
-            trellis = Trellis(start_phase(1, pilot), start_phase(2, pilot))
-            for m in range(data // 2):
-                l1, l2, cross = self.block_tables(y, gains, newer, trellis, m)
-                self.peak = max(self.peak, int(np.abs(l1).max()), int(np.abs(l2).max()), int(np.abs(cross).max()))
-                trellis.step(l1, l2, cross)
-            decoded.append(trellis.decode(steps[1], steps[2]))
+            if decode:
+                y = {}
+                count = 2 * (pilot + data) + 6
+                for tx in (1, 2):
+                    y[tx] = Complex(self.stream(adc_i, position[tx], 0, count),
+                                    self.stream(adc_q, position[tx], 0, count))
+                trellis = Trellis(start_phase(1, pilot), start_phase(2, pilot))
+                for m in range(data // 2):
+                    l1, l2, cross = self.block_tables(y, gains, newer, trellis, m)
+                    self.peak = max(self.peak, int(np.abs(l1).max()), int(np.abs(l2).max()), int(np.abs(cross).max()))
+                    trellis.step(l1, l2, cross)
+                decoded.append(trellis.decode(steps[1], steps[2]))
+            else:
+                decoded.append(None)
             self.log.append(record)
 
             for tx in (1, 2):
@@ -647,8 +702,13 @@ class Receiver:
 # Test cases
 
 def simulate(sps, data_length, pilot_length, intervals, delays, gains, freq_hz=0.0, snr_db=None,
-             seed=1, lead_blocks=16):
-    """ADC stream of random data: lead-in blocks, then intervals, then the next pilot."""
+             seed=1, lead_blocks=16, silent=None):
+    """ADC stream of random data: lead-in blocks, then intervals, then the next pilot.
+
+    silent = (pilot, before, after) turns both transmitters off from `before`
+    symbols ahead of that pilot's start to `after` symbols past its end,
+    counting pilots from 0 at the end of the lead-in.
+    """
     rng = np.random.default_rng(seed)
     nibbles = rng.integers(0, 16, (intervals + 1, data_length // 2))
     lead = rng.integers(0, 16, lead_blocks)
@@ -662,7 +722,12 @@ def simulate(sps, data_length, pilot_length, intervals, delays, gains, freq_hz=0
     lead_symbols = 2 * lead_blocks
     last = lead_symbols + intervals * (data_length + pilot_length) + pilot_length + 4
     sample_count = int(np.ceil(last * sps + max(delays.values()))) + 8
-    adc_i, adc_q = channel(symbols, sps, delays, gains, sample_count, freq_hz, snr_db, rng)
+    window = None
+    if silent is not None:
+        pilot, before, after = silent
+        start = lead_symbols + pilot * (data_length + pilot_length)
+        window = (start - before, start + pilot_length + after)
+    adc_i, adc_q = channel(symbols, sps, delays, gains, sample_count, freq_hz, snr_db, rng, window)
     pilot_starts = {tx: lead_symbols * sps + delays[tx] for tx in (1, 2)}
     return adc_i, adc_q, nibbles[:intervals], pilot_starts
 
@@ -682,14 +747,17 @@ def count_errors(sent, decoded):
 
 
 def run_case(sps=2, data_length=256, pilot_length=34, intervals=8, delays=(3.2, 3.4), amplitudes=(60, 30),
-             freq_hz=0.0, snr_db=30.0, seed=1, settle=1):
+             freq_hz=0.0, snr_db=30.0, seed=1, settle=1, silent=None, decode=True):
     """Decode one simulated stream from the acquisition grid; errors after the first settle intervals."""
     rng = np.random.default_rng(seed + 1000)
     gains = {tx: amplitudes[tx - 1] * np.exp(2j * np.pi * rng.uniform()) for tx in (1, 2)}
     adc_i, adc_q, nibbles, starts = simulate(sps, data_length, pilot_length, intervals,
-                                             {1: delays[0], 2: delays[1]}, gains, freq_hz, snr_db, seed)
+                                             {1: delays[0], 2: delays[1]}, gains, freq_hz, snr_db, seed,
+                                             silent=silent)
     receiver = Receiver(shared_tables(), sps, data_length, pilot_length)
-    decoded = receiver.run(adc_i, adc_q, acquisition_offsets(starts, sps), intervals)
+    decoded = receiver.run(adc_i, adc_q, acquisition_offsets(starts, sps), intervals, decode)
+    if not decode:
+        return dict(receiver=receiver)
     blocks, bits = count_errors(nibbles[settle:], decoded[settle:])
     first = count_errors(nibbles[:settle], decoded[:settle])[0] if settle else 0
     return dict(blocks=blocks, bits=bits, total=(intervals - settle) * data_length // 2, first=first,

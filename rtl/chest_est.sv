@@ -161,16 +161,30 @@ module chest_est
   logic signed [11:0] slope2_re;
   logic signed [11:0] slope2_im;
   logic [12:0]        gain_magnitude;
+  logic [12:0]        previous1_magnitude;
+  logic [12:0]        previous2_magnitude;
+  logic [12:0]        previous_magnitude;
   logic signed [20:0] lost_level;
+  logic               gain_floor;
+  logic               gain_falls;
+  logic               gain_jumps;
   logic [10:0]        power;
 
   assign new_re = tx ? new2_re : new1_re;
   assign new_im = tx ? new2_im : new1_im;
 
-  // The level thr/2 x power/64 is brought to the gain scale: times 64 for the
-  // dropped bits of the power sum and divided by 2^shift like the gain.
-  assign lost_level = long_pilot ? (res_re >>> (GAIN_SHIFT - 5)) : (res_re >>> (GAIN_SHIFT - 6));
+  // Lost-pilot test. The floor thr/8 x power/64 is brought to the gain scale:
+  // times 64 for the dropped bits of the power sum and divided by 2^shift like
+  // the gain. A noise-only pilot sits near thr/2 x power, so the floor alone
+  // cannot find it, and the test also compares |g| with the same
+  // transmitter's gain at the last pilot. A rise by four catches a first
+  // pilot after acquisition that was noise only.
+  assign lost_level = long_pilot ? (res_re >>> (GAIN_SHIFT - 3)) : (res_re >>> (GAIN_SHIFT - 4));
   assign power = tx ? power2 : power1;
+  assign previous_magnitude = tx ? previous2_magnitude : previous1_magnitude;
+  assign gain_floor = (21'(gain_magnitude) <= lost_level);
+  assign gain_falls = ({gain_magnitude, 2'b00} <= 15'(previous_magnitude));
+  assign gain_jumps = ({previous_magnitude, 2'b00} <= 15'(gain_magnitude));
 
   // working registers
   logic [1:0]         op_minor;
@@ -638,7 +652,7 @@ module chest_est
         end
         S_LOST_WAIT: begin
           if (res_valid) begin
-            lost[tx] <= (21'(gain_magnitude) < lost_level);
+            lost[tx] <= gain_floor | (has_prev & (gain_falls | gain_jumps));
             state <= S_WRITE;
           end
         end
@@ -756,6 +770,8 @@ module chest_est
       ted_step2 <= 13'sd0;
       normalized_held <= 8'sd0;
       gain_magnitude <= 13'd0;
+      previous1_magnitude <= 13'd0;
+      previous2_magnitude <= 13'd0;
       steps <= 6'd0;
       end_state <= 6'd0;
       rot1_re <= 12'sd0;
@@ -809,6 +825,14 @@ module chest_est
             ted_step2 <= ted_product;
           end
           gain_magnitude <= magnitude(new_re, new_im);
+        end
+        S_LOST_WAIT: begin
+          if (res_valid && !tx) begin
+            previous1_magnitude <= gain_magnitude;
+          end
+          if (res_valid && tx) begin
+            previous2_magnitude <= gain_magnitude;
+          end
         end
         S_ROT_WAIT: begin
           if (res_valid && !tx) begin

@@ -128,6 +128,7 @@ class Estimator:
         self.block = 0
         self.has_prev = False
         self.q = {1: None, 2: None}
+        self.previous = {1: None, 2: None}
         self.interval = None
 
     def pilot(self, samples, pilot_length, data_length):
@@ -168,9 +169,15 @@ class Estimator:
             power_gain = gain[0] ** 2 + gain[1] ** 2
             normalized = 0 if power_gain == 0 else max(-127, min(127, model.div_trunc(error << 10, power_gain)))
             out["ted"][tx] = (normalized * self.sps) & 0xFFFF
-            level = ((power[tx] >> 6) * (self.threshold >> 1)) >> (shift - 6)
-            if magnitude(*gain) < level:
+            # lost-pilot test, as in the reference model
+            size = magnitude(*gain)
+            level = ((power[tx] >> 6) * (self.threshold >> 1)) >> (shift - 4)
+            previous = self.previous[tx]
+            if size <= level:
                 out["lost"] = True
+            if self.has_prev and (4 * size <= previous or 4 * previous <= size):
+                out["lost"] = True
+            self.previous[tx] = size
             self.ram[(self.block, tx)] = gain
             if not self.has_prev:
                 continue
@@ -210,14 +217,15 @@ def reference_wave(tx, count, offset):
     return np.exp(1j * np.pi / 16 * model.cpm_phase(symbols, t))
 
 
-def pilot_case(rng, pilots, pilot_length, data_length, offsets, faded=None):
+def pilot_case(rng, pilots, pilot_length, data_length, offsets, faded=None, amplitude2=130.0):
     """Interleaved pilot-pass samples for a run of pilots with phase steps and a slow drift.
 
-    The pilot numbered `faded` carries noise only, so the estimator reports it lost.
+    The pilot numbered `faded` carries noise only, so the estimator reports it
+    lost, or reports the next pilot lost when it is the first of its run.
     """
     count = 2 * (pilot_length - 2)
     parity = (model.start_phase(1, pilot_length) + data_length // 2) % 2
-    amplitude = {1: 150.0, 2: 130.0}
+    amplitude = {1: 150.0, 2: amplitude2}
     channel = {1: np.exp(0.7j), 2: np.exp(-2.1j)}
     drift = {1: 0.03, 2: -0.05}
     theta = {1: 0, 2: 0}
@@ -286,14 +294,16 @@ def main():
     write_hex("chest_acq_exp.hex", [(int(found) << 32) | (start1 << 16) | start2], 9)
 
     # pilot passes
-    runs = [(34, 256, 0.15, -0.2, 6, None), (66, 512, -0.1, 0.25, 5, 4)]
+    # the last two runs: transmitter 2 at 14 dB below transmitter 1, and a noise-only first pilot
+    runs = [(34, 256, 0.15, -0.2, 6, None, 130.0), (66, 512, -0.1, 0.25, 5, 4, 130.0),
+            (34, 256, 0.2, -0.3, 4, None, 30.0), (34, 256, 0.1, 0.15, 4, 0, 130.0)]
     config = [len(runs)]
     samples_words = []
     expect_words = []
     gain_words = []
-    for pilot_length, data_length, offset1, offset2, pilots, faded in runs:
+    for pilot_length, data_length, offset1, offset2, pilots, faded, amplitude2 in runs:
         estimator = Estimator(threshold, drift_shift)
-        passes, truth = pilot_case(rng, pilots, pilot_length, data_length, {1: offset1, 2: offset2}, faded)
+        passes, truth = pilot_case(rng, pilots, pilot_length, data_length, {1: offset1, 2: offset2}, faded, amplitude2)
         blocks = [0, 1, 2, 7, 8, data_length // 2 - 1, data_length // 2, 3]
         config += [pilot_length, data_length, pilots, len(blocks), int(offset1 > 0), int(offset2 > 0)]
         for p, samples in enumerate(passes):
@@ -307,10 +317,10 @@ def main():
             elif out["end"] is not None:
                 expected = {tx: truth[p - 1][tx] for tx in (1, 2)}
                 status = "ok" if out["steps"] == expected else f"differs from {expected}"
-                print(f"P={pilot_length} pilot {p}: steps {out['steps']} {status}, "
+                print(f"P={pilot_length} pilot {p}: steps {out['steps']} {status}, lost {out['lost']}, "
                       f"ted {out['ted'][1]:04x} {out['ted'][2]:04x}")
             else:
-                print(f"P={pilot_length} pilot {p}: first pilot, ted {out['ted'][1]:04x} {out['ted'][2]:04x}")
+                print(f"P={pilot_length} pilot {p}: first pilot, lost {out['lost']}, ted {out['ted'][1]:04x} {out['ted'][2]:04x}")
             end = out["end"] if out["end"] is not None else 0
             expect_words.append((out["ted"][1] << 32) | (out["ted"][2] << 16)
                                 | (int(out["lost"]) << 8) | (int(out["end"] is not None) << 7) | end)
