@@ -748,6 +748,8 @@ Registers are 16 bits. A read of an unlisted address returns 0.
      - 0
      - intervals decoded, wraps at 65,536
 
+Status bit 1 is set, and the state falls from 2 to 1, when the estimator finds a pilot lost. That happens when either transmitter's gain at this pilot is at most a quarter of its gain at the previous pilot or at least four times it, or when the gain is at most T/8 of the pilot's measured magnitude (plan, Channel estimation, gives the exact test). The register changes in the core cycle after the estimation of that pilot ends. In the workload case (SPS 2, D 256, P 34) this came 41 samples, about 490 core cycles, after the last sample of the pilot reached ``adc_d``. Both transmitters silent over a whole pilot always make it lost. If that pilot is the first one tracked after acquisition, the flag can instead rise at the next pilot, one interval later. No frame of the interval that ends at the lost pilot is sent, so that interval is not counted in register 0x10, and the intervals before it are complete. At the reset threshold, a clean transmitter 2 down to 14 dB below transmitter 1 never makes a real pilot lost.
+
 Output port
 -----------
 

@@ -160,6 +160,10 @@ At some starts the largest transmitter-2 correlation falls on the grid point bey
 
 In tracking, the pilot pass gives for each transmitter the correlation C_t of the interpolated pilot samples (after the run-in) with the pilot reference, and the correlation D_t with the reference's time derivative. The gain estimate is g_t = C_t / E, with E the reference energy, and the timing error is Re{conj(C_t) D_t}, which is proportional to the timing offset because the reference has constant envelope.
 
+Before its gains are used, each pilot passes a lost-pilot test. For each transmitter the estimator takes |g_t| as max + min/2 of the gain parts and compares it with the same transmitter's |g_t| at the previous pilot. The pilot is lost when, for either transmitter, 4 |g_t| <= |g_t,prev| or 4 |g_t,prev| <= |g_t|, or when |g_t| is at most a floor of T/8 times the pilot's magnitude sum, brought to the gain scale. A test scaled only by the pilot's own power cannot find a missing pilot, because the gain of noise alone lies close to T/2 times its own power. Its gain does, however, fall to under 1% of the last real one. The floor uses <= so that a zero gain on a zero input is lost. The first pilot after acquisition has no predecessor and meets only the floor, so a noise-only first pilot is usually found at the next pilot, whose gain is then more than four times larger. The test runs inside the estimation and adds no cycles. The estimator raises ``pilot_lost`` with the timing errors, before any gain of the interval that ends at the lost pilot is read, so that interval is never decoded.
+
+The ratio of four and the floor were chosen with ``python3 model/stcpm_model.py lost`` (SPS = 2, D = 256, P = 34, 30 dB, 50 Hz offset, 64 seeds of 8 intervals each, reset threshold). With transmitter 2 started from the nearest grid point and from the grid point beyond it, no real pilot was lost down to transmitter 2 at 14 dB below transmitter 1. There the smallest margin was 1.78 against the floor and 1.82 against the rise. At 17 dB the runs from the grid point beyond lost pilots in 6 of 64, so we state 14 dB as the weakest transmitter 2 that is tracked. The floor scales with T, so a higher threshold raises that level. With both transmitters silent from 4 to 12 symbols before a pilot to 4 to 12 after it, every later pilot was lost at once, with 4 |g_t| / |g_t,prev| at most 0.03 for at least one transmitter. A silent first pilot was found at the next pilot in 8 of 9 runs and by the floor in the other.
+
 The estimate of pilot k carries the phase state that the data before it accumulated, g e^(j pi theta_k / 16). The step theta_(k+1) - theta_k has a known parity, so it lies on a grid of pi/8. The estimator subtracts the predicted channel drift (a first-order average of the last residuals) from the measured step, rounds to that grid, removes the rounded step from the newer gain and keeps the residual. The rounded step also fixes the end state of interval k for the traceback. With P = 34 and Es/N0 = 20 dB per transmitter the step has a deviation of 0.019 rad against a rounding margin of pi/16, so rounding errors are far below 1e-6 per interval. The first step after acquisition has no prediction, so the drift over one interval must stay inside pi/16 by itself. A step rounded to the wrong point is never corrected, because the predictor then learns the drift minus pi/8. We therefore state the residual frequency offset limit with a factor of two in hand, 0.5 / (32 (D + P) T): 259 Hz at SPS = 2, D = 256, P = 34, and 78 Hz at D = 922. The model slipped in three of five runs at 400 Hz with D = 256 and in none at 300 Hz.
 
 For each code block m of interval k the gains are interpolated linearly between pilot k and pilot k+1 at the block's centre, and kappa is recomputed from the interpolated gains. The gains of every pilot are stored in the gain RAM at address {block[6:0], transmitter}, 16-bit I and Q.
@@ -193,7 +197,7 @@ The select after the register is there for timing. The RAM's access leaves too l
 Control
 ~~~~~~~
 
-The host port, the packets, registers and frames are in the interface document. The receiver has three states: off, acquisition and tracking. A mode packet moves it between off and acquisition; a found pilot moves it to tracking; a sample gap, a lost pilot or an overflow moves it back to acquisition with a sticky flag.
+The host port, the packets, registers and frames are in the interface document. The receiver has three states: off, acquisition and tracking. A mode packet moves it between off and acquisition; a found pilot moves it to tracking; a sample gap, a lost pilot (the test is in Channel estimation) or an overflow moves it back to acquisition with a sticky flag.
 
 
 Throughput and sizing

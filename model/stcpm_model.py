@@ -1,5 +1,7 @@
 """Bit-true reference model of the stcpm detector."""
 
+import sys
+
 import numpy as np
 
 # Signal format
@@ -789,7 +791,62 @@ CASES = [
 ]
 
 
+def track_pilots(seed, amplitudes=(60, 30), beyond=False, silent=None, intervals=8, snr_db=30.0, freq_hz=50.0):
+    """Pilots only, as run_case; beyond starts transmitter 2 on the grid point after the nearest."""
+    rng = np.random.default_rng(seed + 1000)
+    gains = {tx: amplitudes[tx - 1] * np.exp(2j * np.pi * rng.uniform()) for tx in (1, 2)}
+    adc_i, adc_q, _, starts = simulate(2, 256, 34, intervals, {1: 3.2, 2: 3.4}, gains, freq_hz, snr_db, seed,
+                                       silent=silent)
+    offsets = acquisition_offsets(starts, 2)
+    offsets[2] += int(beyond)
+    receiver = Receiver(shared_tables(), 2, 256, 34)
+    receiver.run(adc_i, adc_q, offsets, intervals, decode=False)
+    return receiver
+
+
+def lost_pilot_cases(seeds=range(1, 65)):
+    """Real pilots at falling transmitter-2 levels, then a pilot with both transmitters silent."""
+    print(f"{'tx2 below tx1':14s} {'start':8s} {'runs lost':>10s} {'floor':>6s} {'fall':>6s} {'rise':>6s}")
+    for below in (0, 6, 9, 11, 14, 17, 20):
+        for beyond in (False, True):
+            lost = 0
+            margin = dict(floor=np.inf, fall=np.inf, rise=np.inf)
+            for seed in seeds:
+                receiver = track_pilots(seed, (60, 60 * 10 ** (-below / 20)), beyond)
+                lost += receiver.lost_pilot is not None
+                for record in receiver.lost_test.records:
+                    margin["floor"] = min(margin["floor"], record["magnitude"] / max(record["floor"], 1))
+                    if record["previous"] is not None:
+                        margin["fall"] = min(margin["fall"], 4 * record["magnitude"] / record["previous"])
+                        margin["rise"] = min(margin["rise"], record["previous"] / max(record["magnitude"], 1) * 4)
+            start = "beyond" if beyond else "nearest"
+            print(f"{below:11d} dB {start:8s} {lost:5d} / {len(seeds):2d} {margin['floor']:6.2f} "
+                  f"{margin['fall']:6.2f} {margin['rise']:6.2f}", flush=True)
+    rng = np.random.default_rng(5)
+    found = {}
+    worst = 0.0
+    for seed in seeds:
+        pilot = int(rng.integers(0, 6))
+        silent = (pilot, int(rng.integers(4, 13)), int(rng.integers(4, 13)))
+        receiver = track_pilots(seed, silent=silent, intervals=7)
+        if receiver.lost_pilot is None:
+            where = "never"
+        else:
+            where = "at that pilot" if receiver.lost_pilot == pilot else f"{receiver.lost_pilot - pilot} pilot later"
+        key = ("first" if pilot == 0 else "later", where)
+        found[key] = found.get(key, 0) + 1
+        if pilot > 0:
+            records = receiver.lost_test.records[2 * pilot:2 * pilot + 2]
+            worst = max(worst, min(4 * r["magnitude"] / r["previous"] for r in records))
+    for (which, where), count in sorted(found.items()):
+        print(f"silent {which} pilot, lost {where}: {count} of {len(seeds)} runs")
+    print(f"largest 4 |g| / |g at the last pilot| at a silent later pilot: {worst:.3f}")
+
+
 def main():
+    if sys.argv[1:] == ["lost"]:
+        lost_pilot_cases()
+        return
     seeds = range(1, 6)
     print(f"{'case':24s} {'block errors':>14s} {'bit errors':>12s} {'first interval':>15s}")
     for name, options in CASES:

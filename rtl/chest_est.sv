@@ -167,24 +167,23 @@ module chest_est
   logic signed [20:0] lost_level;
   logic               gain_floor;
   logic               gain_falls;
-  logic               gain_jumps;
+  logic               gain_rises;
   logic [10:0]        power;
 
   assign new_re = tx ? new2_re : new1_re;
   assign new_im = tx ? new2_im : new1_im;
 
   // Lost-pilot test. The floor thr/8 x power/64 is brought to the gain scale:
-  // times 64 for the dropped bits of the power sum and divided by 2^shift like
-  // the gain. A noise-only pilot sits near thr/2 x power, so the floor alone
-  // cannot find it, and the test also compares |g| with the same
-  // transmitter's gain at the last pilot. A rise by four catches a first
-  // pilot after acquisition that was noise only.
+  // times 64 for the dropped bits of the power sum and divided by 2^shift
+  // like the gain. Noise alone gives a gain near thr/2 x power, so we also
+  // compare |g| with the same transmitter's |g| at the last pilot, and a rise
+  // by four finds a noise-only first pilot at the pilot after it.
   assign lost_level = long_pilot ? (res_re >>> (GAIN_SHIFT - 3)) : (res_re >>> (GAIN_SHIFT - 4));
   assign power = tx ? power2 : power1;
   assign previous_magnitude = tx ? previous2_magnitude : previous1_magnitude;
   assign gain_floor = (21'(gain_magnitude) <= lost_level);
   assign gain_falls = ({gain_magnitude, 2'b00} <= 15'(previous_magnitude));
-  assign gain_jumps = ({previous_magnitude, 2'b00} <= 15'(gain_magnitude));
+  assign gain_rises = ({previous_magnitude, 2'b00} <= 15'(gain_magnitude));
 
   // working registers
   logic [1:0]         op_minor;
@@ -652,7 +651,7 @@ module chest_est
         end
         S_LOST_WAIT: begin
           if (res_valid) begin
-            lost[tx] <= gain_floor | (has_prev & (gain_falls | gain_jumps));
+            lost[tx] <= gain_floor | (has_prev & (gain_falls | gain_rises));
             state <= S_WRITE;
           end
         end
