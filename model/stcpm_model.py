@@ -1,5 +1,7 @@
 """Bit-true reference model of the stcpm detector."""
 
+import sys
+
 import numpy as np
 
 # Signal format
@@ -243,11 +245,12 @@ def symbol_time(samples, clock):
     return n + (samples - starts[n]) / clock[n]
 
 
-def channel(symbols, sps, delays, gains, sample_count, freq_hz=0.0, snr_db=None, rng=None):
+def channel(symbols, sps, delays, gains, sample_count, freq_hz=0.0, snr_db=None, rng=None, silent=None):
     """ADC samples (8-bit I and Q) of both paths; delays in ADC samples, gains in ADC LSB.
 
     sps is one value, or one per symbol for a stream whose rate changes.
     snr_db is the power of path 1 over the noise power of one complex ADC sample.
+    silent is a window of symbol times in which both transmitters are off.
     """
     index = np.arange(sample_count)
     signal = np.zeros(sample_count, dtype=complex)
@@ -257,7 +260,10 @@ def channel(symbols, sps, delays, gains, sample_count, freq_hz=0.0, snr_db=None,
         else:
             t = symbol_time(index - delays[tx], sps)
         phase = cpm_phase_fast(symbols[tx], np.maximum(t, 0.0))
-        signal += gains[tx] * np.exp(1j * np.pi / 16 * phase) * (t >= 0)
+        on = t >= 0
+        if silent is not None:
+            on &= (t < silent[0]) | (t >= silent[1])
+        signal += gains[tx] * np.exp(1j * np.pi / 16 * phase) * on
     signal *= np.exp(2j * np.pi * freq_hz * index / ADC_RATE)
     if snr_db is not None:
         sigma = np.abs(gains[1]) * 10 ** (-snr_db / 20) / np.sqrt(2)
@@ -282,6 +288,13 @@ def sat(value, bits):
 def div_trunc(numerator, denominator):
     quotient = abs(int(numerator)) // abs(int(denominator))
     return quotient if (numerator >= 0) == (denominator >= 0) else -quotient
+
+
+def magnitude(re, im):
+    """max + min / 2 of integer parts."""
+    a = np.abs(np.asarray(re, dtype=np.int64))
+    b = np.abs(np.asarray(im, dtype=np.int64))
+    return np.maximum(a, b) + (np.minimum(a, b) >> 1)
 
 
 class Complex:
@@ -383,6 +396,33 @@ class DriftPredictor:
             self.drift = Complex(self.drift.re + asr(measured.re - self.drift.re, self.average_shift),
                                  self.drift.im + asr(measured.im - self.drift.im, self.average_shift))
         return delta
+
+
+class LostPilotTest:
+    """Declares a pilot lost when a gain falls to the floor or moves by a factor of four from the last pilot."""
+
+    RATIO_SHIFT = 2
+    FLOOR_SHIFT = 2
+
+    def __init__(self, threshold=0x40):
+        self.threshold_half = (threshold & 0xFF) >> 1
+        self.previous = {1: None, 2: None}
+        self.records = []
+
+    def check(self, estimates, powers, pilot_length):
+        lost = False
+        for tx in (1, 2):
+            gain = estimates[tx][0]
+            size = int(magnitude(gain.re, gain.im))
+            floor = (powers[tx] * self.threshold_half) >> (gain_shift(pilot_length) - 6 + self.FLOOR_SHIFT)
+            previous = self.previous[tx]
+            self.records.append(dict(tx=tx, magnitude=size, floor=floor, previous=previous))
+            lost |= size <= floor
+            if previous is not None:
+                lost |= (size << self.RATIO_SHIFT) <= previous
+                lost |= (previous << self.RATIO_SHIFT) <= size
+            self.previous[tx] = size
+        return lost
 
 
 def branch_moves():
@@ -518,13 +558,15 @@ class Trellis:
 class Receiver:
     """Tracking receiver from a known pilot position."""
 
-    def __init__(self, tables, sps, data_length, pilot_length, timing=(2, 4), drift_shift=2):
+    def __init__(self, tables, sps, data_length, pilot_length, timing=(2, 4), drift_shift=2, threshold=0x40):
         self.tables = tables
         self.sps = sps
         self.data_length = data_length
         self.pilot_length = pilot_length
         self.loops = {tx: TimingLoop(*timing) for tx in (1, 2)}
         self.predictors = {tx: DriftPredictor(drift_shift) for tx in (1, 2)}
+        self.lost_test = LostPilotTest(threshold)
+        self.lost_pilot = None
         self.log = []
 
     def stream(self, adc, position, first, count):
@@ -540,7 +582,8 @@ class Receiver:
         derivative = y.mul_conj(slope)
         gain = Complex(correlation.re.sum(), correlation.im.sum()).shift(shift).sat(TABLE_BITS)
         slope_gain = Complex(derivative.re.sum(), derivative.im.sum()).shift(shift).sat(TABLE_BITS)
-        return gain, slope_gain
+        power = int(magnitude(y.re, y.im).sum()) >> 6
+        return gain, slope_gain, power
 
     def pilot_estimates(self, adc_i, adc_q, positions):
         """Gains and slopes of both transmitters with the other pilot's leakage removed."""
@@ -548,8 +591,9 @@ class Receiver:
         row = 0 if self.pilot_length == 34 else 1
         cross = [Complex(int(c.real), int(c.imag)) for c in self.tables.pilot_cross[row]]
         rho, sigma1, sigma2 = cross
-        g1, h1 = raw[1]
-        g2, h2 = raw[2]
+        g1, h1, _ = raw[1]
+        g2, h2, _ = raw[2]
+        self.powers = {tx: raw[tx][2] for tx in (1, 2)}
         leak1 = g2.mul(rho).shift(10)
         leak2 = g1.mul_conj(rho).shift(10)
         gain1 = Complex(g1.re - leak1.re, g1.im - leak1.im).sat(TABLE_BITS)
@@ -589,8 +633,12 @@ class Receiver:
         kappa = block_gain[2].mul_conj(block_gain[1]).shift(BMU_K_SHIFT).mul(xk).shift(7)
         return branch_tables(self.tables, w[1, 0], w[1, 1], w[2, 0], w[2, 1], kappa, trellis.parity)
 
-    def run(self, adc_i, adc_q, pilot_starts, intervals):
-        """Decode intervals from the pilot at ADC samples pilot_starts[tx]; returns nibbles per interval."""
+    def run(self, adc_i, adc_q, pilot_starts, intervals, decode=True):
+        """Decode intervals from the pilot at ADC samples pilot_starts[tx]; returns nibbles per interval.
+
+        Decoding stops at a lost pilot, whose number is left in lost_pilot.
+        With decode off only the pilots are tracked.
+        """
         sps, data, pilot = self.sps, self.data_length, self.pilot_length
         span = (data + pilot) * sps * 256
         parity = ((data + pilot) // 2) % 2
@@ -600,21 +648,27 @@ class Receiver:
         for tx in (1, 2):
             position[tx] = 256 * pilot_starts[tx]
         estimates = self.pilot_estimates(adc_i, adc_q, position)
+        decoded = []
+        self.peak = 0
+        if self.lost_test.check(estimates, self.powers, self.pilot_length):
+            self.lost_pilot = 0
+            return decoded
         for tx in (1, 2):
             gains[tx], slope = estimates[tx]
             correction, _ = self.loops[tx].correction(gains[tx], slope, sps)
             following[tx] = position[tx] + span - correction
 
-        decoded = []
-        self.peak = 0
         for k in range(intervals):
 
-            # pilot pass of the next pilot
+            # pilot pass of the next pilot; a lost pilot ends tracking before the data pass
             newer = {}
             steps = {}
             raw = {}
             record = {}
             estimates = self.pilot_estimates(adc_i, adc_q, following)
+            if self.lost_test.check(estimates, self.powers, self.pilot_length):
+                self.lost_pilot = k + 1
+                break
             for tx in (1, 2):
                 raw[tx], slope = estimates[tx]
                 correction, timing_error = self.loops[tx].correction(raw[tx], slope, sps)
@@ -624,17 +678,20 @@ class Receiver:
                                   gain=gains[tx].value(), step=steps[tx])
 
             # data pass
-            y = {}
-            count = 2 * (pilot + data) + 6
-            for tx in (1, 2):
-                y[tx] = Complex(self.stream(adc_i, position[tx], 0, count),
-                                self.stream(adc_q, position[tx], 0, count))
-            trellis = Trellis(start_phase(1, pilot), start_phase(2, pilot))
-            for m in range(data // 2):
-                l1, l2, cross = self.block_tables(y, gains, newer, trellis, m)
-                self.peak = max(self.peak, int(np.abs(l1).max()), int(np.abs(l2).max()), int(np.abs(cross).max()))
-                trellis.step(l1, l2, cross)
-            decoded.append(trellis.decode(steps[1], steps[2]))
+            if decode:
+                y = {}
+                count = 2 * (pilot + data) + 6
+                for tx in (1, 2):
+                    y[tx] = Complex(self.stream(adc_i, position[tx], 0, count),
+                                    self.stream(adc_q, position[tx], 0, count))
+                trellis = Trellis(start_phase(1, pilot), start_phase(2, pilot))
+                for m in range(data // 2):
+                    l1, l2, cross = self.block_tables(y, gains, newer, trellis, m)
+                    self.peak = max(self.peak, int(np.abs(l1).max()), int(np.abs(l2).max()), int(np.abs(cross).max()))
+                    trellis.step(l1, l2, cross)
+                decoded.append(trellis.decode(steps[1], steps[2]))
+            else:
+                decoded.append(None)
             self.log.append(record)
 
             for tx in (1, 2):
@@ -685,8 +742,13 @@ def rate_accepted(new, in_use, accepted, receiver_off):
 # Test cases
 
 def simulate(sps, data_length, pilot_length, intervals, delays, gains, freq_hz=0.0, snr_db=None,
-             seed=1, lead_blocks=16):
-    """ADC stream of random data: lead-in blocks, then intervals, then the next pilot."""
+             seed=1, lead_blocks=16, silent=None):
+    """ADC stream of random data: lead-in blocks, then intervals, then the next pilot.
+
+    silent = (pilot, before, after) turns both transmitters off from `before`
+    symbols ahead of that pilot's start to `after` symbols past its end,
+    counting pilots from 0 at the end of the lead-in.
+    """
     rng = np.random.default_rng(seed)
     nibbles = rng.integers(0, 16, (intervals + 1, data_length // 2))
     lead = rng.integers(0, 16, lead_blocks)
@@ -700,7 +762,12 @@ def simulate(sps, data_length, pilot_length, intervals, delays, gains, freq_hz=0
     lead_symbols = 2 * lead_blocks
     last = lead_symbols + intervals * (data_length + pilot_length) + pilot_length + 4
     sample_count = int(np.ceil(last * sps + max(delays.values()))) + 8
-    adc_i, adc_q = channel(symbols, sps, delays, gains, sample_count, freq_hz, snr_db, rng)
+    window = None
+    if silent is not None:
+        pilot, before, after = silent
+        start = lead_symbols + pilot * (data_length + pilot_length)
+        window = (start - before, start + pilot_length + after)
+    adc_i, adc_q = channel(symbols, sps, delays, gains, sample_count, freq_hz, snr_db, rng, window)
     pilot_starts = {tx: lead_symbols * sps + delays[tx] for tx in (1, 2)}
     return adc_i, adc_q, nibbles[:intervals], pilot_starts
 
@@ -720,14 +787,17 @@ def count_errors(sent, decoded):
 
 
 def run_case(sps=2, data_length=256, pilot_length=34, intervals=8, delays=(3.2, 3.4), amplitudes=(60, 30),
-             freq_hz=0.0, snr_db=30.0, seed=1, settle=1):
+             freq_hz=0.0, snr_db=30.0, seed=1, settle=1, silent=None, decode=True):
     """Decode one simulated stream from the acquisition grid; errors after the first settle intervals."""
     rng = np.random.default_rng(seed + 1000)
     gains = {tx: amplitudes[tx - 1] * np.exp(2j * np.pi * rng.uniform()) for tx in (1, 2)}
     adc_i, adc_q, nibbles, starts = simulate(sps, data_length, pilot_length, intervals,
-                                             {1: delays[0], 2: delays[1]}, gains, freq_hz, snr_db, seed)
+                                             {1: delays[0], 2: delays[1]}, gains, freq_hz, snr_db, seed,
+                                             silent=silent)
     receiver = Receiver(shared_tables(), sps, data_length, pilot_length)
-    decoded = receiver.run(adc_i, adc_q, acquisition_offsets(starts, sps), intervals)
+    decoded = receiver.run(adc_i, adc_q, acquisition_offsets(starts, sps), intervals, decode)
+    if not decode:
+        return dict(receiver=receiver)
     blocks, bits = count_errors(nibbles[settle:], decoded[settle:])
     first = count_errors(nibbles[:settle], decoded[:settle])[0] if settle else 0
     return dict(blocks=blocks, bits=bits, total=(intervals - settle) * data_length // 2, first=first,
@@ -759,7 +829,62 @@ CASES = [
 ]
 
 
+def track_pilots(seed, amplitudes=(60, 30), beyond=False, silent=None, intervals=8, snr_db=30.0, freq_hz=50.0):
+    """Pilots only, as run_case; beyond starts transmitter 2 on the grid point after the nearest."""
+    rng = np.random.default_rng(seed + 1000)
+    gains = {tx: amplitudes[tx - 1] * np.exp(2j * np.pi * rng.uniform()) for tx in (1, 2)}
+    adc_i, adc_q, _, starts = simulate(2, 256, 34, intervals, {1: 3.2, 2: 3.4}, gains, freq_hz, snr_db, seed,
+                                       silent=silent)
+    offsets = acquisition_offsets(starts, 2)
+    offsets[2] += int(beyond)
+    receiver = Receiver(shared_tables(), 2, 256, 34)
+    receiver.run(adc_i, adc_q, offsets, intervals, decode=False)
+    return receiver
+
+
+def lost_pilot_cases(seeds=range(1, 65)):
+    """Real pilots at falling transmitter-2 levels, then a pilot with both transmitters silent."""
+    print(f"{'tx2 below tx1':14s} {'start':8s} {'runs lost':>10s} {'floor':>6s} {'fall':>6s} {'rise':>6s}")
+    for below in (0, 6, 9, 11, 14, 17, 20):
+        for beyond in (False, True):
+            lost = 0
+            margin = dict(floor=np.inf, fall=np.inf, rise=np.inf)
+            for seed in seeds:
+                receiver = track_pilots(seed, (60, 60 * 10 ** (-below / 20)), beyond)
+                lost += receiver.lost_pilot is not None
+                for record in receiver.lost_test.records:
+                    margin["floor"] = min(margin["floor"], record["magnitude"] / max(record["floor"], 1))
+                    if record["previous"] is not None:
+                        margin["fall"] = min(margin["fall"], 4 * record["magnitude"] / record["previous"])
+                        margin["rise"] = min(margin["rise"], record["previous"] / max(record["magnitude"], 1) * 4)
+            start = "beyond" if beyond else "nearest"
+            print(f"{below:11d} dB {start:8s} {lost:5d} / {len(seeds):2d} {margin['floor']:6.2f} "
+                  f"{margin['fall']:6.2f} {margin['rise']:6.2f}", flush=True)
+    rng = np.random.default_rng(5)
+    found = {}
+    worst = 0.0
+    for seed in seeds:
+        pilot = int(rng.integers(0, 6))
+        silent = (pilot, int(rng.integers(4, 13)), int(rng.integers(4, 13)))
+        receiver = track_pilots(seed, silent=silent, intervals=7)
+        if receiver.lost_pilot is None:
+            where = "never"
+        else:
+            where = "at that pilot" if receiver.lost_pilot == pilot else f"{receiver.lost_pilot - pilot} pilot later"
+        key = ("first" if pilot == 0 else "later", where)
+        found[key] = found.get(key, 0) + 1
+        if pilot > 0:
+            records = receiver.lost_test.records[2 * pilot:2 * pilot + 2]
+            worst = max(worst, min(4 * r["magnitude"] / r["previous"] for r in records))
+    for (which, where), count in sorted(found.items()):
+        print(f"silent {which} pilot, lost {where}: {count} of {len(seeds)} runs")
+    print(f"largest 4 |g| / |g at the last pilot| at a silent later pilot: {worst:.3f}")
+
+
 def main():
+    if sys.argv[1:] == ["lost"]:
+        lost_pilot_cases()
+        return
     seeds = range(1, 6)
     print(f"{'case':24s} {'block errors':>14s} {'bit errors':>12s} {'first interval':>15s}")
     for name, options in CASES:
