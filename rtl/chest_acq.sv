@@ -4,10 +4,12 @@
 // with the signs of the 64 reference samples after the run-in, for both
 // transmitters. The line sits in eight banks of eight, and each bank hands
 // one tap a cycle to the sums, so one correlation takes eight cycles of eight
-// taps per transmitter. A transmitter-1 peak above the threshold is final
-// once four later grid points stayed below it, and transmitter 2 takes its
-// largest leak-corrected correlation within four grid points on either side
-// of that peak.
+// taps per transmitter. A transmitter-1 peak strictly above the threshold is
+// final once four later grid points stayed below it, and transmitter 2 takes
+// its largest leak-corrected correlation within four grid points on either
+// side of that peak. At P = 66 the table is sent twice, so a final peak is
+// taken only if the correlation is above the threshold again 64 grid points
+// later, and the search goes on otherwise.
 module chest_acq
   import stcpm_tables_pkg::*;
 (
@@ -17,6 +19,7 @@ module chest_acq
   input  logic        enable,
   input  logic [7:0]  threshold,
   input  logic [4:0]  cur_sps,
+  input  logic [6:0]  pilot_len,
   input  logic        live_valid,
   input  logic [15:0] live_count,
   input  logic [7:0]  live_i,
@@ -435,26 +438,6 @@ module chest_acq
     scaled1 <= ({6'd0, magnitude1} << 5) + ({6'd0, magnitude1} << 4) + 19'(magnitude1);
   end
 
-  // The power average and the sample line need 64 grid samples to settle
-  // after the search starts, so decisions wait for them.
-  logic [5:0] warm_count;
-  logic       warm;
-  logic       decide;
-  logic       decide_next;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      warm_count <= 6'd0;
-      warm <= 1'b0;
-    end else if (!enable) begin
-      warm_count <= 6'd0;
-      warm <= 1'b0;
-    end else if (phase == 4'd10 && !warm) begin
-      warm_count <= warm_count + 6'd1;
-      warm <= (warm_count == 6'd63);
-    end
-  end
-
   // Transmitter 2 after the leak takes the exact power |C2|^2 in its top 16
   // bits, because the coarser max + min / 2 moved its peak at the rounding
   // edge. Subtraction, the two squares on one multiplier and the sum take a
@@ -590,25 +573,69 @@ module chest_acq
   // peak search, transmitter 1 in the cycle after the decision phase
   logic        above1;
   logic        better1;
+  logic        close;
   logic        new_peak;
   logic        finish;
   logic        candidate;
   logic [2:0]  countdown;
   logic        done;
+  logic        confirming;
+  logic        decide;
+  logic        decide_next;
   logic [12:0] best1;
   logic [15:0] best2;
   logic        gclk_first;
   logic        gclk_window;
 
-  assign decide_next = (phase == 4'd10) & !done & warm;
-  assign above1 = ({1'b0, scaled1} >= level);
-  assign better1 = above1 & (!candidate | (magnitude1 > best1));
+  // A zero input gives a zero level, and it must not pass, so the compare is strict.
+  assign above1 = ({1'b0, scaled1} > level);
+  assign better1 = above1 & !confirming & (!candidate | (magnitude1 > best1));
+  assign close = decide & !better1 & candidate & (countdown == 3'd1);
+
+  // P = 66 sends the table twice
+  logic long_pilot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      long_pilot <= 1'b0;
+    end else begin
+      long_pilot <= (pilot_len == 7'd66);
+    end
+  end
+
+  // The power average and the sample line need 64 grid samples to settle
+  // after the search starts, so decisions wait for them. At P = 66 the same
+  // counter then times the wait from a final peak to its second copy. It is
+  // loaded with 4 at the close, four points after the peak, so that it reads
+  // 63 at the point one table after the peak.
+  logic [5:0] point_count;
+  logic       warm;
+  logic       confirm_point;
+
+  assign confirm_point = confirming & (point_count == 6'd63);
+  assign decide_next = (phase == 4'd10) & warm & (!done | confirm_point);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      point_count <= 6'd0;
+      warm <= 1'b0;
+    end else if (!enable) begin
+      point_count <= 6'd0;
+      warm <= 1'b0;
+    end else if (close) begin
+      point_count <= 6'd4;
+    end else if (phase == 4'd10 && (!warm || confirming)) begin
+      point_count <= point_count + 6'd1;
+      warm <= warm | (point_count == 6'd63);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       candidate <= 1'b0;
       countdown <= 3'd0;
       done <= 1'b0;
+      confirming <= 1'b0;
       found <= 1'b0;
       second_stage <= 4'd0;
       new_peak <= 1'b0;
@@ -618,6 +645,7 @@ module chest_acq
       candidate <= 1'b0;
       countdown <= 3'd0;
       done <= 1'b0;
+      confirming <= 1'b0;
       found <= 1'b0;
       second_stage <= 4'd0;
       new_peak <= 1'b0;
@@ -625,7 +653,7 @@ module chest_acq
       decide <= 1'b0;
     end else begin
       decide <= decide_next;
-      found <= second_step & finish;
+      found <= (second_step & finish & !confirming) | (decide & confirming & above1);
       second_stage <= {second_stage[2:0], phase == 4'd10};
       // both flags wait for the window update three cycles after the decision
       if (decide) begin
@@ -642,12 +670,19 @@ module chest_acq
           countdown <= 3'(SIDE);
         end else if (candidate) begin
           countdown <= countdown - 3'd1;
-          if (countdown == 3'd1) begin
-            candidate <= 1'b0;
-            finish <= 1'b1;
-            done <= 1'b1;
-          end
         end
+      end
+      if (close) begin
+        candidate <= 1'b0;
+        finish <= 1'b1;
+        done <= 1'b1;
+        confirming <= long_pilot;
+      end
+
+      // A peak without a second copy was the second copy itself, so the search goes on.
+      if (decide && confirming) begin
+        confirming <= 1'b0;
+        done <= above1;
       end
     end
   end

@@ -282,6 +282,7 @@ module stcpm_core
     .rx_state          (rx_state),
     .cfg_acq_threshold (cfg_acq_threshold),
     .cur_sps           (cur_sps),
+    .cur_pilot_len     (cur_pilot_len),
     .cfg_drift_shift   (cfg_drift_shift),
     .live_valid        (live_valid),
     .live_count        (live_count),

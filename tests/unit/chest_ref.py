@@ -67,54 +67,70 @@ def apply_turn(m, y):
     return [(re, im), (-im, re), (-re, -im), (im, -re)][m]
 
 
-def acquire(live, threshold):
-    """Returns (found, start1, start2, sample) for a live stream at SPS = 2 that starts at count 0."""
-    turns = {t: [turn(REF[t][k].real, REF[t][k].imag) for k in range(64)] for t in (1, 2)}
-    line = [(0, 0)] * 64
-    power = 0
-    history = []
-    candidate = False
-    countdown = 0
-    best1 = start1 = best2 = start2 = 0
-    for n, (i, q) in enumerate(live):
-        y = (i >> 2, q >> 2)
-        line = [y] + line[:63]
-        power = power - (power >> 5) + magnitude(*y)
-        level = threshold * power
-        sums = {}
-        for t in (1, 2):
-            re = im = 0
-            for e in range(64):
-                tr, ti = apply_turn(turns[t][63 - e], line[e])
-                re += tr
-                im += ti
-            sums[t] = (re, im)
-        magnitude1 = magnitude(*sums[1])
-        leak = ((57 * sums[1][0] + 47 * sums[1][1]) >> 10, (57 * sums[1][1] - 47 * sums[1][0]) >> 10)
-        corrected = (sums[2][0] - leak[0], sums[2][1] - leak[1])
-        magnitude2 = (corrected[0] ** 2 + corrected[1] ** 2) >> 10
-        position = (n - 63) & 0xFFFF
-        previous = history[:4]
-        history = [(magnitude2, position)] + history[:3]
-        if n < 64:
-            continue
-        above = 49 * magnitude1 >= level
-        if above and (not candidate or magnitude1 > best1):
-            # largest of the four earlier points and this one, the newer on a tie
-            pair_a = previous[1] if previous[1][0] > previous[0][0] else previous[0]
-            pair_b = previous[3] if previous[3][0] > previous[2][0] else previous[2]
-            pair_c = pair_b if pair_b[0] > pair_a[0] else pair_a
-            best2, start2 = pair_c if pair_c[0] > magnitude2 else (magnitude2, position)
-            best1, start1 = magnitude1, position
-            candidate = True
-            countdown = 4
-        elif candidate:
-            if magnitude2 > best2:
-                best2, start2 = magnitude2, position
-            countdown -= 1
-            if countdown == 0:
-                return True, start1, start2, n
-    return False, 0, 0, len(live)
+class Search:
+    """Pilot search at SPS = 2. The sample line and the power average carry over from one search to the next."""
+
+    def __init__(self):
+        self.turns = {t: [turn(REF[t][k].real, REF[t][k].imag) for k in range(64)] for t in (1, 2)}
+        self.line = [(0, 0)] * 64
+        self.power = 0
+
+    def run(self, live, first, count, threshold, pilot_length):
+        """Returns (found, start1, start2, sample) for live[first:first + count], counted from 0."""
+        history = []
+        candidate = False
+        countdown = 0
+        confirm_at = None
+        best1 = start1 = best2 = start2 = 0
+        for n in range(first, first + count):
+            y = (live[n][0] >> 2, live[n][1] >> 2)
+            self.line = [y] + self.line[:63]
+            self.power = self.power - (self.power >> 5) + magnitude(*y)
+            level = threshold * self.power
+            sums = {}
+            for t in (1, 2):
+                re = im = 0
+                for e in range(64):
+                    tr, ti = apply_turn(self.turns[t][63 - e], self.line[e])
+                    re += tr
+                    im += ti
+                sums[t] = (re, im)
+            magnitude1 = magnitude(*sums[1])
+            leak = ((57 * sums[1][0] + 47 * sums[1][1]) >> 10, (57 * sums[1][1] - 47 * sums[1][0]) >> 10)
+            corrected = (sums[2][0] - leak[0], sums[2][1] - leak[1])
+            magnitude2 = (corrected[0] ** 2 + corrected[1] ** 2) >> 10
+            position = (n - 63) & 0xFFFF
+            previous = history[:4]
+            history = [(magnitude2, position)] + history[:3]
+            if n - first < 64:
+                continue
+            above = 49 * magnitude1 > level
+            if confirm_at is not None:
+                # at P = 66 the second copy of the table must follow one table later
+                if n < confirm_at:
+                    continue
+                if above:
+                    return True, start1, start2, n
+                confirm_at = None
+            elif above and (not candidate or magnitude1 > best1):
+                # largest of the four earlier points and this one, the newer on a tie
+                pair_a = previous[1] if previous[1][0] > previous[0][0] else previous[0]
+                pair_b = previous[3] if previous[3][0] > previous[2][0] else previous[2]
+                pair_c = pair_b if pair_b[0] > pair_a[0] else pair_a
+                best2, start2 = pair_c if pair_c[0] > magnitude2 else (magnitude2, position)
+                best1, start1 = magnitude1, position
+                candidate = True
+                countdown = 4
+            elif candidate:
+                if magnitude2 > best2:
+                    best2, start2 = magnitude2, position
+                countdown -= 1
+                if countdown == 0:
+                    candidate = False
+                    if pilot_length != 66:
+                        return True, start1, start2, n
+                    confirm_at = n + 60
+        return False, 0, 0, first + count
 
 
 # Pilot estimation
@@ -262,6 +278,22 @@ def acquisition_case(rng, lead, offset2):
     return [(sat(int(round(v.real)), 8), sat(int(round(v.imag)), 8)) for v in live]
 
 
+def pilot_stream(rng, lead, pilot_length, data_length, pilots, offset2):
+    """Live stream at 2 samples a symbol: data, then pilots with data_length data symbols between them."""
+    waves = 0
+    for tx, amplitude, phase in ((1, 60.0, 0.4), (2, 45.0, 2.0)):
+        pilot = list(model.pilot_symbols(tx, pilot_length))
+        symbols = list(rng.choice(model.ALPHABET, lead))
+        for p in range(pilots):
+            symbols += pilot + list(rng.choice(model.ALPHABET, data_length if p + 1 < pilots else 40))
+        t = (np.arange(2 * len(symbols)) - (offset2 if tx == 2 else 0)) / 2.0
+        phase_track = model.cpm_phase_fast(np.array(symbols), np.clip(t, 0, None))
+        waves = waves + amplitude * np.exp(1j * (phase + np.pi / 16 * phase_track))
+    noise = rng.normal(0, 4, len(waves)) + 1j * rng.normal(0, 4, len(waves))
+    live = waves + noise
+    return [(sat(int(round(v.real)), 8), sat(int(round(v.imag)), 8)) for v in live]
+
+
 def write_hex(name, words, digits):
     with open(os.path.join(CASES, name), "w") as handle:
         for word in words:
@@ -275,15 +307,45 @@ def main():
     acq_threshold = 0x40
     drift_shift = 2
 
+    # A zero input comes first, straight after reset, and must give no pilot.
+    search = Search()
+    zeros = [(0, 0)] * 320
+    found, start1, start2, when = search.run(zeros, 0, len(zeros), acq_threshold, 34)
+    print(f"acquisition on a zero input: found {found}")
+    searches = [(0, len(zeros), 34, found, start1, start2, when)]
+
     # acquisition: pilot symbol 2 of tx1 is at sample 2 (lead + 2)
     lead = 60
     offset2 = 3
     live = acquisition_case(rng, lead, offset2)
-    found, start1, start2, when = acquire(live, acq_threshold)
+    found, start1, start2, when = search.run(live, 0, len(live), acq_threshold, 34)
     print(f"acquisition: found {found} start1 {start1} start2 {start2} "
           f"(pilot symbol 2 at {2 * (lead + 2)} and {2 * (lead + 2) + offset2}) after sample {when}")
     write_hex("chest_acq_in.hex", [((i & 0xFF) << 8) | (q & 0xFF) for i, q in live], 4)
     write_hex("chest_acq_exp.hex", [(int(found) << 32) | (start1 << 16) | start2], 9)
+
+    # At P = 66 the search must take the first copy of the table, of the
+    # pilot it starts in or of the next one. The searches start at these
+    # samples relative to the first pilot's symbol 0, and the stream follows
+    # the zero input in the vector file.
+    stream_rng = np.random.default_rng(11)
+    lead = 40
+    data_length = 64
+    stream = zeros + pilot_stream(stream_rng, lead, 66, data_length, 2, offset2)
+    pilots = [len(zeros) + 2 * lead, len(zeros) + 2 * (lead + 66 + data_length)]
+    for begin in (-60, 2, 20, 40, 56, 64, 80):
+        first = pilots[0] + begin
+        count = len(stream) - first
+        found, start1, start2, when = search.run(stream, first, count, acq_threshold, 66)
+        taken = [k for k, p in enumerate(pilots) if start1 == p + 4]
+        print(f"P=66 search from {begin:+d} samples: found {found} start1 {start1} start2 {start2} "
+              f"(pilot {taken[0] if taken else 'none'}) after sample {when}")
+        searches.append((first, count, 66, found, start1, start2, when))
+    write_hex("chest_search_in.hex", [((i & 0xFF) << 8) | (q & 0xFF) for i, q in stream], 4)
+    write_hex("chest_search_exp.hex", [(first << 76) | (count << 60) | (pilot_length << 52) | (int(found) << 48)
+                                       | (start1 << 32) | (start2 << 16) | when
+                                       for first, count, pilot_length, found, start1, start2, when
+                                       in searches] + [0], 23)
 
     # pilot passes
     runs = [(34, 256, 0.15, -0.2, 6, None), (66, 512, -0.1, 0.25, 5, 4)]

@@ -7,6 +7,7 @@ module chest_tb;
   logic        rst_n = 1'b0;
   logic [1:0]  rx_state = RX_OFF;
   logic [7:0]  cfg_acq_threshold = 8'h40;
+  logic [6:0]  cur_pilot_len = 7'd34;
   logic [2:0]  cfg_drift_shift = 3'd2;
   logic        live_valid = 1'b0;
   logic [15:0] live_count = 16'd0;
@@ -47,6 +48,7 @@ module chest_tb;
     .rx_state          (rx_state),
     .cfg_acq_threshold (cfg_acq_threshold),
     .cur_sps           (5'd2),
+    .cur_pilot_len     (cur_pilot_len),
     .cfg_drift_shift   (cfg_drift_shift),
     .live_valid        (live_valid),
     .live_count        (live_count),
@@ -87,6 +89,8 @@ module chest_tb;
   logic [15:0] cfg [64];
   logic [15:0] acq_in [4096];
   logic [35:0] acq_exp [1];
+  logic [15:0] search_in [2048];
+  logic [91:0] search_exp [16];
   logic [23:0] pilot_in [8192];
   logic [47:0] pilot_exp [64];
   logic [59:0] gain_exp [512];
@@ -146,6 +150,47 @@ module chest_tb;
     $display("acquisition: found after live sample %0d, starts %0d %0d", found_at, acq_start1, acq_start2);
   endtask
 
+  // One search from sample `first` of the search stream, restarted from the
+  // off state. The line and the power average carry over from the search before.
+  task automatic search(input int index, input logic [7:0] threshold);
+    logic [91:0] want;
+    int          first;
+    int          count;
+    int          found_at;
+    want = search_exp[index];
+    first = int'(want[91:76]);
+    count = int'(want[75:60]);
+    found_at = -1;
+    repeat (5) @(negedge clk);
+    rx_state = RX_OFF;
+    cfg_acq_threshold = threshold;
+    cur_pilot_len = 7'(want[58:52]);
+    repeat (5) @(negedge clk);
+    rx_state = RX_ACQUIRE;
+    // The found pulse can come after the next sample has been handed over,
+    // so every cycle is watched and the found sample may be one late.
+    for (int n = first; n < first + count && found_at < 0; n++) begin
+      for (int c = 0; c < 12; c++) begin
+        @(negedge clk);
+        live_valid = (c == 0);
+        live_count = 16'(n);
+        live_i = search_in[n][15:8];
+        live_q = search_in[n][7:0];
+        if (acq_found && found_at < 0) begin
+          found_at = n;
+          check($sformatf("search %0d acq_start1", index), 64'(acq_start1), 64'(want[47:32]));
+          check($sformatf("search %0d acq_start2", index), 64'(acq_start2), 64'(want[31:16]));
+          check($sformatf("search %0d found sample", index), 64'(n == int'(want[15:0]) || n == int'(want[15:0]) + 1), 64'd1);
+        end
+      end
+    end
+    live_valid = 1'b0;
+    check($sformatf("search %0d acq_found", index), 64'(found_at >= 0), 64'(want[48]));
+    $display("acquisition search %0d at P=%0d from sample %0d: found after live sample %0d, starts %0d %0d",
+             index, want[58:52], first, found_at, acq_start1, acq_start2);
+    rx_state = RX_OFF;
+  endtask
+
   task automatic pilot_pass(input int base, input int count);
     int n;
     n = 0;
@@ -198,6 +243,8 @@ module chest_tb;
     $readmemh("tests/cases/chest_cfg.hex", cfg);
     $readmemh("tests/cases/chest_acq_in.hex", acq_in);
     $readmemh("tests/cases/chest_acq_exp.hex", acq_exp);
+    $readmemh("tests/cases/chest_search_in.hex", search_in);
+    $readmemh("tests/cases/chest_search_exp.hex", search_exp);
     $readmemh("tests/cases/chest_pilot_in.hex", pilot_in);
     $readmemh("tests/cases/chest_pilot_exp.hex", pilot_exp);
     $readmemh("tests/cases/chest_gain_exp.hex", gain_exp);
@@ -215,9 +262,14 @@ module chest_tb;
     rst_n = 1'b1;
     repeat (5) @(negedge clk);
 
-    // pilot search
+    // pilot search: a zero input first, then one pilot at P = 34, then P = 66
+    // searches begun before and inside a pilot
+    search(0, 8'(cfg[field + 2]));
     acquisition(int'(cfg[field + 3]), 8'(cfg[field + 2]));
     check("acq_found pulses", 64'(found_count), 64'd1);
+    for (int k = 1; k < 16 && search_exp[k][75:60] != 16'd0; k++) begin
+      search(k, 8'(cfg[field + 2]));
+    end
     cfg_acq_threshold = 8'(cfg[field]);
 
     samples_base = 0;
