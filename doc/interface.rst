@@ -731,7 +731,7 @@ Registers are 16 bits. A read of an unlisted address returns 0.
      - acquisition threshold
      - RW
      - 0x0040
-     - [7:0] threshold T: a pilot is found when 49 |C1| >= T S. C1 sums the last 64 grid samples y (every SPS/2-th sample, divided by 4), each turned by j^m where (1 - j) j^m is the conjugate sign of the transmitter-1 reference sample. S is the running magnitude sum S - S/32 + |y|, and |x| is max + min / 2
+     - [7:0] threshold T: a grid point is above the threshold when 49 |C1| > T S, and pilots are found from such points as the plan describes (Channel estimation). C1 sums the last 64 grid samples y (every SPS/2-th sample, divided by 4), each turned by j^m where (1 - j) j^m is the conjugate sign of the transmitter-1 reference sample. S is the running magnitude sum S - S/32 + |y|, and |x| is max + min / 2
    * - 0x07
      - timing loop
      - RW

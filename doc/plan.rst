@@ -154,7 +154,11 @@ The timing loop of each transmitter is a PI filter on the timing error that the 
 Channel estimation
 ~~~~~~~~~~~~~~~~~~
 
-Acquisition correlates every SPS/2-th live sample with sign-quantized copies of the 64 pilot reference samples after the run-in, for each transmitter. A pilot is found when the transmitter-1 correlation peaks above the threshold register times the measured input power and stays the largest for four more grid points (found when ``49 |C1| >= T x S``, with S the power sum over the window). Transmitter 2 takes its largest correlation within four grid points of that peak, after transmitter 1's leakage into it, (57 - 47j)/1024 of C1, has been removed. At the workload's levels the pilot peaks sit at 1.15 times the reset threshold at worst, random data at 0.86 and noise at 0.69. The peak positions give each transmitter's integer sample offset. Acquisition uses no SRAM.
+Acquisition correlates every SPS/2-th live sample with sign-quantized copies of the 64 pilot reference samples after the run-in, for each transmitter. Decisions start once the search has taken 64 grid samples, so that the line and the power average are filled. A grid point is above the threshold when ``49 |C1| > T x S``, with S the power sum over the window. The compare is strict because a zero input gives C1 = 0 and S = 0, and such an input (an ADC in standby, for example) must never give a pilot, so the receiver stays in acquisition for as long as it lasts. A pilot is found when the transmitter-1 correlation peaks above the threshold and stays the largest for four more grid points. Transmitter 2 takes its largest correlation within four grid points of that peak, after transmitter 1's leakage into it, (57 - 47j)/1024 of C1, has been removed. At the workload's levels the pilot peaks sit at 1.15 times the reset threshold at worst, random data at 0.86 and noise at 0.69. The peak positions give each transmitter's integer sample offset. Acquisition uses no SRAM.
+
+With P = 66 the 32-symbol table is sent twice, and the two copies give the same peak 64 grid points apart. A peak found as above is then taken only if the grid point 64 grid points after it is above the threshold too, and the offsets are those of the first copy. A peak without this second copy was the second copy itself, and the search goes on from the next grid point. A search must therefore take its first decision by the first copy's peak, which means that its first grid sample comes at most 1.5 SPS samples after the start of the pilot (symbol 0 of transmitter 1). A search that starts later locks on the start of the next pilot. For example, at SPS = 2 a search whose first sample is 20 samples into a pilot has passed the first copy's peak during its warm-up, rejects the second copy one table later, and locks on the next pilot. The unit bench checks searches that start from 60 samples before to 80 samples into a pilot.
+
+The longest search is one that starts just too late for a pilot's first copy. Counted from the search's first sample, the pilot is then found after (D + 68) SPS samples at P = 34 and (D + 130) SPS samples at P = 66, that is 12 SPS (D + 68) and 12 SPS (D + 130) core cycles (7,776 and 9,264 cycles at SPS = 2, D = 256). The receiver enters acquisition about 15 core cycles after the last byte of the mode packet, and the capture enable then takes up to four ADC clock cycles to reach the ADC domain, so the search's first sample is captured about five samples after that byte. Tracking (state 2) follows the found pilot in the next cycle. State 2 is therefore reached at most 12 SPS (D + 130) + 100 core cycles after the mode packet at P = 66, and 12 SPS (D + 68) + 100 at P = 34, when every pilot's peaks are above the threshold. At SPS = 2, D = 256, P = 66 a mode packet whose last byte arrives 2 to 80 samples into a pilot gives a lock on the start of the next pilot, about 8,300 to 9,300 cycles later.
 
 At some starts the largest transmitter-2 correlation falls on the grid point beyond the true start. The timing loop then needs more than four pilot intervals to pull transmitter 2 in, so the bench's long and noisy cases check the chip against the model's decisions from the same start rather than against the sent bits. This is a known weakness of release 1.0.
 
