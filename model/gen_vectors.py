@@ -296,6 +296,12 @@ def write_rates(name, options):
     print(f"{name}: seed {seed}, {len(adc_i)} samples, {len(segments) - 1} rate changes")
 
 
+# The shortest interval, for tests whose cost grows with the interval length:
+# a flood of status requests, and reacquisition after a stop.
+SHORT = dict(sps=2, data_length=64, pilot_length=34, intervals=14, delays=(3.2, 3.4),
+             amplitudes=(60, 30), freq_hz=50.0, snr_db=30.0)
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     chosen = sys.argv[1:]
@@ -310,6 +316,8 @@ def main():
         write_noisy("weak", WEAK)
     if not chosen or "weak_loop" in chosen:
         write_noisy("weak_loop", WEAK_LOOP, seed=3)
+    if not chosen or "short" in chosen:
+        write_case("short", SHORT)
     if not chosen or "long" in chosen:
         write_noisy("long", LONG, seed=first_clean("long", LONG)[0])
 
