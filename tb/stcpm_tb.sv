@@ -1238,6 +1238,7 @@ module stcpm_tb;
     set_mode(8'd1);
     wait_state(2'd1, 20000.0);
     adc_spacing(51, 1'b1);
+    check_off_restarts(5);
   endtask
 
   task automatic run_quarter();
@@ -1486,6 +1487,7 @@ module stcpm_tb;
     expect_error(ERR_RATE, CMD_RATE);
     expect_tracking(FLAG_REJECTED);
     expect_reg(REG_DATA_LEN, 16'(seg_data[0]));
+    check_fit_with_interval();
 
     while (!feed_done) begin
       #(0.5 * ivl);
@@ -1654,6 +1656,8 @@ module stcpm_tb;
     expect_reg(REG_DATA_LEN, 16'(seg_data[0]));
     wait_good(good + 2, 3.0 * interval_ns(seg_sps[0], seg_data[0], seg_pilot[0]));
     expect_status(16'h0000, 16'h0000);
+    check_cut_packets();
+    check_request_flood("short", 3);
   endtask
 
   task automatic run_adcstop();
@@ -1919,6 +1923,209 @@ module stcpm_tb;
       restart();
       wait_decoding(1);
     end
+  endtask
+
+  // port checks: buffer fit with the interval in use, off and on again, cut packets, request flood
+
+  // waits for a reply for at most the given time and tells whether one came
+  task automatic reply_within(input real timeout_ns, output bit arrived);
+    real limit;
+    limit = $realtime + timeout_ns;
+    while (reply_q.size() == 0 && $realtime < limit) begin
+      @(posedge clk);
+    end
+    arrived = (reply_q.size() != 0);
+  endtask
+
+  // A new pilot length must fit together with the interval that is held
+  // when it arrives. At D = 922 and P = 34 a pilot of 66 symbols after it
+  // needs 2,131 words, so 2/256/66 is refused although it fits alone.
+  task automatic check_fit_with_interval();
+    logic [15:0] value;
+    bit          arrived;
+    set_rate(2, 256, 66);
+    reply_within(8000.0, arrived);
+    if (!arrived) begin
+      read_state(value);
+      fail($sformatf("rate 2/256/66 accepted while an interval of D %0d, P %0d is held (state %h)",
+                     seg_data[0], seg_pilot[0], value));
+    end
+    expect_error(ERR_RATE, CMD_RATE);
+    expect_tracking(FLAG_REJECTED);
+    expect_reg(REG_DATA_LEN, 16'(seg_data[0]));
+    expect_reg(REG_PILOT_LEN, 16'(seg_pilot[0]));
+  endtask
+
+  // Off and on again with the ADC running. The words that the ADC side
+  // writes after capture stops must not make the watchdog report a gap.
+  task automatic check_off_restarts(input int rounds);
+    logic [15:0] value;
+    int          pause;
+    for (int round = 0; round < rounds; round++) begin
+      pause = $urandom_range(4200, 200);
+      set_mode(8'd1);
+      repeat (500) @(posedge clk);
+      set_mode(8'd0);
+      repeat (pause) @(posedge clk);
+      set_mode(8'd1);
+      repeat (600) @(posedge clk);
+      read_reg(REG_STATUS, value);
+      if (value != 16'h0000) begin
+        fail($sformatf("status %h after %0d core cycles off with the ADC running", value, pause));
+      end
+      read_state(value);
+      if (value != 16'h0001) begin
+        fail($sformatf("state %h after mode 1", value));
+      end
+    end
+  endtask
+
+  // Takes another vector case from the off state: its settings are applied
+  // at once, and the stream starts with acquisition.
+  task automatic switch_stream(input string name);
+    int last;
+    load_case(name);
+    last = seg_count - 1;
+    set_mode(8'd0);
+    wait_state(2'd0, 20000.0);
+    while (reply_q.size() != 0) begin
+      void'(reply_q.pop_front());
+    end
+    set_rate(seg_sps[last], seg_data[last], seg_pilot[last]);
+    expect_no_reply(2000.0);
+    clear_status();
+    expected_blocks = seg_data[last] / 2;
+  endtask
+
+  task automatic restart_stream();
+    int last;
+    last = seg_count - 1;
+    set_mode(8'd1);
+    wait_state(2'd1, 20000.0);
+    disturb();
+    settling = 1'b1;
+    start_feed(seg_base[last]);
+    wait_state(2'd2, seg_lead[last] * ADC_PERIOD + 4.0 * interval_ns(seg_sps[last], seg_data[last], seg_pilot[last]));
+  endtask
+
+  // Sends the bytes with host_valid high throughout and asserts host_rst_n
+  // with the byte of slot cut_slot, for four host cycles; host_valid falls
+  // when the reset is released.
+  task automatic cut_packet(input logic [7:0] bytes [$], input int cut_slot);
+    for (int slot = 0; slot < cut_slot + 4; slot++) begin
+      host_byte(bytes[slot]);
+      if (slot == cut_slot) begin
+        host_rst_n = 1'b0;
+      end
+    end
+    host_slot();
+    host_rst_n = 1'b1;
+    host_valid = 1'b0;
+    host_idle(4);
+  endtask
+
+  // Packets that run on past their command's length, cut by a host reset a
+  // few slots after that length has been sent. How many bytes are still in
+  // the host capture and FIFO at the reset depends on the clock phases, so
+  // the cut moves over four slots; at one of them exactly the command's
+  // length has crossed into the core. Every cut packet is answered with an
+  // abort and never executed.
+  task automatic check_cut_packets();
+    logic [7:0] write_bytes [$];
+    logic [7:0] read_bytes [$];
+    logic [7:0] rate_bytes [$];
+    logic [7:0] value;
+    set_mode(8'd0);
+    wait_state(2'd0, 20000.0);
+    expect_status(16'h0000, FLAG_LOST | FLAG_GAP);
+    value = 8'h1a;
+    write_bytes = '{CMD_WRITE, REG_THRESHOLD, 8'h00, value, CMD_WRITE ^ REG_THRESHOLD ^ value,
+                    8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06};
+    write_bytes.push_back(checksum(write_bytes));
+    read_bytes = '{CMD_READ, REG_SPS, CMD_READ ^ REG_SPS, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07};
+    rate_bytes = '{CMD_RATE, 8'd2, 8'd1, 8'd0, 8'd34, CMD_RATE ^ 8'd2 ^ 8'd1 ^ 8'd34,
+                   8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07};
+    for (int cut = 5; cut < 9; cut++) begin
+      cut_packet(write_bytes, cut);
+      expect_cut(CMD_WRITE, 1'b0, 1'b0, REG_THRESHOLD, 16'h0000, REG_THRESHOLD, 16'h0040,
+                 $sformatf("host reset in slot %0d of a write that runs on", cut));
+      expect_reg(REG_THRESHOLD, 16'h0040);
+      cut_packet(read_bytes, cut - 2);
+      expect_cut(CMD_READ, 1'b0, 1'b0, REG_SPS, 16'h0000, REG_SPS, 16'd2,
+                 $sformatf("host reset in slot %0d of a read that runs on", cut - 2));
+      cut_packet(rate_bytes, cut + 1);
+      expect_cut(CMD_RATE, 1'b0, 1'b0, REG_SPS, 16'h0000, REG_SPS, 16'd2,
+                 $sformatf("host reset in slot %0d of a rate packet that runs on", cut + 1));
+      expect_reg(REG_DATA_LEN, 16'(seg_data[seg_count - 1]));
+    end
+  endtask
+
+  // Status requests back to back while fewer than 8 request bytes are
+  // unanswered, for the given number of intervals. Replies stay in order and
+  // overflow replies are allowed, but every interval must come out whole.
+  task automatic check_request_flood(input string name, input int intervals);
+    reply_t      reply;
+    logic [15:0] value;
+    logic [15:0] last_count;
+    int          outstanding;
+    int          replies;
+    int          overflows;
+    int          good;
+    int          quiet;
+    real         ivl;
+    real         flood_end;
+
+    // the short stream from acquisition
+    switch_stream(name);
+    ivl = interval_ns(seg_sps[seg_count - 1], seg_data[seg_count - 1], seg_pilot[seg_count - 1]);
+    watchdog_ns = $realtime + (intervals + 16) * ivl + 1.0e5;
+    restart_stream();
+    wait_good(intervals_good + 1, 10.0 * ivl);
+
+    // flood
+    good = intervals_good;
+    outstanding = 0;
+    replies = 0;
+    overflows = 0;
+    quiet = 0;
+    last_count = 16'h0000;
+    flood_end = $realtime + intervals * ivl;
+    while ($realtime < flood_end || (outstanding > 0 && quiet < 200)) begin
+      while (reply_q.size() != 0) begin
+        reply = reply_q.pop_front();
+        outstanding = (outstanding > 0) ? outstanding - 1 : 0;
+        quiet = 0;
+        if (reply.is_error) begin
+          if (reply.field != 8'(ERR_HOST_OVF) || reply.value[7:0] != CMD_READ) begin
+            fail($sformatf("error %0d for command %h in a request flood", reply.field, reply.value[7:0]));
+          end
+          overflows++;
+          continue;
+        end
+        if (reply.field != REG_INTERVALS || reply.value < last_count) begin
+          fail($sformatf("flood reply for %h is %0d after %0d", reply.field, reply.value, last_count));
+        end
+        last_count = reply.value;
+        replies++;
+      end
+      if ($realtime < flood_end && 3 * outstanding < 8) begin
+        send_packet('{CMD_READ, REG_INTERVALS});
+        outstanding++;
+      end else begin
+        host_idle(1);
+        quiet++;
+      end
+    end
+    $display("request flood: %0d replies, %0d overflow replies, %0d intervals decoded meanwhile",
+             replies, overflows, intervals_good - good);
+
+    // every interval of the flood comes out, in order and whole
+    wait_good(good + intervals, 3.0 * ivl);
+    read_state(value);
+    if (value != 16'h0002) begin
+      fail($sformatf("state %h after a request flood", value));
+    end
+    expect_status(16'h0000, FLAG_HOST_OVF);
   endtask
 
   // sequence
