@@ -1,8 +1,9 @@
 // Output framer and the out_clk divider.
 // The framer works in nibble slots of four core cycles and decides at each slot
-// boundary. A frame in progress always runs to its end; between frames a
-// waiting reply goes ahead of a data frame, and every frame is followed by one
-// slot with out_valid low.
+// boundary. A frame in progress always runs to its end. When a reply and a data
+// frame both wait, the kind that did not go last goes first, so each waits for
+// at most one frame of the other. Every frame is followed by one slot with
+// out_valid low.
 module ctl_framer (
   input  logic        clk,
   input  logic        rst_n,
@@ -73,34 +74,40 @@ module ctl_framer (
   logic [3:0]   out_d_q;
   logic         out_valid_q;
   logic [4:0]   count_minus_one;
+  logic         reply_last_q;
+  logic         data_first;
 
   assign count_minus_one = 5'(blk_count - 6'd1);
+  assign data_first      = blk_valid & reply_last_q;
 
   always_ff @(posedge framer_clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_q     <= F_IDLE;
-      shift_q     <= 24'd0;
-      left_q      <= 3'd0;
-      data_q      <= 1'b0;
-      out_d_q     <= 4'd0;
-      out_valid_q <= 1'b0;
+      state_q      <= F_IDLE;
+      shift_q      <= 24'd0;
+      left_q       <= 3'd0;
+      data_q       <= 1'b0;
+      out_d_q      <= 4'd0;
+      out_valid_q  <= 1'b0;
+      reply_last_q <= 1'b0;
     end else if (slot) begin
       case (state_q)
         F_IDLE: begin
-          if (reply_valid) begin
-            out_valid_q <= 1'b1;
-            out_d_q     <= reply_nibbles[27:24];
-            shift_q     <= reply_nibbles[23:0];
-            left_q      <= reply_long ? 3'd6 : 3'd3;
-            data_q      <= 1'b0;
-            state_q     <= F_HEAD;
+          if (reply_valid & ~data_first) begin
+            out_valid_q  <= 1'b1;
+            out_d_q      <= reply_nibbles[27:24];
+            shift_q      <= reply_nibbles[23:0];
+            left_q       <= reply_long ? 3'd6 : 3'd3;
+            data_q       <= 1'b0;
+            reply_last_q <= 1'b1;
+            state_q      <= F_HEAD;
           end else if (blk_valid) begin
-            out_valid_q <= 1'b1;
-            out_d_q     <= 4'hD;
-            shift_q     <= {2'b00, blk_flags, 3'b000, count_minus_one, 12'd0};
-            left_q      <= 3'd3;
-            data_q      <= 1'b1;
-            state_q     <= F_HEAD;
+            out_valid_q  <= 1'b1;
+            out_d_q      <= 4'hD;
+            shift_q      <= {2'b00, blk_flags, 3'b000, count_minus_one, 12'd0};
+            left_q       <= 3'd3;
+            data_q       <= 1'b1;
+            reply_last_q <= 1'b0;
+            state_q      <= F_HEAD;
           end else begin
             out_valid_q <= 1'b0;
           end
@@ -131,7 +138,7 @@ module ctl_framer (
     end
   end
 
-  assign reply_take = slot & (state_q == F_IDLE);
+  assign reply_take = slot & (state_q == F_IDLE) & ~data_first;
   assign blk_ready  = slot & (state_q == F_PAYLOAD);
   assign out_d      = out_d_q;
   assign out_valid  = out_valid_q;

@@ -329,4 +329,16 @@ module smu_traceback (
   assign read_address = trace_address_q;
   assign active       = (state_q != E_IDLE) | pending_q | trigger | interval_done_q | (emit_last & job_last_q);
 
+`ifndef SYNTHESIS
+  // A trigger while a job is still pending would overwrite that job and lose
+  // its blocks. The output framer keeps every job short enough that this never
+  // happens, so the bench stops here if it does. A trigger in the cycle of the
+  // load is safe, because the engine takes the old job at that edge.
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && trigger === 1'b1 && pending_q === 1'b1 && load !== 1'b1) begin
+      $error("traceback job overwritten while pending");
+    end
+  end
+`endif
+
 endmodule

@@ -504,6 +504,55 @@ module ctl_tb;
     send('{8'h11, 8'h01, 8'h00, 8'hff}, 1'b1);
     read_register(8'h01, 16'h0000);
 
+    // Under a flood of requests a waiting data frame goes after at most one
+    // reply, and the replies still come out in order with the overflows.
+    begin
+      int start;
+      int seen;
+      int others;
+      int data_frames;
+      int replies;
+      string have;
+      fork
+        for (int i = 0; i < 40; i++) begin
+          send('{8'h12, 8'h06}, 1'b1);
+        end
+        begin
+          settle(400);
+          start = frames.size();
+          for (int k = 0; k < 3; k++) begin
+            send_blocks(8, 2'b00, 5 + 8 * k);
+          end
+        end
+      join
+      settle(6000);
+      seen = 0;
+      others = 0;
+      data_frames = 0;
+      replies = 0;
+      while (frames.size() > 0) begin
+        have = show(frames.pop_front());
+        if (have[0] == "d") begin
+          if (have != data_frame(8, 2'b00, 5 + 8 * data_frames)) fail($sformatf("flood data frame %s", have));
+          if (seen >= start && others > 1) fail($sformatf("data frame %0d waited behind %0d replies", data_frames, others));
+          data_frames++;
+          others = 0;
+        end else if (have == "5060080") begin
+          replies++;
+          if (seen >= start) others++;
+        end else if (have == "e612" || have == "e112") begin
+          if (seen >= start) others++;
+        end else begin
+          fail($sformatf("unexpected frame %s in the flood", have));
+        end
+        seen++;
+      end
+      $display("flood: %0d replies, %0d data frames in %0d frames", replies, data_frames, seen);
+      if (data_frames != 3) fail("flood data frame count");
+    end
+    send('{8'h11, 8'h01, 8'h00, 8'hff}, 1'b1);
+    read_register(8'h01, 16'h0000);
+
     // core reset in mid-traffic
     fork
       send('{8'h11, 8'h06, 8'h00, 8'h21}, 1'b1);
