@@ -767,6 +767,8 @@ Nibbles leave on ``out_d`` with ``out_valid``, one per ``out_clk`` cycle. A fram
 
 A data frame carries at most 32 blocks. While the ACS array runs back to back, data frames of 32 blocks leave every 32 steps, so the spacing of their first nibbles is 32 (64/N + 8) core cycles.
 
+Replies and data frames share the port in turn. When both wait at a frame boundary, the kind that did not go last is sent, and after a core reset a reply goes first. A data frame therefore waits for at most one reply, both after the previous data frame and after it becomes ready, and a reply waits for at most one data frame. A flood of status requests delays the replies and can overflow the host FIFO (status flag [4] and error replies of code 6), but every decoded block still leaves, in order and in the frames of its own interval.
+
 When the receiver leaves tracking in the middle of an interval (a sample gap, a lost pilot or an overflow), that interval is abandoned: the frames already sent stand, a frame already being sent is completed, and no frame flagged as the last of that interval follows. The next interval decoded after reacquisition opens with a frame flagged as the first of an interval.
 
 Where requests meet
@@ -780,10 +782,10 @@ Where requests meet
      - outcome
    * - output port
      - a data frame and a reply, both ready
-     - a frame in progress is never interrupted; at a frame boundary a pending reply goes first
+     - a frame in progress is never interrupted; at a frame boundary the kind that did not go last goes first, so replies and data frames alternate
    * - output port
      - a reply pending and another status request
-     - the request is a protocol error by the host; the second reply waits behind the first, and a host FIFO overflow drops the packet and sets its flag
+     - the request is a protocol error by the host; the second reply waits behind the first and any data frame then waiting, and a host FIFO overflow drops the packet and sets its flag, but no decoded data is lost
    * - sample buffer
      - writer and reader in one cycle
      - the writer wins, the reader retries in the next cycle
