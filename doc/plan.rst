@@ -190,7 +190,7 @@ A traced step takes three cycles, plus one for each read that loses to a write. 
 
 The select after the register is there for timing. The RAM's access leaves too little of the cycle for the wire from the RAM column to the traceback, and with the whole select in front of one register, the routed layout of build/t1 missed setup there by 1.466 ns at the slow corner. Now only the field select lies between each RAM and its own register.
 
-A job that arrives while the engine is busy waits in one pending register, and a further arrival would overwrite it. The framer keeps jobs short enough to avoid this, because it sends replies and data frames in turn when both wait. At N = 2 a job then ends within 551 cycles of its load: 1 cycle to load, at most 198 to trace 64 steps (192 plus six reads lost to decision writes), and at most 352 (88 nibble slots) to emit 64 blocks in two frames with a 7-nibble status reply ahead of each. Segment jobs come 32 steps of 40 cycles apart, 1,280 cycles. Only the last job of an interval can follow a segment job sooner, one step at the earliest, and the job after it comes at least 33 steps (1,320 cycles) later, since an interval has at least 33 steps. Both jobs of such a pair therefore end within 1,102 cycles of the first one's arrival, so at most one job is ever pending and a new one never finds it there. The trellis never steps faster than 64/N + 8 cycles, so the bound holds at every SPS and register setting, but another N needs the sum redone. A simulation check in the traceback stops the bench if a job arrives while another is pending.
+A job that arrives while the engine is busy waits in one pending register, and a further arrival would overwrite it. The framer keeps jobs short enough to avoid this, because it sends replies and data frames in turn when both wait. At N = 2 a job then ends within 551 cycles of its load: 1 cycle to load, at most 198 to trace 64 steps (192 plus six reads lost to decision writes), and at most 352 (88 nibble slots) to emit 64 blocks in two frames with a 7-nibble status reply ahead of each. Segment jobs come 32 steps of 40 cycles (1,280 cycles) apart, so a job ends well before the next segment job. Only the last job of an interval can follow a segment job sooner, one step at the earliest, and the job after it comes at least 32 steps later, since an interval has at least 32 steps (D = 64). Both jobs of such a pair therefore end within 1,102 cycles of the first one's arrival, and the next job comes 1,320 cycles after it at the earliest, so at most one job is ever pending and a new one never finds it there. The trellis never steps faster than 64/N + 8 cycles, so the bound holds at every SPS and register setting, but another N needs the sum redone. A simulation check in the traceback stops the bench if a job arrives while another is pending.
 
 Control
 ~~~~~~~
