@@ -335,7 +335,7 @@ module smu_traceback (
   // happens, so the bench stops here if it does. A trigger in the cycle of the
   // load is safe, because the engine takes the old job at that edge.
   always @(posedge clk) begin
-    if (rst_n === 1'b1 && trigger === 1'b1 && pending_q === 1'b1 && load !== 1'b1) begin
+    if (trigger === 1'b1 && pending_q === 1'b1 && load !== 1'b1) begin
       $error("traceback job overwritten while pending");
     end
   end
