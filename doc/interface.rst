@@ -38,7 +38,7 @@ Pads
      - in
      - sg13g2_IOPadIn
      - ``adc_clk``, both edges
-     - I on the rising edge, Q on the falling edge, two's complement
+     - I on the rising edge, Q on the falling edge, two's complement; a sample is the I of a rising edge and the Q of the falling edge after it
    * - ``host_clk``
      - in
      - sg13g2_IOPadIn
@@ -663,7 +663,7 @@ Every reference is the clock's edge at its pad. The clock trees' latency lies in
 Host port
 ---------
 
-A packet is one run of consecutive ``host_clk`` cycles with ``host_valid`` high, and packets are separated by at least one cycle with ``host_valid`` low. A reset of the host side ends two ``host_clk`` cycles after ``host_rst_n`` rises, when its synchronizer releases; bytes in those two cycles are dropped, and after that the host side waits for ``host_valid`` low before it takes a packet. A packet cut by a host reset is answered with an abort reply once its first byte has reached the core; a packet none of whose bytes had crossed into the core when the reset began is lost without a reply. The first byte is the command, the last byte is a checksum: the XOR of all earlier bytes of the packet. A packet whose length does not match its command, whose checksum is wrong, or whose command is unknown is dropped and answered with an error reply. The host sends a status request only after the previous reply has ended.
+A packet is one run of consecutive ``host_clk`` cycles with ``host_valid`` high, and packets are separated by at least one cycle with ``host_valid`` low. A reset of the host side, by ``host_rst_n`` or ``rst_n``, ends two ``host_clk`` cycles after that reset rises, when its synchronizer releases; bytes in those two cycles are dropped, and after that the host side waits for ``host_valid`` low before it takes a packet. A packet cut by a host reset is answered with an abort reply once its first byte has reached the core, which it has when that byte was captured two or more ``host_clk`` cycles before the host reset began. A packet cut earlier may be lost without a reply. The first byte is the command, the last byte is a checksum: the XOR of all earlier bytes of the packet. A packet whose length does not match its command, whose checksum is wrong, or whose command is unknown is dropped and answered with an error reply. A packet with several faults gets the code of the first that applies in this order: host FIFO overflow (6), unknown command (3), length (1), checksum (2), mode value (1), rate range or fit (4). A one-byte 0x11 packet, for example, gets code 1. The host sends a status request only after the previous reply has ended.
 
 .. list-table::
    :header-rows: 1
@@ -679,15 +679,15 @@ A packet is one run of consecutive ``host_clk`` cycles with ``host_valid`` high,
      - sends a status reply with the register's value
    * - 0x13 rate
      - 0x13, SPS, D[10:8], D[7:0], P, checksum
-     - requests new settings, applied at the next pilot boundary; rejected with an error reply when they do not fit or are out of range
+     - requests new settings. They apply at the next pilot boundary in tracking, and at once in the off state and in acquisition. Settings that do not fit or are out of range are rejected with an error reply (code 4), and so is a packet whose D[10:8] byte has any of bits 7:3 set
    * - 0x14 mode
      - 0x14, mode, checksum
-     - mode 0 is off, mode 1 starts acquisition; other values are errors
+     - mode 0 is off, mode 1 starts acquisition; other values are errors (code 1)
 
 Registers
 ---------
 
-Registers are 16 bits. A read of an unlisted address returns 0.
+Registers are 16 bits. A read of an unlisted address returns 0. In 0x06 to 0x08, bits that the table does not list read as 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -765,9 +765,9 @@ Nibbles leave on ``out_d`` with ``out_valid``, one per ``out_clk`` cycle. A fram
    * - error reply
      - 0xE, code (1 malformed packet, 2 checksum, 3 unknown command, 4 rate rejected, 5 packet abort, 6 host FIFO overflow), command byte (2 nibbles)
 
-A data frame carries at most 32 blocks. While the ACS array runs back to back, data frames of 32 blocks leave every 32 steps, so the spacing of their first nibbles is 32 (64/N + 8) core cycles.
+A data frame carries at most 32 blocks. The traceback at the end of an interval sends its blocks in frames of 32, oldest first, the last frame holding the rest. While the ACS array runs back to back, data frames of 32 blocks leave every 32 steps, so the spacing of their first nibbles is 32 (64/N + 8) core cycles.
 
-When the receiver leaves tracking in the middle of an interval (a sample gap, a lost pilot or an overflow), that interval is abandoned: the frames already sent stand, a frame already being sent is completed, and no frame flagged as the last of that interval follows. The next interval decoded after reacquisition opens with a frame flagged as the first of an interval.
+When the receiver leaves tracking in the middle of an interval (a mode packet, a sample gap, a lost pilot or an overflow), the correlator drops its pass at once, but the step that the ACS array has already taken is finished, and so are its traceback and frames. An interval whose last step the ACS array has already taken is finished and closed with its last frame. Any other interval is abandoned: the frames already sent stand, a frame already being sent is completed, and no frame flagged as the last of that interval follows. The next interval decoded after reacquisition opens with a frame flagged as the first of an interval.
 
 Where requests meet
 -------------------
