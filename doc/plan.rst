@@ -92,6 +92,8 @@ N ACS units (``ACS_UNITS``, 2, 4 or 8) each finish one state per cycle, and the 
 
 At the end of each step the array gives the best state (lowest metric, lowest index on a tie) to the survivor memory, and the 64 decisions (4 bits each) of the step.
 
+The handover is the same for every N. The correlator holds ``tab_ready`` with ``tab_parity``, ``tab_first`` and ``tab_last`` until the array answers with ``tab_take``, which may come in the same cycle. During the step the array addresses the table rows with ``tab_s1`` and ``tab_s2`` (one row of L2' and X' per unit) and reads ``tab_l1``, ``tab_l2`` and ``tab_x`` in that same cycle, so the correlator keeps the taken tables unchanged until the next take. Decisions leave with ``dec_valid`` in groups of N: ``dec_state`` is the first state of the group, and state ``dec_state`` + i has its branch in ``dec_branch`` bits 4i+3 to 4i. ``step_done`` is a one-cycle pulse after the last write-back, and ``step_first``, ``step_last``, ``step_parity`` and ``best_state`` hold the step's flags and best state with it.
+
 Performance
 ~~~~~~~~~~~
 
@@ -143,9 +145,9 @@ Samples flow from the west edge to the east edge.
 Sample capture
 ~~~~~~~~~~~~~~
 
-The ADC delivers I on the rising and Q on the falling edge of ``adc_clk``. The falling-edge Q register is joined to the next rising-edge I, and each pair enters a 16-entry FIFO into the core domain. The FIFO is 16 bits wide with Gray pointers.
+The ADC delivers I on the rising and Q on the falling edge of ``adc_clk``. A sample is the I of a rising edge and the Q of the falling edge after it, and each sample enters a 16-entry FIFO into the core domain. The FIFO is 16 bits wide with Gray pointers.
 
-In the core domain the writer counts samples within the interval. In acquisition it only passes the live stream to the estimator. Once the estimator has found pilot k, the writer waits for the predicted start of pilot k+1 and then writes every sample into the sample buffer, two samples per word. At each pilot boundary it latches SPS, D and P as one descriptor, so an interval is always read with the settings it was sent with. A descriptor is queued only when the settings change, with the buffer address of the first interval that uses them, and the reader keeps using the last descriptor for later intervals. A rate change is held back while the two-entry queue is full, so no descriptor is lost.
+In the core domain the writer counts samples within the interval. In acquisition it only passes the live stream to the estimator. Once the estimator has found pilot k, the writer waits for the predicted start of pilot k+1 and then writes every sample into the sample buffer, two samples per word. At each pilot boundary it latches SPS, D and P as one descriptor, so an interval is always read with the settings it was sent with. A descriptor is queued only when the settings change, with the buffer address of the first interval that uses them, and the reader keeps using the last descriptor for later intervals. A rate change is held back while the two-entry queue is full, so no descriptor is lost. An entry leaves the queue when the reader starts the interval that uses it, and after a long interval the reader lags the stream by up to that interval, so the host keeps rate changes apart (interface, Where requests meet).
 
 The reader starts an interval once the writer has passed the end of the next pilot block. It reads that pilot block first (the pilot pass), then the data of the interval and the first two symbols of the next pilot (the data pass). For each transmitter it runs an interpolator at that transmitter's integer sample offset and fractional phase mu: a cubic Farrow structure (Lagrange, 8-bit mu) that gives 2 samples per symbol, 10-bit I and Q. The NCO advances by SPS/2 input samples per output sample. The two transmitters' outputs are interleaved on one stream to the estimator and the correlator, with a valid and ready handshake, so the ACS array sets the pace of the data pass.
 
@@ -156,7 +158,7 @@ Channel estimation
 
 Acquisition correlates every SPS/2-th live sample with sign-quantized copies of the 64 pilot reference samples after the run-in, for each transmitter. A pilot is found when the transmitter-1 correlation peaks above the threshold register times the measured input power and stays the largest for four more grid points (found when ``49 |C1| >= T x S``, with S the power sum over the window). Transmitter 2 takes its largest correlation within four grid points of that peak, after transmitter 1's leakage into it, (57 - 47j)/1024 of C1, has been removed. At the workload's levels the pilot peaks sit at 1.15 times the reset threshold at worst, random data at 0.86 and noise at 0.69. The peak positions give each transmitter's integer sample offset. Acquisition uses no SRAM.
 
-At some starts the largest transmitter-2 correlation falls on the grid point beyond the true start. The timing loop then needs more than four pilot intervals to pull transmitter 2 in, so the bench's long and noisy cases check the chip against the model's decisions from the same start rather than against the sent bits. This is a known weakness of release 1.0.
+When the start of either transmitter lies near the middle between two grid points, acquisition can put that transmitter on the grid point after its start. Its first interval then decodes poorly, and the timing loop can need more than four pilot intervals to pull it in, so the bench's long and noisy cases check the chip against the model's decisions from the same start rather than against the sent bits. This is a known weakness of release 1.0.
 
 In tracking, the pilot pass gives for each transmitter the correlation C_t of the interpolated pilot samples (after the run-in) with the pilot reference, and the correlation D_t with the reference's time derivative. The gain estimate is g_t = C_t / E, with E the reference energy, and the timing error is Re{conj(C_t) D_t}, which is proportional to the timing offset because the reference has constant envelope.
 
@@ -236,7 +238,7 @@ Memories
      - RM_IHPSG13_1P_256x32_c2_bm_bist
      - pilot gains, 128 blocks per transmitter, address {block[6:0], transmitter}
 
-Every SRAM sits behind ``stcpm_sram``, which ties the BIST port inactive, the bit mask high and A_DLY to 1, and asserts the chip enable only in a cycle with an access. On the sample buffer the writer wins over the reader; a survivor RAM write wins over a traceback read. No SRAM is enabled in off or acquisition once the correlator, the ACS array and the survivor memory have stopped: a data pass under way when the receiver leaves tracking finishes first. In the bench this drain is one gain read after a mode packet and 219 core cycles of survivor traffic after an ADC stop. A simulation check at the end of ``stcpm_core`` fails the bench on any SRAM enable in that idle state; ``make sram-idle-bad`` shows it failing on a copy of the RTL with every chip enable held high.
+Every SRAM sits behind ``stcpm_sram``, which ties the BIST port inactive, the bit mask high and A_DLY to 1, and asserts the chip enable only in a cycle with an access. On the sample buffer the writer wins over the reader; a survivor RAM write wins over a traceback read. No SRAM is enabled in off or acquisition once the correlator, the ACS array and the survivor memory have stopped. When the receiver leaves tracking, the correlator drops its data pass at once, but the step already in the ACS array, its traceback and its frames finish first. In the bench this drain is one gain read after a mode packet and 219 core cycles of survivor traffic after an ADC stop. A simulation check at the end of ``stcpm_core`` fails the bench on any SRAM enable in that idle state; ``make sram-idle-bad`` shows it failing on a copy of the RTL with every chip enable held high.
 
 
 Clocks, resets and test
