@@ -101,6 +101,8 @@ A step covers two symbols, so the trellis capacity is 4 bits per 64/N + 8 cycles
 
 The reduced metric leaves a floor. In the fixed-point model (five seeds, SPS = 2, D = 256, P = 34, transmitter 2 at 6 dB below transmitter 1 and 0.1 symbol later, 4,480 blocks counted from the second interval) the detector makes 31 block errors at 30 dB and the same 31 with no noise at all, 28 with equal gains, 72 with a quarter-symbol relative delay and 47 at 20 dB. The floor of about 0.7% of blocks comes from the terms that the tables leave out: the pulse energies, which differ by about a factor of two between the outer and inner symbol values, and the terms between blocks. A per-branch energy term cut the noise-free errors at equal gains from 28 to 11 in a floating-point trial; it costs a fourth operand in every branch sum of the ACS array. The terms between blocks depend on the survivor's previous block, which the reduced state does not hold. This floor is listed as open in the design review (R20), and the figures come from ``python3 model/stcpm_model.py``.
 
+These figures hold for an input level of 30 to 90 LSB for transmitter 1 at the ADC, with transmitter 2 6 dB below it, and for a symbol clock offset within 100 ppm either way at D = 256 and P = 34. Over that range the model, run as above with the level or the clock scaled, gives 0.67% to 0.83% block errors. Below it the ADC's rounding takes over (1.8% at 24 LSB, 27% at 12 LSB), and above it the sum of the two paths clips (0.94% at 100 LSB, 1.4% at 110 LSB). The timing loop moves the read position only at pilots, so the offset that it follows shrinks with the interval, to about 100 x 290 / (D + P) ppm: 30 ppm at D = 922, where the model gives 1.3% against 1.0% without offset. At 400 ppm and D = 256 the model makes 6.3% block errors.
+
 Units and data flow
 -------------------
 
