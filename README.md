@@ -22,7 +22,7 @@ Closed in build/m1:
 Open:
 - our scripts (in `signoff/pending` as clock_skew): core-domain skew 1.771 ns against 0.6 ns on build/m1, from survivor RAM 2's clock pin at 4.459 ns (1.1 ns ahead of the flops by design) to a survivor-memory word register at 6.230 ns; the flops alone span 1.076 ns. Four attempts have missed (review R52): the late-branch trim of R43 (build/i1, 1.406 ns), the tree with no SRAM offset (build/o1, 1.282 ns, read setup -0.699 ns), a trim of the routed tree in the repair (build/w2 and build/sz, 1.150 to 1.180 ns, setup -0.109 to -0.153 ns, rejected), and buffers at the SRAM ends with no SRAM offset (probe build/mac, commit 33ee6dd with `FLOW_CTS_SRAM_ENDS=1`: 0.766 ns over every pin on its route, the best figure, but the survivor RAM read misses by 0.330 ns there, so it is not adopted). What limits it: the routed clock differs from the tree's estimate, most where clock wires go round the SRAMs (review R55, up to 0.6 ns at the survivor memory) and by about 0.4 ns on the trunk towards the south-west units, and the survivor RAMs' clock pins still came 0.2 to 0.4 ns later, relative to the flops, than the tree put them, which the read cannot take without an offset. Whether the 0.6 ns limit covers the SRAM clock pins, which the tree offsets on purpose, is undecided, so our check counts them.
 
-Known functional weaknesses: the detector's floor of about 0.7% block errors at high SNR (design plan, Performance; review R20), and acquisition can put either transmitter on the grid point beyond its start when the start lies near the middle of two grid points, so that its first interval decodes poorly and the timing loop can need more than the long case's four intervals to pull in, so the bench's long and noisy cases accept the model's decisions for each start (`model/gen_vectors.py`).
+Known functional weaknesses: the detector's floor of about 0.7% block errors at high SNR (design plan, Performance; review R20), and acquisition can put either transmitter on the grid point beyond its start when that start lies near the middle of two grid points. Its first interval then decodes poorly, and the timing loop can need more than the long case's four intervals to pull it in, so the bench's long and noisy cases accept the model's decisions for each start (`model/gen_vectors.py`).
 
 ## RTL freeze
 
