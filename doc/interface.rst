@@ -663,7 +663,7 @@ Every reference is the clock's edge at its pad. The clock trees' latency lies in
 Host port
 ---------
 
-A packet is one run of consecutive ``host_clk`` cycles with ``host_valid`` high, and packets are separated by at least one cycle with ``host_valid`` low. A reset of the host side, by ``host_rst_n`` or ``rst_n``, ends two ``host_clk`` cycles after that reset rises, when its synchronizer releases; bytes in those two cycles are dropped, and after that the host side waits for ``host_valid`` low before it takes a packet. A packet cut by a host reset is answered with an abort reply once its first byte has reached the core, which it has when that byte was captured two or more ``host_clk`` cycles before the host reset began. A packet cut earlier may be lost without a reply. The first byte is the command, the last byte is a checksum: the XOR of all earlier bytes of the packet. A packet whose length does not match its command, whose checksum is wrong, or whose command is unknown is dropped and answered with an error reply. A packet with several faults gets the code of the first that applies in this order: host FIFO overflow (6), unknown command (3), length (1), checksum (2), mode value (1), rate range or fit (4). A one-byte 0x11 packet, for example, gets code 1. The host sends a status request only after the previous reply has ended.
+A packet is one run of consecutive ``host_clk`` cycles with ``host_valid`` high, and packets are separated by at least one cycle with ``host_valid`` low. A packet ends when none of its bytes has reached the core for 12 core cycles, so ``host_clk`` must run at 10.5 MHz or faster and must not stop within a packet. A slower or paused clock cuts the packet short, and it is answered as malformed (code 1). A reset of the host side, by ``host_rst_n`` or ``rst_n``, ends two ``host_clk`` cycles after that reset rises, when its synchronizer releases; bytes in those two cycles are dropped, and after that the host side waits for ``host_valid`` low before it takes a packet. A packet cut by a host reset is answered with an abort reply once its first byte has reached the core, which it has when that byte was captured two or more ``host_clk`` cycles before the host reset began. A packet cut earlier may be lost without a reply. The first byte is the command, the last byte is a checksum: the XOR of all earlier bytes of the packet. A packet whose length does not match its command, whose checksum is wrong, or whose command is unknown is dropped and answered with an error reply. A packet with several faults gets the code of the first that applies in this order: host FIFO overflow (6), unknown command (3), length (1), checksum (2), mode value (1), rate range or fit (4). A one-byte 0x11 packet, for example, gets code 1. The host sends a status request only after the previous reply has ended.
 
 .. list-table::
    :header-rows: 1
@@ -798,10 +798,13 @@ Where requests meet
      - Gray pointers; the reader sees an entry two core cycles after it is written at most
    * - host FIFO
      - write and read of one entry
-     - Gray pointers; overflow drops the packet in progress
+     - Gray pointers
+   * - host FIFO
+     - more bytes than the 16 entries hold
+     - A full FIFO drops the rest of the packet being written and every packet that starts while it stays full. A packet that lost bytes is never executed, and flag 4 is set. Which dropped packets get an error reply (code 6, or code 1 or 3 for a packet of which only the first bytes got in) is free, and so is the number of code 6 replies. The other packets are answered as usual.
    * - configuration
      - a rate packet during an interval
-     - applied at the next pilot boundary; a second rate packet before then replaces a pending one
+     - Applied at the next pilot boundary, and a second rate packet before then replaces a pending one. The boundary is where the sample buffer writer passes the start of the pilot block of transmitter 1, counted in whole intervals from the start that acquisition found. A packet whose last byte is captured at least 35 core cycles before the falling ``adc_clk`` edge that captures the Q of the pilot's first sample applies at that pilot, one captured less than 28 core cycles before that edge applies at the boundary after, and in between the boundary is free. When acquisition finds pilot k, a packet accepted before pilot k+1 applies at pilot k+2, because the writer starts at pilot k+1.
    * - configuration
      - rate changes at boundaries close together
      - A change waits in a two-entry queue until the sample buffer reader starts the first interval that uses it, and a change whose boundary finds two changes waiting is held past that boundary. After a long interval the reader lags the stream by up to that interval, so the host keeps the boundaries of two changes in a row at least two of the longest intervals since acquisition apart (2 x 12 SPS (D + P) core cycles). Then no change is held.
