@@ -663,7 +663,11 @@ Every reference is the clock's edge at its pad. The clock trees' latency lies in
 Host port
 ---------
 
-A packet is one run of consecutive ``host_clk`` cycles with ``host_valid`` high, and packets are separated by at least one cycle with ``host_valid`` low. A packet ends when none of its bytes has reached the core for 12 core cycles, so ``host_clk`` must run at 10.5 MHz or faster and must not stop within a packet. A slower or paused clock cuts the packet short, and it is answered as malformed (code 1). A reset of the host side, by ``host_rst_n`` or ``rst_n``, ends two ``host_clk`` cycles after that reset rises, when its synchronizer releases; bytes in those two cycles are dropped, and after that the host side waits for ``host_valid`` low before it takes a packet. A packet cut by a host reset is answered with an abort reply once its first byte has reached the core, which it has when that byte was captured two or more ``host_clk`` cycles before the host reset began. A packet cut earlier may be lost without a reply. The first byte is the command, the last byte is a checksum: the XOR of all earlier bytes of the packet. A packet whose length does not match its command, whose checksum is wrong, or whose command is unknown is dropped and answered with an error reply. A packet with several faults gets the code of the first that applies in this order: host FIFO overflow (6), unknown command (3), length (1), checksum (2), mode value (1), rate range or fit (4). A one-byte 0x11 packet, for example, gets code 1. The host sends a status request only after the previous reply has ended.
+A packet is one run of consecutive ``host_clk`` cycles with ``host_valid`` high, and packets are separated by at least one cycle with ``host_valid`` low. The first byte is the command, the last byte is a checksum: the XOR of all earlier bytes of the packet. A packet ends once no further byte has reached the core for 12 core cycles (104 ns), so ``host_clk`` must run at 10.5 MHz or faster, which keeps one core cycle in hand for the crossing, and must not stop within a packet. A slower or paused clock cuts the packet short, and it is answered as malformed (code 1). The host sends a status request only after the previous reply has ended.
+
+A packet whose length does not match its command, whose checksum is wrong, or whose command is unknown is dropped and answered with an error reply. A packet with several faults gets the code of the first that applies in this order: host FIFO overflow (6), unknown command (3), length (1), checksum (2), mode value (1), rate range or fit (4). A one-byte 0x11 packet, for example, gets code 1.
+
+A reset of the host side, by ``host_rst_n`` or ``rst_n``, ends two ``host_clk`` cycles after that reset rises, when its synchronizer releases; bytes in those two cycles are dropped, and after that the host side waits for ``host_valid`` low before it takes a packet. A packet cut by a host reset is answered with an abort reply once its first byte has reached the core, which it has when that byte was captured two or more ``host_clk`` cycles before the host reset began. A packet cut earlier may be lost without a reply.
 
 .. list-table::
    :header-rows: 1
