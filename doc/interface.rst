@@ -814,4 +814,4 @@ Where requests meet
      - A change waits in a two-entry queue until the sample buffer reader starts the first interval that uses it, and a change whose boundary finds two changes waiting is held past that boundary. After a long interval the reader lags the stream by up to that interval, so the host keeps the boundaries of two changes in a row at least two of the longest intervals since acquisition apart (2 x 12 SPS (D + P) core cycles). Then no change is held.
    * - configuration
      - a write to a register that a running interval uses
-     - Registers 0x06 to 0x08 are read while a pilot is estimated, and 0x06 also at every grid point of acquisition. A write is used from the first pilot estimated after it. Pilot k+1 is estimated once its block is in the sample buffer and the data pass of interval k-1 has ended. A write used there first changes the pilot-lost test of pilot k+1 (0x06), and the read position (0x07) and the drift prediction (0x08) of pilot k+2. A write while a pilot is estimated (Delta cycles, plan, Throughput and sizing) can reach the two transmitters at different pilots.
+     - Registers 0x06 to 0x08 are read while a pilot is estimated, and 0x06 also at every grid point of acquisition. A write is used from the first pilot estimated after it. Pilot k+1 is estimated once its block is in the sample buffer and the data pass of interval k-1 has ended. A write used there first changes the pilot-lost test of pilot k+1 (0x06), and the read position (0x07) and the drift prediction (0x08) of pilot k+2. A write while a pilot is estimated (at most Delta cycles, plan, Throughput and sizing) can reach the two transmitters at different pilots.
