@@ -38,7 +38,7 @@ Pads
      - in
      - sg13g2_IOPadIn
      - ``adc_clk``, both edges
-     - I on the rising edge, Q on the falling edge, two's complement
+     - I on the rising edge, Q on the falling edge, two's complement; a sample is the I of a rising edge and the Q of the falling edge after it
    * - ``host_clk``
      - in
      - sg13g2_IOPadIn
@@ -663,7 +663,11 @@ Every reference is the clock's edge at its pad. The clock trees' latency lies in
 Host port
 ---------
 
-A packet is one run of consecutive ``host_clk`` cycles with ``host_valid`` high, and packets are separated by at least one cycle with ``host_valid`` low. A reset of the host side ends two ``host_clk`` cycles after ``host_rst_n`` rises, when its synchronizer releases; bytes in those two cycles are dropped, and after that the host side waits for ``host_valid`` low before it takes a packet. The first byte is the command, the last byte is a checksum: the XOR of all earlier bytes of the packet. A packet whose length does not match its command, whose checksum is wrong, or whose command is unknown is dropped and answered with an error reply. The host sends a status request only after the previous reply has ended.
+A packet is one run of consecutive ``host_clk`` cycles with ``host_valid`` high, and packets are separated by at least one cycle with ``host_valid`` low. The first byte is the command, the last byte is a checksum: the XOR of all earlier bytes of the packet. A packet ends once no further byte has reached the core for 12 core cycles (104 ns), so ``host_clk`` must run at 10.5 MHz or faster, which keeps one core cycle in hand for the crossing, and must not stop within a packet. A slower or paused clock cuts the packet short, and it is answered as malformed (code 1). The host sends a status request only after the previous reply has ended.
+
+A packet whose length does not match its command, whose checksum is wrong, or whose command is unknown is dropped and answered with an error reply. A packet with several faults gets the code of the first that applies in this order: host FIFO overflow (6), unknown command (3), length (1), checksum (2), mode value (1), rate range or fit (4). A one-byte 0x11 packet, for example, gets code 1.
+
+A reset of the host side, by ``host_rst_n`` or ``rst_n``, ends two ``host_clk`` cycles after that reset rises, when its synchronizer releases; bytes in those two cycles are dropped, and after that the host side waits for ``host_valid`` low before it takes a packet.
 
 .. list-table::
    :header-rows: 1
@@ -679,10 +683,10 @@ A packet is one run of consecutive ``host_clk`` cycles with ``host_valid`` high,
      - sends a status reply with the register's value
    * - 0x13 rate
      - 0x13, SPS, D[10:8], D[7:0], P, checksum
-     - requests new settings, applied at the next pilot boundary; rejected with error code 4 when SPS is odd or outside 2 to 16, D is odd or outside 64 to 1024, P is not 34 or 66, or the settings do not fit the sample buffer (design plan, Buffer fit)
+     - requests new settings. They apply at the next pilot boundary in tracking, and at once in the off state and in acquisition. They are rejected with an error reply (code 4) when SPS is odd or outside 2 to 16, D is odd or outside 64 to 1024, P is not 34 or 66, the D[10:8] byte has any of bits 7:3 set, or the settings do not fit the sample buffer (design plan, Buffer fit)
    * - 0x14 mode
      - 0x14, mode, checksum
-     - mode 0 is off, mode 1 starts acquisition; other values are errors
+     - mode 0 is off, mode 1 starts acquisition; other values are errors (code 1)
 
 A packet met by a host reset is judged by where ``host_rst_n`` falls among the rising ``host_clk`` edges, counted from the one that captures the first byte (edge 0). A packet of n bytes has ended when ``host_valid`` is low at edge n. A cut packet is answered with an abort reply (E 5 and the packet's command), which sets flag 7 and has no other effect, even when the bytes that reached the core match the command's length.
 
@@ -705,7 +709,7 @@ A packet met by a host reset is judged by where ``host_rst_n`` falls among the r
 Registers
 ---------
 
-Registers are 16 bits. A read of an unlisted address returns 0.
+Registers are 16 bits. A read of an unlisted address returns 0. In 0x06 to 0x08, bits that the table does not list read as 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -785,11 +789,11 @@ Nibbles leave on ``out_d`` with ``out_valid``, one per ``out_clk`` cycle. A fram
    * - error reply
      - 0xE, code (1 malformed packet, 2 checksum, 3 unknown command, 4 rate rejected, 5 packet abort, 6 host FIFO overflow), command byte (2 nibbles)
 
-A data frame carries at most 32 blocks. While the ACS array runs back to back, data frames of 32 blocks leave every 32 steps, so the spacing of their first nibbles is 32 (64/N + 8) core cycles.
+A data frame carries at most 32 blocks. The traceback at the end of an interval sends its blocks in frames of 32, oldest first, the last frame holding the rest. While the ACS array runs back to back, data frames of 32 blocks leave every 32 steps, so the spacing of their first nibbles is 32 (64/N + 8) core cycles.
 
 Replies and data frames share the port in turn. When both wait at a frame boundary, the kind that did not go last is sent, and after a core reset a reply goes first. A data frame therefore waits for at most one reply, both after the previous data frame and after it becomes ready, and a reply waits for at most one data frame. A flood of status requests delays the replies and can overflow the host FIFO (status flag [4] and error replies of code 6), but every decoded block still leaves, in order and in the frames of its own interval.
 
-When the receiver leaves tracking in the middle of an interval (a sample gap, a lost pilot or an overflow), that interval is abandoned: the frames already sent stand, a frame already being sent is completed, and no frame flagged as the last of that interval follows. The next interval decoded after reacquisition opens with a frame flagged as the first of an interval.
+When the receiver leaves tracking in the middle of an interval (a mode packet, a sample gap, a lost pilot or an overflow), the correlator drops its pass at once, but the step that the ACS array has already taken is finished, and so are its traceback and frames. An interval whose last step the ACS array has already taken is finished and closed with its last frame. Any other interval is abandoned: the frames already sent stand, a frame already being sent is completed, and no frame flagged as the last of that interval follows. The next interval decoded after reacquisition opens with a frame flagged as the first of an interval.
 
 Where requests meet
 -------------------
@@ -820,10 +824,16 @@ Where requests meet
      - Gray pointers; the reader sees an entry two core cycles after it is written at most
    * - host FIFO
      - write and read of one entry
-     - Gray pointers; overflow drops the packet in progress
+     - Gray pointers
+   * - host FIFO
+     - more bytes than the 16 entries hold
+     - A full FIFO drops the rest of the packet being written and every packet that starts while it stays full. A packet that lost bytes is never executed, and flag 4 is set. Which dropped packets get an error reply (code 6, or code 1 or 3 for a packet of which only the first bytes got in) is free, and so is the number of code 6 replies. The other packets are answered as usual.
    * - configuration
      - a rate packet during an interval
-     - applied at the next pilot boundary; a second rate packet before then replaces a pending one
+     - Applied at the next pilot boundary, and a second rate packet before then replaces a pending one. The boundary is where the sample buffer writer passes the start of the pilot block of transmitter 1, counted in whole intervals from the start that acquisition found. A packet whose last byte is captured at least 35 core cycles before the falling ``adc_clk`` edge that captures the Q of the pilot's first sample applies at that pilot, one captured less than 28 core cycles before that edge applies at the boundary after, and in between the boundary is free. When acquisition finds pilot k, a packet accepted before pilot k+1 applies at pilot k+2, because the writer starts at pilot k+1.
+   * - configuration
+     - rate changes at boundaries close together
+     - A change waits in a two-entry queue until the sample buffer reader starts the first interval that uses it, and a change whose boundary finds two changes waiting is held past that boundary. After a long interval the reader lags the stream by up to that interval, so the host keeps the boundaries of two changes in a row at least two of the longest intervals since acquisition apart (2 x 12 SPS (D + P) core cycles). Then no change is held.
    * - configuration
      - a write to a register that a running interval uses
-     - registers 0x06 to 0x08 apply at once; they are read only at pilot boundaries
+     - Registers 0x06 to 0x08 are read while a pilot is estimated, and 0x06 also at every grid point of acquisition. A write is used from the first pilot estimated after it. Pilot k+1 is estimated once its block is in the sample buffer and the data pass of interval k-1 has ended. A write used there first changes the pilot-lost test of pilot k+1 (0x06), and the read position (0x07) and the drift prediction (0x08) of pilot k+2. A write while a pilot is estimated (at most Delta cycles, plan, Throughput and sizing) can reach the two transmitters at different pilots.
