@@ -13,7 +13,7 @@ module cap_adc
   output logic        adc_gclk,
   output logic        pair_valid,
   output logic [15:0] pair_data,
-  output logic        stop_toggle
+  output logic        capture_on
 );
 
   // receiver state in the ADC domain
@@ -30,23 +30,18 @@ module cap_adc
   // tracking can read as off for one cycle. Capture stops only after two.
   logic off_now;
   logic off_last;
-  logic capture_on;
 
   assign off_now = (state_sync == RX_OFF);
 
   always_ff @(posedge adc_clk or negedge adc_rst_n) begin
     if (!adc_rst_n) begin
-      off_last    <= 1'b1;
-      capture_on  <= 1'b0;
-      pair_valid  <= 1'b0;
-      stop_toggle <= 1'b0;
+      off_last   <= 1'b1;
+      capture_on <= 1'b0;
+      pair_valid <= 1'b0;
     end else begin
       off_last   <= off_now;
       capture_on <= ~(off_now & off_last);
       pair_valid <= capture_on;
-      if (capture_on & off_now & off_last) begin
-        stop_toggle <= ~stop_toggle;
-      end
     end
   end
 

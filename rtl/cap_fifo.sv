@@ -1,7 +1,10 @@
 // ADC FIFO: 16 entries of one I/Q sample with Gray pointers into the core domain.
 // An ADC-side reset reaches the read side only as a synchronous clear, which
-// blocks reads, empties the FIFO and reports a sample gap. A watchdog reports a
-// gap when no word arrives for 48 core cycles while the receiver is on.
+// blocks reads, empties the FIFO and reports a sample gap. The read pointer,
+// the clear and the synchronizers run on the core clock ahead of the capture
+// gate, so the off state drops every word that arrives and keeps the clear. A
+// watchdog reports a gap when no word arrives for 48 core cycles, counting
+// from the first word that capture delivers after the receiver is switched on.
 module cap_fifo
   import stcpm_pkg::*;
 (
@@ -12,7 +15,8 @@ module cap_fifo
   input  logic        test_mode,
   input  logic        pair_valid,
   input  logic [15:0] pair_data,
-  input  logic        stop_toggle,
+  input  logic        capture_on,
+  input  logic        core_clk,
   input  logic        clk,
   input  logic        rst_n,
   input  logic [1:0]  rx_state,
@@ -90,7 +94,7 @@ module cap_fifo
   logic clear_last;
 
   stcpm_sync u_clear_sync (
-    .clk   (clk),
+    .clk   (core_clk),
     .rst_n (rst_n),
     .d     (adc_rst_raw_n),
     .q     (adc_run_core)
@@ -98,97 +102,117 @@ module cap_fifo
 
   assign clear = ~adc_run_core;
 
-  // The write pointer and the toggles take three flops against two for the
-  // clear. A pointer reset by the ADC side therefore arrives no earlier than
-  // the clear, and the clear blocks the read in that same cycle.
+  // The write pointer, the capture state and the overflow toggle take three
+  // flops against two for the clear. A pointer reset by the ADC side therefore
+  // arrives no earlier than the clear, and the clear blocks the read in that
+  // same cycle.
   logic [4:0] wr_gray_meta;
   logic [4:0] wr_gray_core;
-  logic [1:0] toggle_meta;
-  logic [1:0] toggle_core;
+  logic [1:0] adc_flags_meta;
+  logic       capture_core;
+  logic       overflow_core;
 
   stcpm_sync #(.WIDTH(5)) u_wptr_sync (
-    .clk   (clk),
+    .clk   (core_clk),
     .rst_n (rst_n),
     .d     (wr_gray),
     .q     (wr_gray_meta)
   );
 
-  stcpm_sync #(.WIDTH(2)) u_toggle_sync (
-    .clk   (clk),
+  stcpm_sync #(.WIDTH(2)) u_flags_sync (
+    .clk   (core_clk),
     .rst_n (rst_n),
-    .d     ({stop_toggle, overflow_toggle}),
-    .q     (toggle_meta)
+    .d     ({capture_on, overflow_toggle}),
+    .q     (adc_flags_meta)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      wr_gray_core <= '0;
-      toggle_core  <= '0;
+      wr_gray_core  <= '0;
+      capture_core  <= 1'b0;
+      overflow_core <= 1'b0;
     end else begin
-      wr_gray_core <= wr_gray_meta;
-      toggle_core  <= toggle_meta;
+      wr_gray_core  <= wr_gray_meta;
+      capture_core  <= adc_flags_meta[1];
+      overflow_core <= adc_flags_meta[0];
     end
   end
 
   // read side
+  logic       rx_on;
+  logic       word_ready;
+  logic       drop;
   logic [4:0] rd_bin;
   logic [4:0] rd_bin_next;
 
-  assign read_now    = (rd_gray != wr_gray_core) & ~clear;
+  // Words are dropped while the receiver is off or while capture has stopped
+  // at the ADC side, so acquisition starts on an empty FIFO.
+  assign rx_on       = (rx_state != RX_OFF);
+  assign word_ready  = (rd_gray != wr_gray_core) & ~clear;
+  assign read_now    = word_ready & rx_on & capture_core;
+  assign drop        = word_ready & ~read_now;
   assign rd_bin_next = rd_bin + 5'd1;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_bin  <= '0;
+      rd_gray <= '0;
+    end else if (clear) begin
+      rd_bin  <= '0;
+      rd_gray <= '0;
+    end else if (read_now | drop) begin
+      rd_bin  <= rd_bin_next;
+      rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rd_bin     <= '0;
-      rd_gray    <= '0;
       live_valid <= 1'b0;
       live_count <= 16'hffff;
       live_data  <= '0;
     end else begin
       live_valid <= read_now;
-      if (clear) begin
-        rd_bin  <= '0;
-        rd_gray <= '0;
-      end else if (read_now) begin
-        rd_bin     <= rd_bin_next;
-        rd_gray    <= rd_bin_next ^ (rd_bin_next >> 1);
+      if (read_now) begin
         live_count <= live_count + 16'd1;
         live_data  <= entry[rd_bin[3:0]];
       end
     end
   end
 
-  // events and watchdog
-  logic       rx_on;
-  logic       stop_seen;
-  logic       overflow_seen;
-  logic       restart;
+  // events
+  logic overflow_seen;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_last    <= 1'b1;
+      overflow_seen <= 1'b0;
+    end else begin
+      clear_last    <= clear;
+      overflow_seen <= overflow_core;
+    end
+  end
+
+  // The watchdog runs on the capture clock, which stays open for one edge
+  // after the receiver is switched off. That edge clears it, so it always
+  // starts disarmed.
   logic       armed;
   logic [5:0] idle_cycles;
   logic       bite;
 
-  assign rx_on   = (rx_state != RX_OFF);
-  assign restart = (toggle_core[1] != stop_seen);
-  assign bite    = armed & (idle_cycles == WATCHDOG_LAST) & ~read_now;
+  assign bite = armed & (idle_cycles == WATCHDOG_LAST) & ~read_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      clear_last           <= 1'b1;
-      stop_seen            <= 1'b0;
-      overflow_seen        <= 1'b0;
       armed                <= 1'b0;
       idle_cycles          <= '0;
       ev_sample_gap        <= 1'b0;
       ev_adc_fifo_overflow <= 1'b0;
     end else begin
-      clear_last           <= clear;
-      stop_seen            <= toggle_core[1];
-      overflow_seen        <= toggle_core[0];
       ev_sample_gap        <= rx_on & (bite | (clear & ~clear_last));
-      ev_adc_fifo_overflow <= rx_on & ~clear & (toggle_core[0] != overflow_seen);
+      ev_adc_fifo_overflow <= rx_on & ~clear & (overflow_core != overflow_seen);
 
-      // a capture restart after the off state is not a gap
-      if (clear | restart | ~rx_on) begin
+      if (clear | ~capture_core | ~rx_on) begin
         armed       <= 1'b0;
         idle_cycles <= '0;
       end else if (read_now) begin

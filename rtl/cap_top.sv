@@ -6,6 +6,7 @@ module cap_top
   input  logic        adc_rst_n,
   input  logic        adc_rst_raw_n,
   input  logic [7:0]  adc_d,
+  input  logic        core_clk,
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -50,7 +51,7 @@ module cap_top
   logic        adc_gclk;
   logic        pair_valid;
   logic [15:0] pair_data;
-  logic        stop_toggle;
+  logic        capture_on;
 
   cap_adc u_adc (
     .adc_clk     (adc_clk),
@@ -61,7 +62,7 @@ module cap_top
     .adc_gclk    (adc_gclk),
     .pair_valid  (pair_valid),
     .pair_data   (pair_data),
-    .stop_toggle (stop_toggle)
+    .capture_on  (capture_on)
   );
 
   // FIFO into the core domain
@@ -76,7 +77,8 @@ module cap_top
     .test_mode            (test_mode),
     .pair_valid           (pair_valid),
     .pair_data            (pair_data),
-    .stop_toggle          (stop_toggle),
+    .capture_on           (capture_on),
+    .core_clk             (core_clk),
     .clk                  (clk),
     .rst_n                (rst_n),
     .rx_state             (rx_state),

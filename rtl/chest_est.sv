@@ -1008,7 +1008,8 @@ module chest_est
   logic signed [28:0] product;
   logic signed [11:0] interp_gain [4];
 
-  assign interp_ram_en = (gain_state == G_READ1) | (gain_state == G_READ2);
+  // no read in the cycle that leaves tracking
+  assign interp_ram_en = tracking & ((gain_state == G_READ1) | (gain_state == G_READ2));
   assign interp_ram_addr = {base_block, gain_state == G_READ2};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1016,6 +1017,9 @@ module chest_est
       gain_state <= G_IDLE;
       target <= 10'd0;
       part <= 2'd0;
+      gain_valid <= 1'b0;
+    end else if (!tracking) begin
+      gain_state <= G_IDLE;
       gain_valid <= 1'b0;
     end else begin
       gain_valid <= 1'b0;

@@ -175,6 +175,8 @@ module stcpm_core
 
   // unit clock gates
   logic rx_on;
+  logic rx_on_last;
+  logic rx_enable;
   logic cap_enable;
   logic gclk_cap;
   logic gclk_chest;
@@ -186,8 +188,21 @@ module stcpm_core
   logic smu_enable;
 
   assign rx_on = (rx_state != RX_OFF);
+
+  // Capture and estimation get one more edge after the receiver is switched
+  // off, which clears their pass, search and gain fetch state. Without it they
+  // would stop with that state held and resume it in the next acquisition.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      rx_on_last <= 1'b0;
+    end else begin
+      rx_on_last <= rx_on;
+    end
+  end
+
+  assign rx_enable = rx_on | rx_on_last;
   // a rate packet in the off state still has to reach the settings in capture
-  assign cap_enable = rx_on | rate_valid | rate_busy;
+  assign cap_enable = rx_enable | rate_valid | rate_busy;
   assign bmu_enable = pass_data_active | bmu_busy;
   assign acs_enable = pass_data_active | acs_busy;
   // the ACS array can hand over its last step after the data pass has ended
@@ -202,7 +217,7 @@ module stcpm_core
 
   stcpm_clkgate u_chest_cg (
     .clk         (clk),
-    .enable      (rx_on),
+    .enable      (rx_enable),
     .test_enable (test_mode),
     .gclk        (gclk_chest)
   );
@@ -235,6 +250,7 @@ module stcpm_core
     .adc_rst_n            (adc_side_rst_n),
     .adc_rst_raw_n        (adc_rst_n),
     .adc_d                (adc_d),
+    .core_clk             (clk),
     .clk                  (gclk_cap),
     .rst_n                (core_rst_n),
     .test_mode            (test_mode),

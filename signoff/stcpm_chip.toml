@@ -63,8 +63,8 @@ reason = "in shift the reset synchronizers pass rst_n straight to every asynchro
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_cap.u_adc.stop_toggle", "u_core.u_cap.u_fifo.overflow_toggle", "u_core.u_cap.u_fifo.rd_gray", "u_core.u_cap.u_fifo.wr_gray", "u_core.u_ctl.u_fifo.ovf_toggle_q", "u_core.u_ctl.u_fifo.rd_gray_q", "u_core.u_ctl.u_fifo.wr_gray_q", "u_core.u_ctl.u_regs.rx_state"]
-reason = "Gray pointers of both FIFOs, the ADC stop and overflow toggles, the host overflow toggle and the host-side receive state, each into a two-flop stcpm_sync"
+from = ["u_core.u_cap.u_adc.capture_on", "u_core.u_cap.u_fifo.overflow_toggle", "u_core.u_cap.u_fifo.rd_gray", "u_core.u_cap.u_fifo.wr_gray", "u_core.u_ctl.u_fifo.ovf_toggle_q", "u_core.u_ctl.u_fifo.rd_gray_q", "u_core.u_ctl.u_fifo.wr_gray_q", "u_core.u_ctl.u_regs.rx_state"]
+reason = "Gray pointers of both FIFOs, the ADC capture state and overflow toggle, the host overflow toggle and the host-side receive state, each into a two-flop stcpm_sync"
 
 [[crossing]]
 scheme = "qualified"

@@ -102,12 +102,28 @@ module cap_tb;
   logic        ev_sbuf_overflow;
   logic        ev_adc_fifo_overflow;
 
+  // unit clock gate as in the core, open for one edge after the off state begins
+  logic rx_on_last = 1'b0;
+  logic cap_clk;
+
+  always @(posedge clk) begin
+    rx_on_last <= (rx_state != RX_OFF);
+  end
+
+  stcpm_clkgate u_cap_cg (
+    .clk         (clk),
+    .enable      ((rx_state != RX_OFF) | rx_on_last | rate_valid | rate_busy),
+    .test_enable (1'b0),
+    .gclk        (cap_clk)
+  );
+
   cap_top dut (
     .adc_clk              (adc_clk),
     .adc_rst_n            (adc_side_rst_n),
     .adc_rst_raw_n        (adc_rst_pad_n),
     .adc_d                (adc_d),
-    .clk                  (clk),
+    .core_clk             (clk),
+    .clk                  (cap_clk),
     .rst_n                (rst_n),
     .test_mode            (1'b0),
     .rx_state             (rx_state),
@@ -507,6 +523,7 @@ module cap_tb;
   initial begin
     int gaps_before;
     int errors_before;
+    realtime off_start;
 
     // reset, then acquisition
     rst_n = 1'b0;
@@ -567,6 +584,38 @@ module cap_tb;
     if (gaps != gaps_before) begin
       $display("ERROR: %0d gaps after the off state", gaps - gaps_before);
       errors++;
+    end
+
+    // Off states of 200 to 4,200 core cycles, every second one with an ADC
+    // reset inside. The first sample after each must be new, and no gap may
+    // follow.
+    errors_before = errors;
+    for (int k = 0; k < 6; k++) begin
+      gaps_before = gaps;
+      @(negedge clk);
+      rx_state <= RX_OFF;
+      off_start = $realtime;
+      if (k % 2 == 1) begin
+        #(real'(k) * 170ns + 500ns);
+        adc_reset(400ns);
+        check_fresh = 1'b0;
+      end
+      while ($realtime - off_start < real'(200 + 800 * k) * CLK_PERIOD) begin
+        @(negedge clk);
+      end
+      @(negedge clk);
+      rx_state <= RX_ACQUIRE;
+      expect_jump = 1'b1;
+      fresh_from = 8'(adc_n);
+      check_fresh = 1'b1;
+      #(600 * CLK_PERIOD);
+      if (gaps != gaps_before || check_fresh) begin
+        $display("ERROR: off state %0d, %0d gaps, %0s", k, gaps - gaps_before, check_fresh ? "no sample" : "sample checked");
+        errors++;
+      end
+    end
+    if (errors == errors_before) begin
+      $display("PASS  off states with and without an ADC reset give no gap and no stale sample");
     end
 
     // core reset alone in mid-traffic, with the receiver state cleared as control does
