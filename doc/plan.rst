@@ -143,7 +143,7 @@ Samples flow from the west edge to the east edge.
 Sample capture
 ~~~~~~~~~~~~~~
 
-The ADC delivers I on the rising and Q on the falling edge of ``adc_clk``. The falling-edge Q register is joined to the next rising-edge I, and each pair enters a 16-entry FIFO into the core domain. The FIFO is 16 bits wide with Gray pointers.
+The ADC delivers I on the rising and Q on the falling edge of ``adc_clk``. The falling-edge Q register is joined to the next rising-edge I, and each pair enters a 16-entry FIFO into the core domain. The FIFO is 16 bits wide with Gray pointers. Its read pointer, its clear and its synchronizers run on the core clock ahead of the capture unit's gate, so they keep working in the off state. There every word that arrives is dropped, and acquisition starts on an empty FIFO. Words are also dropped while the ADC side has capture stopped (its capture enable is synchronized into the core), which catches the last words of a stop that reach the core just after mode 1.
 
 In the core domain the writer counts samples within the interval. In acquisition it only passes the live stream to the estimator. Once the estimator has found pilot k, the writer waits for the predicted start of pilot k+1 and then writes every sample into the sample buffer, two samples per word. At each pilot boundary it latches SPS, D and P as one descriptor, so an interval is always read with the settings it was sent with. A descriptor is queued only when the settings change, with the buffer address of the first interval that uses them, and the reader keeps using the last descriptor for later intervals. A rate change is held back while the two-entry queue is full, so no descriptor is lost.
 
@@ -236,7 +236,7 @@ Memories
      - RM_IHPSG13_1P_256x32_c2_bm_bist
      - pilot gains, 128 blocks per transmitter, address {block[6:0], transmitter}
 
-Every SRAM sits behind ``stcpm_sram``, which ties the BIST port inactive, the bit mask high and A_DLY to 1, and asserts the chip enable only in a cycle with an access. On the sample buffer the writer wins over the reader; a survivor RAM write wins over a traceback read. No SRAM is enabled in off or acquisition once the correlator, the ACS array and the survivor memory have stopped: a data pass under way when the receiver leaves tracking finishes first. In the bench this drain is one gain read after a mode packet and 219 core cycles of survivor traffic after an ADC stop. A simulation check at the end of ``stcpm_core`` fails the bench on any SRAM enable in that idle state; ``make sram-idle-bad`` shows it failing on a copy of the RTL with every chip enable held high.
+Every SRAM sits behind ``stcpm_sram``, which ties the BIST port inactive, the bit mask high and A_DLY to 1, and asserts the chip enable only in a cycle with an access. On the sample buffer the writer wins over the reader; a survivor RAM write wins over a traceback read. No SRAM is enabled in off or acquisition once the correlator, the ACS array and the survivor memory have stopped. The sample buffer and the gain fetch access their SRAMs only in tracking, and a gain fetch under way when the receiver leaves tracking is dropped. The survivor traffic of a data pass under way finishes first, which in the bench takes up to 219 core cycles after an ADC stop. A simulation check at the end of ``stcpm_core`` fails the bench on any SRAM enable in that idle state; ``make sram-idle-bad`` shows it failing on a copy of the RTL with every chip enable held high.
 
 
 Clocks, resets and test
@@ -288,19 +288,36 @@ Each domain has an active-low reset pad, asserted asynchronously and released th
      - 4 core cycles and 3 cycles of each running ``adc_clk`` and ``host_clk`` (0.32 us)
    * - ``adc_rst_n``
      - ADC capture and FIFO write side
-     - the core sees a sample gap and returns to acquisition with its flag set
+     - with the receiver on, the core sees a sample gap and returns to acquisition with its flag set
      - 3 ``adc_clk`` cycles (0.32 us)
    * - ``host_rst_n``
      - host capture and FIFO write side
      - the parser drops a packet in progress and reports an abort
      - 3 ``host_clk`` cycles (0.12 us)
 
-A FIFO is reset as a whole. Its write side is reset by its own domain's reset or by the core reset, through a synchronizer of the write clock. The read side does not take the neighbour's reset asynchronously, because that would change pointers that running core logic is sampling. The neighbour's raw reset is passed through a two-flop synchronizer into the core domain and acts there as a synchronous clear that blocks reads; the write pointer crosses through three flops, so the clear always acts before a reset pointer arrives. A host side leaving reset drops bytes until ``host_valid`` has been low. A core-domain watchdog declares a sample gap when no ADC FIFO word arrives for 48 core cycles.
+A FIFO is reset as a whole. Its write side is reset by its own domain's reset or by the core reset, through a synchronizer of the write clock. The read side does not take the neighbour's reset asynchronously, because that would change pointers that running core logic is sampling. The neighbour's raw reset is passed through a two-flop synchronizer into the core domain and acts there as a synchronous clear that blocks reads; the write pointer crosses through three flops, so the clear always acts before a reset pointer arrives. A host side leaving reset drops bytes until ``host_valid`` has been low. A core-domain watchdog declares a sample gap when no ADC FIFO word arrives for 48 core cycles. It counts from the first word that capture delivers after mode 1, and it is held cleared while the receiver is off, while the clear is asserted and while the ADC side has capture stopped. Words from before the off state therefore never arm it.
+
+An ADC reset or a stopped ``adc_clk`` acts as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - in the off state
+     - in acquisition or tracking
+   * - ``adc_rst_n`` asserted
+     - the FIFO is emptied, no flag is set
+     - the FIFO is emptied, the sample gap flag is set and the receiver is in acquisition afterwards
+   * - ``adc_clk`` stops
+     - no flag is set
+     - the sample gap flag is set 48 core cycles after the last word, and the receiver is in acquisition afterwards
+
+An ADC that is still in reset or stopped at mode 1 sets no flag. Acquisition then waits for the first word, and the watchdog starts with it.
 
 Clock gating
 ~~~~~~~~~~~~
 
-Each unit but control sits behind a gate ``stcpm_clkgate`` (around ``sg13g2_slgcp_1``) that is open only while the unit has work; register groups inside units have their own gates below it. Capture and estimation are open in acquisition and tracking, the correlator, ACS array and survivor memory only during a data pass. The ADC capture is gated by an enable synchronized into the ADC domain, which is off only in the off state. At least 95% of flops are behind a gate.
+Each unit but control sits behind a gate ``stcpm_clkgate`` (around ``sg13g2_slgcp_1``) that is open only while the unit has work; register groups inside units have their own gates below it. Capture and estimation are open in acquisition and tracking, the correlator, ACS array and survivor memory only during a data pass. A gate may close on the receiver state only once its unit holds no work, so capture and estimation get one more edge after the receiver is switched off. That edge ends the writer's and reader's pass, the pilot search, the estimation sequence and the gain fetch, which would otherwise stop with their state held and take it up again in the next acquisition. The flop that holds the edge and the ADC FIFO's read pointer, clear and synchronizers (36 flops in all) run on the ungated core clock. The ADC capture is gated by an enable synchronized into the ADC domain, which is off only in the off state. At least 95% of flops are behind a gate.
 
 A group gate clocks registers that the placer puts together, and sits with them. Where one enable covers registers that lie far apart, they take several gates with that enable, so that no local tree has to cross the die. The correlator's active tables have one gate per table and column (48 gates of 96 flops, all opened by the take), its staging tables one per column and slot part (48 flops each), and its pipeline one per section: filter, projection, L sums, the low and the upper bits of the kappa products, X rows and tokens. A split pays only where the parts lie together and the unit's own tree can reach them cheaply. The ACS array keeps one gate per pipeline stage, per write group and for the read bank, because its registers sit between the tables and the units in no grouping that lies closer, and subgates spread over the array delay its whole upper tree (run record "Clock gates and their gated nets"). The core has 324 gates, and the largest gated net is the ACS read stage (1,580 flops).
 
