@@ -466,7 +466,8 @@ module chest_est
   logic       interp_ram_en;
   logic [7:0] interp_ram_addr;
 
-  assign est_ram_en = (state == S_WRITE) | (state == S_READ);
+  // no access in the cycle that leaves tracking
+  assign est_ram_en = tracking & ((state == S_WRITE) | (state == S_READ));
   assign est_ram_we = (state == S_WRITE);
   assign est_ram_addr = (state == S_WRITE) ? {block, tx} : {7'(block - 7'd1), tx};
   assign ram_en = est_ram_en | interp_ram_en;
