@@ -178,6 +178,10 @@ module stcpm_tb;
   int unchecked_first [8];
   int unchecked_blocks [8];
   int case_timing = -1;
+  int silent_count = 0;
+  int silent_pilot [8];
+  int silent_first [8];
+  int silent_end [8];
 
   function automatic bit file_exists(input string name);
     int fd;
@@ -197,6 +201,8 @@ module stcpm_tb;
   // offsets of both transmitters and the block errors of the model's
   // decisions for one start that acquisition can give. A
   // "timing_loop" line gives the timing loop register the model ran with.
+  // A "silent" line gives a pilot and the first and last sample of the
+  // window around it in which both transmitters are off.
   task automatic read_params(input string name, input int base, input int nibble_base);
     int    fd;
     int    fields;
@@ -233,6 +239,9 @@ module stcpm_tb;
       if (key == "alternative") begin
         fields = $sscanf(line, "%s %d %d %d %d %d", key, v0, v1, v2, v3, v4);
       end
+      if (key == "silent") begin
+        fields = $sscanf(line, "%s %d %d %d", key, v0, v1, v2);
+      end
       case (key)
         "sps", "SPS": seg_sps[seg_count] = v0;
         "data_length", "D": seg_data[seg_count] = v0;
@@ -262,6 +271,14 @@ module stcpm_tb;
             alternative_pilot[alternative_count] = v1;
             alternative_errors[alternative_count] = v4;
             alternative_count++;
+          end
+        end
+        "silent": begin
+          if (fields == 4 && silent_count < 8) begin
+            silent_pilot[silent_count] = v0;
+            silent_first[silent_count] = base + v1;
+            silent_end[silent_count] = base + v2;
+            silent_count++;
           end
         end
         default: ;
@@ -337,6 +354,7 @@ module stcpm_tb;
   // ADC source: I on the rising edge, Q on the falling edge
   localparam int SRC_NOISE  = 0;
   localparam int SRC_VECTOR = 1;
+  localparam int SRC_ZERO   = 2;
 
   int          adc_source = SRC_NOISE;
   int          adc_index = 0;
@@ -373,6 +391,9 @@ module stcpm_tb;
     if (adc_source == SRC_VECTOR && adc_index < adc_count) begin
       sample_i = adc_mem[adc_index][15:8];
       sample_q = adc_mem[adc_index][7:0];
+    end else if (adc_source == SRC_ZERO) begin
+      sample_i = 8'h00;
+      sample_q = 8'h00;
     end else begin
       if (adc_source == SRC_VECTOR && !feed_done) begin
         feed_done = 1'b1;
@@ -1921,6 +1942,192 @@ module stcpm_tb;
     end
   endtask
 
+  // pilot search and pilot loss
+
+  // Back to the off state for a second case in the same run. The
+  // checker forgets the interval in progress and the counts go on. A
+  // restart from the off state can set the sample gap flag, so the callers
+  // clear it once acquisition runs.
+  task automatic next_case(input string name, output int segment);
+    set_mode(8'd0);
+    wait_state(2'd0, 20000.0);
+    disturb();
+    #(2000.0);
+    while (reply_q.size() != 0) begin
+      void'(reply_q.pop_front());
+    end
+    expect_status(16'h0000, FLAG_LOST | FLAG_GAP);
+    segment = seg_count;
+    load_case(name);
+    if (!fits(seg_sps[segment], seg_data[segment], seg_pilot[segment])) begin
+      fail($sformatf("%s vectors do not fit the sample buffer", name));
+    end
+    set_rate(seg_sps[segment], seg_data[segment], seg_pilot[segment]);
+    expect_no_reply(2000.0);
+    expect_reg(REG_SPS, 16'(seg_sps[segment]));
+    expect_reg(REG_DATA_LEN, 16'(seg_data[segment]));
+    expect_reg(REG_PILOT_LEN, 16'(seg_pilot[segment]));
+    expected_blocks = seg_data[segment] / 2;
+    collect = 1'b0;
+    settling = 1'b0;
+  endtask
+
+  // A rate packet with odd SPS is refused even where it fits the buffer.
+  task automatic check_rate_parity();
+    reply_t reply;
+    real    limit;
+    set_mode(8'd0);
+    wait_state(2'd0, 20000.0);
+    for (int sps = 3; sps <= 15; sps += 2) begin
+      int data_len;
+      data_len = (sps == 3) ? 128 : 64;
+      if (!fits(sps, data_len, 34)) begin
+        continue;
+      end
+      set_rate(sps, data_len, 34);
+      limit = $realtime + 5000.0;
+      while (reply_q.size() == 0 && $realtime < limit) begin
+        @(posedge clk);
+      end
+      if (reply_q.size() == 0) begin
+        fail($sformatf("rate packet with odd SPS %0d, D %0d, P 34 was accepted", sps, data_len));
+      end
+      reply = reply_q.pop_front();
+      if (!reply.is_error || reply.field != 8'(ERR_RATE) || reply.value[7:0] != CMD_RATE) begin
+        fail($sformatf("rate packet with SPS %0d answered with error %0d, field %h", sps, reply.is_error, reply.field));
+      end
+      expect_reg(REG_SPS, 16'd2);
+    end
+    expect_status(FLAG_REJECTED, 16'h0000);
+
+    // every even SPS up to the buffer limit is taken
+    for (int sps = 4; sps <= 14; sps += 2) begin
+      set_rate(sps, 64, 34);
+      expect_no_reply(2000.0);
+      expect_reg(REG_SPS, 16'(sps));
+    end
+    set_rate(2, 256, 34);
+    expect_no_reply(2000.0);
+    expect_status(16'h0000, 16'h0000);
+  endtask
+
+  // An ADC in standby gives zero on both edges. That is not a pilot, however
+  // small the threshold times the measured power becomes.
+  task automatic check_zero_input();
+    logic [15:0] value;
+    real         ivl;
+    set_mode(8'd0);
+    wait_state(2'd0, 20000.0);
+    set_rate(2, 64, 34);
+    expect_no_reply(2000.0);
+    ivl = interval_ns(2, 64, 34);
+    watchdog_ns = $realtime + 6.0 * ivl + 1.0e5;
+    adc_source = SRC_ZERO;
+    set_mode(8'd1);
+    wait_state(2'd1, 20000.0);
+    for (int i = 0; i < 20; i++) begin
+      #(0.25 * ivl);
+      read_state(value);
+      if (value != 16'h0001) begin
+        fail($sformatf("state %h on a zero input", value));
+      end
+    end
+    expect_status(16'h0000, 16'h0000);
+    expect_reg(REG_INTERVALS, 16'h0000);
+    adc_source = SRC_NOISE;
+  endtask
+
+  // Both transmitters are off around some pilots. Each missing pilot must
+  // take the receiver back to acquisition with the lost flag within one
+  // interval of the window's end, and the interval that leads up to it must
+  // never be sent as complete. While the checker stays aligned it holds
+  // every closed interval to the transmitted one.
+  task automatic check_silent_pilots();
+    logic [15:0] value;
+    int          segment;
+    int          span;
+    bit          left;
+    real         ivl;
+    next_case("silent", segment);
+    if (silent_count == 0) begin
+      fail("silent vectors give no window");
+    end
+    span = seg_sps[segment] * (seg_data[segment] + seg_pilot[segment]);
+    ivl = interval_ns(seg_sps[segment], seg_data[segment], seg_pilot[segment]);
+    watchdog_ns = $realtime + (adc_count - seg_base[segment] + 200) * ADC_PERIOD + 3.0 * ivl;
+    settling = 1'b1;
+    set_mode(8'd1);
+    wait_state(2'd1, 20000.0);
+    expect_status(16'h0000, FLAG_GAP);
+    start_feed(seg_base[segment]);
+    wait_state(2'd2, seg_lead[segment] * ADC_PERIOD + 3.0 * ivl);
+    expect_status(16'h0000, 16'h0000);
+
+    for (int w = 0; w < silent_count; w++) begin
+      wait_feed(silent_first[w]);
+      left = 1'b0;
+      while (!left && adc_index < silent_end[w] + span) begin
+        read_state(value);
+        left = (value[1:0] == 2'd1);
+      end
+      if (!left) begin
+        read_reg(REG_STATUS, value);
+        fail($sformatf("pilot %0d missing: still tracking one interval after it, status %h",
+                       silent_pilot[w], value));
+      end
+      disturb();
+      settling = 1'b1;
+      expect_status(FLAG_LOST, 16'h0000);
+      $display("pilot %0d missing: lost at sample %0d, window %0d to %0d",
+               silent_pilot[w], adc_index - seg_base[segment], silent_first[w] - seg_base[segment],
+               silent_end[w] - seg_base[segment]);
+      wait_state(2'd2, 3.0 * ivl);
+    end
+
+    while (!feed_done) begin
+      #(1000.0);
+    end
+    expect_status(16'h0000, 16'h0000);
+    #(1.5 * ivl);
+  endtask
+
+  // With P = 66 the pilot holds its table twice. A search started inside
+  // the first copy must not take the second copy for the pilot start. We
+  // send the mode packet at two positions inside a pilot, and the chip must
+  // then decode from the following pilots with no lost pilot.
+  task automatic check_pilot_halves();
+    int  segment;
+    int  span;
+    int  good;
+    int  positions [2] = '{20, 44};
+    int  pilots [2] = '{1, 5};
+    real ivl;
+    next_case("pilot66", segment);
+    span = seg_sps[segment] * (seg_data[segment] + seg_pilot[segment]);
+    ivl = interval_ns(seg_sps[segment], seg_data[segment], seg_pilot[segment]);
+    watchdog_ns = $realtime + (adc_count - seg_base[segment] + 200) * ADC_PERIOD + 3.0 * ivl;
+    start_feed(seg_base[segment]);
+    foreach (positions[p]) begin
+
+      // the mode packet ends about one sample after it starts
+      wait_feed(seg_base[segment] + seg_lead[segment] + pilots[p] * span + positions[p] - 1);
+      set_mode(8'd1);
+      good = intervals_good;
+      #(2000.0);
+      expect_status(16'h0000, FLAG_GAP);
+      wait_state(2'd2, 2.5 * ivl);
+      wait_good(good + 2, 4.0 * ivl);
+      expect_status(16'h0000, 16'h0000);
+      $display("mode %0d samples into pilot %0d: intervals decoded correctly up to nibble %0d",
+               positions[p], pilots[p], good_last);
+      if (p + 1 < $size(positions)) begin
+        set_mode(8'd0);
+        wait_state(2'd0, 20000.0);
+        disturb();
+      end
+    end
+  endtask
+
   // sequence
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1932,15 +2139,25 @@ module stcpm_tb;
     check_reset_registers();
     case (test_name)
       "workload": run_workload();
-      "idle":     run_idle();
+      "idle": begin
+        run_idle();
+        check_rate_parity();
+        check_zero_input();
+      end
       "quarter":  run_quarter();
       "rates":    run_rates();
       "errors":   run_errors();
-      "adcstop":  run_adcstop();
+      "adcstop": begin
+        run_adcstop();
+        check_silent_pilots();
+      end
       "resets":   run_resets();
       "freq":     run_freq();
       "long":     run_long();
-      "noisy":    run_match("noisy");
+      "noisy": begin
+        run_match("noisy");
+        check_pilot_halves();
+      end
       "weak":     run_match("weak");
       "loop":     run_match("weak_loop");
       default:    fail({"unknown test ", test_name});
