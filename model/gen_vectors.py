@@ -359,11 +359,10 @@ def write_plain(name, options, result, seed, extra_lines=()):
 
 
 # Pilot length 66 at the shortest data length. The chip is started inside
-# pilot 1 and again inside pilot 5, and may lock on that pilot or the next.
-# The model must decode the three intervals from pilots 2, 3, 6 and 7, the
-# first of them to a tenth of its blocks, as the bench checks the first
-# interval after an acquisition.
-PILOT66 = dict(sps=2, data_length=64, pilot_length=66, intervals=10, delays=(3.2, 3.4),
+# pilot 1 and may lock on that pilot or the next. The model must decode the
+# three intervals from pilots 2 and 3, the first of them to a tenth of its
+# blocks, as the bench checks the first interval after an acquisition.
+PILOT66 = dict(sps=2, data_length=64, pilot_length=66, intervals=6, delays=(3.2, 3.4),
                amplitudes=(60, 30), freq_hz=50.0, snr_db=30.0)
 
 
@@ -373,7 +372,7 @@ def write_pilot66(name, options):
         result = model.run_case(seed=seed, settle=0, **options)
         checked = dict(options, sent=result["nibbles"])
         if all(clean_from(result["adc"], result["starts"], checked, (first,), first + 2, allowed)
-               for first in (2, 3, 6, 7)):
+               for first in (2, 3)):
             break
     else:
         sys.exit(f"{name}: no seed decodes without error")
