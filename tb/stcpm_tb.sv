@@ -2147,6 +2147,8 @@ module stcpm_tb;
       fail($sformatf("state %h after a request flood", value));
     end
     expect_status(16'h0000, FLAG_HOST_OVF);
+  endtask
+
   // pilot search and pilot loss
 
   // Back to the off state for a second case in the same run. The
@@ -2181,6 +2183,7 @@ module stcpm_tb;
   task automatic check_rate_parity();
     reply_t reply;
     real    limit;
+    watchdog_ns = $realtime + 2.0e5;
     set_mode(8'd0);
     wait_state(2'd0, 20000.0);
     for (int sps = 3; sps <= 15; sps += 2) begin
