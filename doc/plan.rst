@@ -234,6 +234,8 @@ A rate packet is accepted when its settings are in range and fit after themselve
 
 For example, while we track at S = 2, D = 922, P = 34, a packet for 2, 256, 66 needs 2 (922 + 34) + 2 (66 + 2) + 63 + 20 = 2,131 samples and is rejected. With D = 880 in use the sum is 2,047, and the packet is accepted. The parser spends five core cycles on the three checks and gives its verdict on a rate packet seven cycles after it has found the end of the packet.
 
+The shortest interval (D = 64, P = 34) fits up to S = 14 (1,960 against 1,998), so S = 16 is in range but never fits and is always rejected.
+
 
 Memories
 --------
