@@ -132,8 +132,9 @@ module stcpm_tb;
     end
   end
 
-  // host_clk stops low while host_run is clear
+  // host_clk stops low while host_run is clear, and host_hold_ns stretches one low phase
   logic host_run = 1'b1;
+  real  host_hold_ns = 0.0;
 
   initial begin
     #(13.3);
@@ -141,6 +142,10 @@ module stcpm_tb;
       #(HOST_PERIOD / 2.0);
       if (host_run || host_clk) begin
         host_clk = ~host_clk;
+      end
+      if (!host_clk && host_hold_ns > 0.0) begin
+        #(host_hold_ns);
+        host_hold_ns = 0.0;
       end
     end
   end
@@ -844,6 +849,24 @@ module stcpm_tb;
 
   task automatic set_mode(input logic [7:0] mode);
     send_packet('{CMD_MODE, mode});
+  endtask
+
+  // Sends a mode packet whose checksum byte is captured by the host_clk edge
+  // at capture_ns. One low phase of host_clk before the packet is stretched
+  // by less than a period to put its edges there. The call must come at
+  // least 240 ns ahead.
+  task automatic set_mode_at(input logic [7:0] mode, input real capture_ns);
+    real first_ns;
+    real rise_ns;
+    @(posedge host_clk);
+    rise_ns = $realtime + HOST_PERIOD;
+    first_ns = capture_ns - 3.0 * HOST_PERIOD;
+    if (first_ns < rise_ns) begin
+      fail("mode packet placed too late");
+    end
+    host_hold_ns = first_ns - rise_ns - HOST_PERIOD * $floor((first_ns - rise_ns) / HOST_PERIOD);
+    #(first_ns - $realtime - 5.0);
+    set_mode(mode);
   endtask
 
   task automatic expect_error(input int code, input logic [7:0] command);
@@ -1697,6 +1720,7 @@ module stcpm_tb;
     wait_good(good + 2, 5.0 * ivl);
     expect_status(16'h0000, FLAG_GAP | FLAG_LOST);
     $display("after the stop: %0d intervals decoded correctly", intervals_good - good);
+    check_off_in_gain_fetch();
   endtask
 
   // reset runs
@@ -1978,6 +2002,46 @@ module stcpm_tb;
         fail($sformatf("state %h after mode 1", value));
       end
     end
+  endtask
+
+  // Mode 0 in the first gain fetch of a data pass, then mode 1 after 600
+  // core cycles. The estimation unit must not carry the fetch into
+  // acquisition, where the SRAM check in stcpm_core would see the gain RAM
+  // enabled. We time the packet from the ADC side, because the pass follows
+  // the samples, which come exactly 12 core cycles apart, while frames wait
+  // for out_clk. With the short vectors the first fetch of a pass begins
+  // 1,351 core cycles after the first rising clk that follows the rising
+  // adc_clk at which adc_index reaches the first sample of an interval. A
+  // mode packet takes effect 22 cycles after its checksum byte is captured
+  // 3 ns after a rising clk. The three shots land one cycle before, in and
+  // after that fetch.
+  task automatic check_off_in_gain_fetch();
+    int  last;
+    int  interval;
+    real ivl;
+    real capture_ns;
+    switch_stream("short");
+    last = seg_count - 1;
+    interval = seg_sps[last] * (seg_data[last] + seg_pilot[last]);
+    ivl = interval_ns(seg_sps[last], seg_data[last], seg_pilot[last]);
+    watchdog_ns = $realtime + 40.0 * ivl;
+    restart_stream();
+    wait_good(intervals_good + 1, 10.0 * ivl);
+    for (int shot = 0; shot < 3; shot++) begin
+      do begin
+        @(posedge adc_clk);
+      end while ((adc_index - seg_base[last] - seg_lead[last]) % interval != 0);
+      @(posedge clk);
+      capture_ns = $realtime + (1351 - 22 - 1 + shot) * clk_period + 3.0;
+      set_mode_at(8'd0, capture_ns);
+      disturb();
+      while ($realtime < capture_ns + 600.0 * clk_period) begin
+        @(posedge clk);
+      end
+      restart_stream();
+      wait_good(intervals_good + 1, 10.0 * ivl);
+    end
+    expect_status(16'h0000, FLAG_GAP | FLAG_LOST);
   endtask
 
   // Takes another vector case from the off state: its settings are applied
