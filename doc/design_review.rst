@@ -60,8 +60,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R10
      - back-to-back status requests outrun the output port
      - minor
-     - one outstanding request is the host's rule; a host FIFO overflow drops the packet and keeps detection running
-     - bench ``errors``: a burst of requests sets the overflow flag and no decoded data is lost
+     - one outstanding request is the host's rule; a host FIFO overflow drops the packet and keeps detection running, and replies and data frames take turns at the output port (R62)
+     - bench ``errors``: a burst of requests sets the overflow flag and no decoded data is lost, and a flood of requests over three intervals loses no interval (R62)
    * - R11
      - the throughput figure counts pilot symbols as data
      - minor
@@ -287,3 +287,43 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - open. ``flow/clock_macros.tcl`` gives such loads a buffer at the SRAM's nearer end on their side, so that the estimate follows the route (commit 33ee6dd, off in the committed flow: ``make cts FLOW_CTS_SRAM_ENDS=1``). With it and no SRAM offset (probe build/mac) the core-domain skew on the route fell to 0.766 ns, but the survivor RAMs' clock pins still came 0.2 to 0.4 ns later, relative to the flops, than the tree put them, and the survivor RAM read missed by 0.330 ns; the flops alone span 0.716 ns, from a second, smaller difference on the trunk towards the south-west units that is not yet explained
      - probe build/mac to the detailed route with the flow's extraction and the clock report (run record "Clock nets across the SRAMs (probe build/mac)"); on build/q1's tree-stage database the estimate with the end buffers put the latest register at 6.229 ns against 6.238 ns routed on build/w1
+   * - R56
+     - a rate packet with SPS 3 (13 03 00 80 22 b2) is accepted, and acquisition, which takes every (SPS / 2)-th sample against 64 reference samples spaced two to a symbol, never finds the pilot at odd SPS
+     - serious
+     - SPS is even, 2 to 16; the parser rejects odd SPS with code 4 and flag 6, and the model's rate acceptance does the same
+     - bench ``idle``: odd SPS 3 to 15 rejected with flag 6 and 0x03 unchanged, even SPS 4 to 14 accepted; unit bench ``ctl``
+   * - R57
+     - with ``adc_d`` held at 0 the pilot search takes 0 >= 0 as a pilot and the chip tracks a zero input; a pilot that is noise only, with both transmitters silent around it, is kept in 3 of 16 runs at D = 256, because the lost test against thr/2 times the pilot's own power sits where noise lies, and the interval interpolated towards it goes out complete with 32 of 128 blocks wrong
+     - serious
+     - a grid point counts only strictly above the threshold times the input power; a pilot is lost when a gain falls to a quarter of, or rises four times over, the same transmitter's gain at the last pilot, or is at most thr/8 times the pilot's power (plan, Channel estimation); tx2 is tracked down to 14 dB below tx1
+     - bench ``idle``: zero input stays in acquisition for five intervals; bench ``adcstop``: the ``silent`` case (both transmitters off around pilot 3 at D = 256) sets flag 1 and returns to acquisition with no wrong interval sent complete; unit bench ``chest``: zero-input search, tx2 at 14 dB below tx1, a noise-only first pilot; the model's ``lost`` run (64 seeds at each tx2 level)
+   * - R58
+     - at P = 66 the table is sent twice, and a search begun 2 to 56 samples into a pilot takes the second copy's peak 64 samples late, so every pilot after it is lost
+     - serious
+     - at P = 66 a peak is taken only when the grid point 64 points later is above the threshold too, and the offsets come from the first copy; a search begun inside the first copy locks on the next pilot
+     - bench ``noisy``: the ``pilot66`` case started 20 samples into a pilot decodes two intervals with no flag 1; unit bench ``chest``: seven P = 66 searches begun from 60 samples before to 80 samples into a pilot
+   * - R59
+     - tracking at 2/256/34, 2/922/34 applied at boundary 5 and 2/256/66 at boundary 6 are both accepted, but interval 5 held with pilot 6 needs 2,131 samples and the buffer overflows
+     - serious
+     - the fit rule holds for the interval before the boundary together with the new pilot (plan, Buffer fit), checked against the settings in use and the last accepted ones
+     - bench ``long``: 2/256/66 rejected with code 4 while D = 922 is held, and every interval still decodes; unit bench ``ctl``: six pair cases
+   * - R60
+     - the off state stopped the capture unit's clock, and with it the ADC FIFO's read side, clear, synchronizers and watchdog: mode 0 then mode 1 with the ADC running set the sample gap flag in 5 of 6 cycles, an ADC reset in the off state left ten stale words to enter acquisition, and a mode 0 in the middle of a gain fetch left the gain RAM enabled in acquisition
+     - serious
+     - the FIFO's read side, clear and synchronizers run on the core clock ahead of the unit's gate and drop every word outside acquisition and tracking, the watchdog starts with the first word after mode 1, the capture and estimation gates stay open one edge after mode 0, and the gain RAM is accessed only in tracking
+     - bench ``idle``: five rounds of mode 1, mode 0 and mode 1 with the ADC running and no gap flag; unit bench ``cap``: six off states with an ADC reset in every second one, no gap and no stale sample; bench ``adcstop``: three mode 0 packets placed one core cycle before, in and after the first gain fetch of a data pass, with the design's own idle SRAM check on (it fired on the RTL before the fix)
+   * - R61
+     - a 12-byte packet 11 06 00 v c 01 ... k cut by ``host_rst_n`` six host cycles in is carried out as a write, because the parser took the reset as the end of a packet whose counted bytes matched the command's length
+     - serious
+     - each host FIFO entry carries an end bit, and a packet whose last byte had not been followed by the end of the packet at the reset is aborted (interface, Host port)
+     - bench ``errors``: write, read and rate packets that run on past their length, each cut in four successive host cycles, get the abort reply with no effect; unit bench ``ctl``
+   * - R62
+     - a read request every four host cycles over three intervals holds every data frame back, since each frame boundary went to a waiting reply, and the traceback's pending job is overwritten, so an interval goes out spliced and flagged complete
+     - serious
+     - replies and data frames take turns when both wait, so a data frame waits for at most one reply; the plan bounds the traceback job at 551 core cycles against at least 1,102 between jobs at N = 2, and a simulation check in the traceback fails the bench if a job arrives while one is pending
+     - bench ``errors``: the flood on the ``short`` case, every interval decoded whole and in order; unit bench ``ctl``: 40 back-to-back requests while three data frames wait
+   * - R63
+     - the global-route stage went on past an overflow by default, so a congested netlist would run through hours of detailed routing
+     - minor
+     - the stage stops on an overflow again (``FLOW_GRT_ALLOW_CONGESTION`` = 0)
+     - build/v1's global route
