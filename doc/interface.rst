@@ -665,10 +665,6 @@ Host port
 
 A packet is one run of consecutive ``host_clk`` cycles with ``host_valid`` high, and packets are separated by at least one cycle with ``host_valid`` low. The first byte is the command, the last byte is a checksum: the XOR of all earlier bytes of the packet. A packet ends once no further byte has reached the core for 12 core cycles (104 ns), so ``host_clk`` must run at 10.5 MHz or faster, which keeps one core cycle in hand for the crossing, and must not stop within a packet. A slower or paused clock cuts the packet short, and it is answered as malformed (code 1). The host sends a status request only after the previous reply has ended.
 
-A packet whose length does not match its command, whose checksum is wrong, or whose command is unknown is dropped and answered with an error reply. A packet with several faults gets the code of the first that applies in this order: host FIFO overflow (6), unknown command (3), length (1), checksum (2), mode value (1), rate range or fit (4). A one-byte 0x11 packet, for example, gets code 1.
-
-A reset of the host side, by ``host_rst_n`` or ``rst_n``, ends two ``host_clk`` cycles after that reset rises, when its synchronizer releases; bytes in those two cycles are dropped, and after that the host side waits for ``host_valid`` low before it takes a packet.
-
 .. list-table::
    :header-rows: 1
 
@@ -688,6 +684,10 @@ A reset of the host side, by ``host_rst_n`` or ``rst_n``, ends two ``host_clk`` 
      - 0x14, mode, checksum
      - mode 0 is off, mode 1 starts acquisition; other values are errors (code 1)
 
+A packet whose length does not match its command, whose checksum is wrong, or whose command is unknown is dropped and answered with an error reply. A packet with several faults gets the code of the first that applies in this order: host FIFO overflow (6), unknown command (3), length (1), checksum (2), mode value (1), rate range or fit (4). A one-byte 0x11 packet, for example, gets code 1.
+
+A reset of the host side, by ``host_rst_n`` or ``rst_n``, ends two ``host_clk`` cycles after that reset rises, when its synchronizer releases; bytes in those two cycles are dropped, and after that the host side waits for ``host_valid`` low before it takes a packet.
+
 A packet met by a host reset is judged by where ``host_rst_n`` falls among the rising ``host_clk`` edges, counted from the one that captures the first byte (edge 0). A packet of n bytes has ended when ``host_valid`` is low at edge n. A cut packet is answered with an abort reply (E 5 and the packet's command), which sets flag 7 and has no other effect, even when the bytes that reached the core match the command's length.
 
 .. list-table::
@@ -705,6 +705,8 @@ A packet met by a host reset is judged by where ``host_rst_n`` falls among the r
      - aborted, or carried out as below
    * - after edge n + 1
      - carried out as if no reset had followed: acted on, or answered with its own reply or error reply
+
+The table assumes that the parser takes each byte as it arrives. A packet that still waits in the host FIFO at the reset, because the parser holds a reply that the output port has not yet taken, is aborted even after edge n + 1.
 
 Registers
 ---------
@@ -753,7 +755,7 @@ Registers are 16 bits. A read of an unlisted address returns 0. In 0x06 to 0x08,
      - acquisition threshold
      - RW
      - 0x0040
-     - [7:0] threshold T: a grid point is above the threshold when 49 |C1| > T S, and pilots are found from such points as the plan describes (Channel estimation). C1 sums the last 64 grid samples y (every SPS/2-th sample, divided by 4), each turned by j^m where (1 - j) j^m is the conjugate sign of the transmitter-1 reference sample. S is the running magnitude sum S - S/32 + |y|, and |x| is max + min / 2
+     - [7:0] threshold T: a grid point is above the threshold when ``49 |C1| > T S``, and pilots are found from such points as the plan describes (Channel estimation). C1 sums the last 64 grid samples y (every SPS/2-th sample, divided by 4), each turned by j^m where (1 - j) j^m is the conjugate sign of the transmitter-1 reference sample. S is the running magnitude sum ``S - S/32 + |y|``, and ``|x|`` is max + min / 2
    * - 0x07
      - timing loop
      - RW
@@ -770,7 +772,7 @@ Registers are 16 bits. A read of an unlisted address returns 0. In 0x06 to 0x08,
      - 0
      - intervals decoded, wraps at 65,536
 
-Status bit 1 is set, and the state falls from 2 to 1, when the estimator finds a pilot lost. That happens when either transmitter's gain at this pilot is at most a quarter of its gain at the previous pilot or at least four times it, or when the gain is at most T/8 of the pilot's measured magnitude (plan, Channel estimation, gives the exact test). The register changes in the core cycle after the estimation of that pilot ends. In the workload case (SPS 2, D 256, P 34) this came 41 samples, about 490 core cycles, after the last sample of the pilot reached ``adc_d``. Both transmitters silent over a whole pilot always make it lost. If that pilot is the first one tracked after acquisition, the flag can instead rise at the next pilot, one interval later. No frame of the interval that ends at the lost pilot is sent, so that interval is not counted in register 0x10, and the intervals before it are complete. At the reset threshold, a clean transmitter 2 down to 14 dB below transmitter 1 never makes a real pilot lost.
+Status bit 1 is set, and the state falls from 2 to 1, when the estimator finds a pilot lost by the test of the design plan (Channel estimation). The register changes in the core cycle after the estimation of that pilot ends. In the workload case (SPS 2, D 256, P 34) this came 41 samples, about 490 core cycles, after the last sample of the pilot reached ``adc_d``. Both transmitters silent over a whole pilot always make it lost. If that pilot is the first one tracked after acquisition, the flag can instead rise at the next pilot, one interval later. No frame of the interval that ends at the lost pilot is sent, so that interval is not counted in register 0x10, and the intervals before it are complete. At the reset threshold, a clean transmitter 2 down to 14 dB below transmitter 1 never makes a real pilot lost.
 
 Output port
 -----------
@@ -791,7 +793,7 @@ Nibbles leave on ``out_d`` with ``out_valid``, one per ``out_clk`` cycle. A fram
 
 A data frame carries at most 32 blocks. The traceback at the end of an interval sends its blocks in frames of 32, oldest first, the last frame holding the rest. While the ACS array runs back to back, data frames of 32 blocks leave every 32 steps, so the spacing of their first nibbles is 32 (64/N + 8) core cycles.
 
-Replies and data frames share the port in turn. When both wait at a frame boundary, the kind that did not go last is sent, and after a core reset a reply goes first. A data frame therefore waits for at most one reply, both after the previous data frame and after it becomes ready, and a reply waits for at most one data frame. A flood of status requests delays the replies and can overflow the host FIFO (status flag [4] and error replies of code 6), but every decoded block still leaves, in order and in the frames of its own interval.
+Replies and data frames share the port in turn (Where requests meet). A data frame therefore waits for at most one reply, both after the previous data frame and after it becomes ready, and a reply waits for at most one data frame. A flood of status requests delays the replies, but every decoded block still leaves, in order and in the frames of its own interval.
 
 When the receiver leaves tracking in the middle of an interval (a mode packet, a sample gap, a lost pilot or an overflow), the correlator drops its pass at once, but the step that the ACS array has already taken is finished, and so are its traceback and frames. An interval whose last step the ACS array has already taken is finished and closed with its last frame. Any other interval is abandoned: the frames already sent stand, a frame already being sent is completed, and no frame flagged as the last of that interval follows. The next interval decoded after reacquisition opens with a frame flagged as the first of an interval.
 
@@ -806,10 +808,10 @@ Where requests meet
      - outcome
    * - output port
      - a data frame and a reply, both ready
-     - a frame in progress is never interrupted; at a frame boundary the kind that did not go last goes first, so replies and data frames alternate
+     - A frame in progress is never interrupted. At a frame boundary the kind that did not go last goes first, and after a core reset a reply goes first, so replies and data frames alternate.
    * - output port
      - a reply pending and another status request
-     - the request is a protocol error by the host; the second reply waits behind the first and any data frame then waiting, and a host FIFO overflow drops the packet and sets its flag, but no decoded data is lost
+     - The request is a protocol error by the host. The second reply waits behind the first and any data frame then waiting, and no decoded data is lost. Requests that overflow the host FIFO are treated as the host FIFO row below states.
    * - sample buffer
      - writer and reader in one cycle
      - the writer wins, the reader retries in the next cycle
@@ -821,7 +823,7 @@ Where requests meet
      - the write wins
    * - ADC FIFO
      - write and read of one entry
-     - Gray pointers; the reader sees an entry two core cycles after it is written at most
+     - Gray pointers; the reader sees an entry at most three core cycles after it is written
    * - host FIFO
      - write and read of one entry
      - Gray pointers
@@ -830,7 +832,7 @@ Where requests meet
      - A full FIFO drops the rest of the packet being written and every packet that starts while it stays full. A packet that lost bytes is never executed, and flag 4 is set. Which dropped packets get an error reply (code 6, or code 1 or 3 for a packet of which only the first bytes got in) is free, and so is the number of code 6 replies. The other packets are answered as usual.
    * - configuration
      - a rate packet during an interval
-     - Applied at the next pilot boundary, and a second rate packet before then replaces a pending one. The boundary is where the sample buffer writer passes the start of the pilot block of transmitter 1, counted in whole intervals from the start that acquisition found. A packet whose last byte is captured at least 35 core cycles before the falling ``adc_clk`` edge that captures the Q of the pilot's first sample applies at that pilot, one captured less than 28 core cycles before that edge applies at the boundary after, and in between the boundary is free. When acquisition finds pilot k, a packet accepted before pilot k+1 applies at pilot k+2, because the writer starts at pilot k+1.
+     - A second rate packet before the boundary replaces a pending one. The boundary is where the sample buffer writer passes the start of the pilot block of transmitter 1, counted in whole intervals from the start that acquisition found. With ``host_clk`` at 25 MHz, a packet whose last byte is captured at least 38 core cycles before the falling ``adc_clk`` edge that captures the Q of the pilot's first sample applies at that pilot, one captured less than 33 core cycles before that edge applies at the boundary after, and in between the boundary is free. When acquisition finds pilot k, a packet accepted before pilot k+1 applies at pilot k+2, because the writer starts at pilot k+1.
    * - configuration
      - rate changes at boundaries close together
      - A change waits in a two-entry queue until the sample buffer reader starts the first interval that uses it, and a change whose boundary finds two changes waiting is held past that boundary. After a long interval the reader lags the stream by up to that interval, so the host keeps the boundaries of two changes in a row at least two of the longest intervals since acquisition apart (2 x 12 SPS (D + P) core cycles). Then no change is held.
