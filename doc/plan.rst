@@ -149,7 +149,7 @@ Sample capture
 
 The ADC delivers I on the rising and Q on the falling edge of ``adc_clk``. A sample is the I of a rising edge and the Q of the falling edge after it, and each sample enters a 16-entry FIFO into the core domain. The FIFO is 16 bits wide with Gray pointers. Its read pointer, its clear and its synchronizers run on the core clock ahead of the capture unit's gate, so they keep working in the off state. There every word that arrives is dropped, and acquisition starts on an empty FIFO. Words are also dropped while the ADC side has capture stopped (its capture enable is synchronized into the core), which catches the last words of a stop that reach the core just after mode 1.
 
-In the core domain the writer counts samples within the interval. In acquisition it only passes the live stream to the estimator. Once the estimator has found pilot k, the writer waits for the predicted start of pilot k+1 and then writes every sample into the sample buffer, two samples per word. At each pilot boundary it latches SPS, D and P as one descriptor, so an interval is always read with the settings it was sent with. A descriptor is queued only when the settings change, with the buffer address of the first interval that uses them, and the reader keeps using the last descriptor for later intervals. A rate change is held back while the two-entry queue is full, so no descriptor is lost. An entry leaves the queue when the reader starts the interval that uses it, and after a long interval the reader lags the stream by up to that interval, so the host keeps rate changes apart (interface, Where requests meet).
+In the core domain the writer counts samples within the interval. In acquisition it only passes the live stream to the estimator. Once the estimator has found pilot k, the writer waits for the predicted start of pilot k+1 and then writes every sample into the sample buffer, two samples per word. At each pilot boundary it latches SPS, D and P as one descriptor, so an interval is always read with the settings it was sent with. A descriptor is queued only when the settings change, with the buffer address of the first interval that uses them, and the reader keeps using the last descriptor for later intervals. A rate change is held back while the two-entry queue is full, so no descriptor is lost. An entry leaves the queue when the reader starts the interval that uses it, and the interface (Where requests meet) gives the spacing of rate changes that keeps the queue from filling.
 
 The reader starts an interval once the writer has passed the end of the next pilot block. It reads that pilot block first (the pilot pass), then the data of the interval and the first two symbols of the next pilot (the data pass). For each transmitter it runs an interpolator at that transmitter's integer sample offset and fractional phase mu: a cubic Farrow structure (Lagrange, 8-bit mu) that gives 2 samples per symbol, 10-bit I and Q. The NCO advances by SPS/2 input samples per output sample. The two transmitters' outputs are interleaved on one stream to the estimator and the correlator, with a valid and ready handshake, so the ACS array sets the pace of the data pass.
 
@@ -158,7 +158,7 @@ The timing loop of each transmitter is a PI filter on the timing error that the 
 Channel estimation
 ~~~~~~~~~~~~~~~~~~
 
-Acquisition correlates every SPS/2-th live sample with sign-quantized copies of the 64 pilot reference samples after the run-in, for each transmitter. Decisions start once the search has taken 64 grid samples, so that the line and the power average are filled. A grid point is above the threshold when ``49 |C1| > T x S``, with S the power sum over the window. The compare is strict because a zero input gives C1 = 0 and S = 0, and such an input (an ADC in standby, for example) must never give a pilot, so the receiver stays in acquisition for as long as it lasts. A pilot is found when the transmitter-1 correlation peaks above the threshold and stays the largest for four more grid points. Transmitter 2 takes its largest correlation within four grid points of that peak, after transmitter 1's leakage into it, (57 - 47j)/1024 of C1, has been removed. At the workload's levels the pilot peaks sit at 1.15 times the reset threshold at worst, random data at 0.86 and noise at 0.69. The peak positions give each transmitter's integer sample offset. Acquisition uses no SRAM.
+Acquisition correlates every SPS/2-th live sample with sign-quantized copies of the 64 pilot reference samples after the run-in, for each transmitter. Decisions start once the search has taken 64 grid samples, so that the line and the power average are filled. A grid point is above the threshold when ``49 |C1| > T x S``, with S a running sum of the grid samples' magnitudes (interface, Registers, 0x06, defines both terms). The compare is strict because a zero input gives C1 = 0 and S = 0, and such an input (an ADC in standby, for example) must never give a pilot, so the receiver stays in acquisition for as long as it lasts. A pilot is found when the transmitter-1 correlation peaks above the threshold and stays the largest for four more grid points. Transmitter 2 takes its largest correlation within four grid points of that peak, after transmitter 1's leakage into it, (57 - 47j)/1024 of C1, has been removed. At the workload's levels the pilot peaks sit at 1.15 times the reset threshold at worst, random data at 0.86 and noise at 0.69. The peak positions give each transmitter's integer sample offset. Acquisition uses no SRAM.
 
 With P = 66 the 32-symbol table is sent twice, and the two copies give the same peak 64 grid points apart. A peak found as above is then taken only if the grid point 64 grid points after it is above the threshold too, and the offsets are those of the first copy. A peak without this second copy was the second copy itself, and the search goes on from the next grid point. A search must therefore take its first decision by the first copy's peak, which means that its first grid sample comes at most 1.5 SPS samples after the start of the pilot (symbol 0 of transmitter 1). A search that starts later locks on the start of the next pilot. For example, at SPS = 2 a search whose first sample is 20 samples into a pilot has passed the first copy's peak during its warm-up, rejects the second copy one table later, and locks on the next pilot. The unit bench checks searches that start from 60 samples before to 80 samples into a pilot.
 
@@ -168,9 +168,9 @@ When the start of either transmitter lies near the middle between two grid point
 
 In tracking, the pilot pass gives for each transmitter the correlation C_t of the interpolated pilot samples (after the run-in) with the pilot reference, and the correlation D_t with the reference's time derivative. The gain estimate is g_t = C_t / E, with E the reference energy, and the timing error is Re{conj(C_t) D_t}, which is proportional to the timing offset because the reference has constant envelope.
 
-Before its gains are used, each pilot passes a lost-pilot test. For each transmitter the estimator takes |g_t| as max + min/2 of the gain parts and compares it with the same transmitter's |g_t| at the previous pilot. The pilot is lost when, for either transmitter, 4 |g_t| <= |g_t,prev| or 4 |g_t,prev| <= |g_t|, or when |g_t| is at most a floor of T/8 times the pilot's magnitude sum, brought to the gain scale. A test scaled only by the pilot's own power cannot find a missing pilot, because the gain of noise alone lies close to T/2 times its own power. Its gain does, however, fall to under 1% of the last real one. The floor uses <= so that a zero gain on a zero input is lost. The first pilot after acquisition has no predecessor and meets only the floor, so a noise-only first pilot is usually found at the next pilot, whose gain is then more than four times larger. The test runs inside the estimation and adds no cycles. The estimator raises ``pilot_lost`` with the timing errors, before any gain of the interval that ends at the lost pilot is read, so that interval is never decoded.
+Before its gains are used, each pilot passes a lost-pilot test. For each transmitter the estimator takes ``|g_t|`` as max + min/2 of the gain parts and compares it with the same transmitter's ``|g_t|`` at the previous pilot. The pilot is lost when, for either transmitter, ``4 |g_t| <= |g_t,prev|`` or ``4 |g_t,prev| <= |g_t|``, or when ``|g_t|`` is at most a floor of T/8 times the pilot's magnitude sum, brought to the gain scale. A test scaled only by the pilot's own power cannot find a missing pilot, because the gain of noise alone lies close to T/2 times its own power. Its gain does, however, fall to under 1% of the last real one. The floor uses <= so that a zero gain on a zero input is lost. The first pilot after acquisition has no predecessor and meets only the floor, so a noise-only first pilot is usually found at the next pilot, whose gain is then more than four times larger. The test runs inside the estimation and adds no cycles. The estimator raises ``pilot_lost`` with the timing errors, before any gain of the interval that ends at the lost pilot is read, so that interval is never decoded.
 
-The ratio of four and the floor were chosen with ``python3 model/stcpm_model.py lost`` (SPS = 2, D = 256, P = 34, 30 dB, 50 Hz offset, 64 seeds of 8 intervals each, reset threshold). With transmitter 2 started from the nearest grid point and from the grid point beyond it, no real pilot was lost down to transmitter 2 at 14 dB below transmitter 1. There the smallest margin was 1.78 against the floor and 1.82 against the rise. At 17 dB the runs from the grid point beyond lost pilots in 6 of 64, so we state 14 dB as the weakest transmitter 2 that is tracked. The floor scales with T, so a higher threshold raises that level. With both transmitters silent from 4 to 12 symbols before a pilot to 4 to 12 after it, every later pilot was lost at once, with 4 |g_t| / |g_t,prev| at most 0.03 for at least one transmitter. A silent first pilot was found at the next pilot in 8 of 9 runs and by the floor in the other.
+The ratio of four and the floor were chosen with ``python3 model/stcpm_model.py lost`` (SPS = 2, D = 256, P = 34, 30 dB, 50 Hz offset, 64 seeds of 8 intervals each, reset threshold). With transmitter 2 started from the nearest grid point and from the grid point beyond it, no real pilot was lost down to transmitter 2 at 14 dB below transmitter 1. There the smallest margin was 1.78 against the floor and 1.82 against the rise. At 17 dB the runs from the grid point beyond lost pilots in 6 of 64, so we state 14 dB as the weakest transmitter 2 that is tracked. The floor scales with T, so a higher threshold raises that level. With both transmitters silent from 4 to 12 symbols before a pilot to 4 to 12 after it, every later pilot was lost at once, with ``4 |g_t| / |g_t,prev|`` at most 0.03 for at least one transmitter. A silent first pilot was found at the next pilot in 8 of 9 runs and by the floor in the other.
 
 The estimate of pilot k carries the phase state that the data before it accumulated, g e^(j pi theta_k / 16). The step theta_(k+1) - theta_k has a known parity, so it lies on a grid of pi/8. The estimator subtracts the predicted channel drift (a first-order average of the last residuals) from the measured step, rounds to that grid, removes the rounded step from the newer gain and keeps the residual. The rounded step also fixes the end state of interval k for the traceback. With P = 34 and Es/N0 = 20 dB per transmitter the step has a deviation of 0.019 rad against a rounding margin of pi/16, so rounding errors are far below 1e-6 per interval. The first step after acquisition has no prediction, so the drift over one interval must stay inside pi/16 by itself. A step rounded to the wrong point is never corrected, because the predictor then learns the drift minus pi/8. We therefore state the residual frequency offset limit with a factor of two in hand, 0.5 / (32 (D + P) T): 259 Hz at SPS = 2, D = 256, P = 34, and 78 Hz at D = 922. The model slipped in three of five runs at 400 Hz with D = 256 and in none at 300 Hz.
 
@@ -230,7 +230,7 @@ Interval k is held whole until pilot k+1 has been estimated. With S, D and P the
 
 where Delta' = 8 (P' - 2) + 240 is the pilot pass and estimation of pilot k+1 and W = 6 max(S, S') + 8 is the interpolator and matched-filter span in samples. Within one setting S' = S and P' = P. The parser moves the constant terms to the right, S (D + P) + S' (P' + 2) + 6 max(S, S') <= 2040 - ceil(Delta' / 12), which gives a limit of 1,998 for P' = 34 and 1,977 for P' = 66.
 
-A rate packet is accepted when its settings are in range and fit after themselves. Unless the receiver is off, they must also fit after the settings in use and after the last accepted settings, because either can be the interval held before the boundary where the change applies. A pending change is normally replaced by the new one, but it can be applied in the few cycles before the new packet reaches the writer. While the receiver is off the writer is idle and takes a change at once, so the new settings are checked alone. Any other rate packet is rejected with an error reply.
+A rate packet is accepted when its settings are in range and fit after themselves. Unless the receiver is off, they must also fit after the settings in use and after the last accepted settings, because either can be the interval held before the boundary where the change applies. A pending change is replaced by the new one unless its boundary comes first (interface, Where requests meet, gives the margin). While the receiver is off the writer is idle and takes a change at once, so the new settings are checked alone. Any other rate packet is rejected with an error reply.
 
 For example, while we track at S = 2, D = 922, P = 34, a packet for 2, 256, 66 needs 2 (922 + 34) + 2 (66 + 2) + 63 + 20 = 2,131 samples and is rejected. With D = 880 in use the sum is 2,047, and the packet is accepted. The parser spends five core cycles on the three checks and gives its verdict on a rate packet seven cycles after it has found the end of the packet.
 
@@ -254,7 +254,7 @@ Memories
      - RM_IHPSG13_1P_256x32_c2_bm_bist
      - pilot gains, 128 blocks per transmitter, address {block[6:0], transmitter}
 
-Every SRAM sits behind ``stcpm_sram``, which ties the BIST port inactive, the bit mask high and A_DLY to 1, and asserts the chip enable only in a cycle with an access. On the sample buffer the writer wins over the reader; a survivor RAM write wins over a traceback read. No SRAM is enabled in off or acquisition once the correlator, the ACS array and the survivor memory have stopped. When the receiver leaves tracking, the correlator drops its data pass at once and a gain fetch under way is dropped, since the sample buffer and the gain fetch access their SRAMs only in tracking. The step already in the ACS array, its traceback and its frames finish first, which in the bench takes up to 219 core cycles of survivor traffic after an ADC stop. A simulation check at the end of ``stcpm_core`` fails the bench on any SRAM enable in that idle state; ``make sram-idle-bad`` shows it failing on a copy of the RTL with every chip enable held high.
+Every SRAM sits behind ``stcpm_sram``, which ties the BIST port inactive, the bit mask high and A_DLY to 1, and asserts the chip enable only in a cycle with an access. On the sample buffer the writer wins over the reader; a survivor RAM write wins over a traceback read. No SRAM is enabled in off or acquisition once the correlator, the ACS array and the survivor memory have stopped. The sample buffer and the gain fetch access their SRAMs only in tracking, and a gain fetch under way when the receiver leaves tracking is dropped. The survivor RAMs stay busy while the step already in the ACS array and its traceback finish (interface, Output port), which in the bench takes up to 219 core cycles after an ADC stop. A simulation check at the end of ``stcpm_core`` fails the bench on any SRAM enable in that idle state; ``make sram-idle-bad`` shows it failing on a copy of the RTL with every chip enable held high.
 
 
 Clocks, resets and test
@@ -310,10 +310,10 @@ Each domain has an active-low reset pad, asserted asynchronously and released th
      - 3 ``adc_clk`` cycles (0.32 us)
    * - ``host_rst_n``
      - host capture and FIFO write side
-     - the parser drops a packet in progress and reports an abort
+     - a packet in progress is aborted or carried out, by where the reset falls (interface, Host port)
      - 3 ``host_clk`` cycles (0.12 us)
 
-A FIFO is reset as a whole. Its write side is reset by its own domain's reset or by the core reset, through a synchronizer of the write clock. The read side does not take the neighbour's reset asynchronously, because that would change pointers that running core logic is sampling. The neighbour's raw reset is passed through a two-flop synchronizer into the core domain and acts there as a synchronous clear that blocks reads; the write pointer crosses through three flops, so the clear always acts before a reset pointer arrives. A host side leaving reset drops bytes until ``host_valid`` has been low. A core-domain watchdog declares a sample gap when no ADC FIFO word arrives for 48 core cycles. It counts from the first word that capture delivers after mode 1, and it is held cleared while the receiver is off, while the clear is asserted and while the ADC side has capture stopped. Words from before the off state therefore never arm it.
+A FIFO is reset as a whole. Its write side is reset by its own domain's reset or by the core reset, through a synchronizer of the write clock. The read side does not take the neighbour's reset asynchronously, because that would change pointers that running core logic is sampling. The neighbour's raw reset is passed through a two-flop synchronizer into the core domain and acts there as a synchronous clear that blocks reads; the write pointer crosses through three flops, so the clear always acts before a reset pointer arrives. A core-domain watchdog declares a sample gap when no ADC FIFO word arrives for 48 core cycles. It counts from the first word that capture delivers after mode 1, and it is held cleared while the receiver is off, while the clear is asserted and while the ADC side has capture stopped. Words from before the off state therefore never arm it.
 
 An ADC reset or a stopped ``adc_clk`` acts as follows:
 
