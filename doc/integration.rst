@@ -97,7 +97,7 @@ The bring-up that the testbench uses, and that we recommend, is:
 #. Wait two ``host_clk`` cycles after ``host_rst_n`` rises, and keep ``host_valid`` low for at least one cycle, before the first packet. Bytes sent earlier are dropped.
 #. Read the capability register (address 0x00) to see the chip answer, write the configuration registers that differ from their reset values, and send the mode packet (0x14, mode 1) to start acquisition. The receiver leaves reset in the off state.
 
-A reset of one domain alone, later in operation, behaves as the design plan states: the core sees a sample gap after ``adc_rst_n`` and an aborted packet after ``host_rst_n``.
+A reset of one domain alone, later in operation, behaves as the design plan states: the core sees a sample gap after ``adc_rst_n`` in acquisition or tracking, and a packet cut by ``host_rst_n`` gets an abort reply (interface, Host port).
 
 
 Output port and forwarded clock

@@ -70,3 +70,53 @@ A copy of the RTL that clears ``rate_valid_q`` in the cycle after the request wh
      - passes at 445 us
 
 Until the RTL changes, the errors run is a listed miss, and the coverage and mutant checks cannot run, since both need every run to pass first. Their figures above come from commit 06df753, the bench just before this check.
+
+Faults found at the chip ports
+------------------------------
+
+Seven faults were seen at the pads on the RTL of commit 2c5cdbd (design review R56 to R62). Each got a bench test first, on a worktree at 2c5cdbd, where it fails, and then the fix. The tests sit in existing runs, since the bench already has the twelve runs that the sign-off command allows. With every fix merged (commit e24c30b), ``make bench`` passes all 12 runs, and the runs take 44 s in all against 41 s before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - run and task
+     - failure on 2c5cdbd
+   * - R56, odd SPS accepted
+     - ``idle``, ``check_rate_parity``
+     - ``rate packet with odd SPS 3, D 128, P 34 was accepted``
+   * - R57, zero input taken as a pilot
+     - ``idle``, ``check_zero_input``
+     - ``state 0002 on a zero input`` (seen with the odd-SPS check left out, since that one fails first)
+   * - R57, missing pilot kept
+     - ``adcstop``, ``check_silent_pilots`` (case ``silent``, D = 256)
+     - ``decoded interval at nibble 1280 has 19 of 128 blocks wrong``
+   * - R58, P = 66 search begun inside a pilot
+     - ``noisy``, ``check_pilot_halves`` (case ``pilot66``)
+     - ``0 intervals decoded correctly, waited for 2``
+   * - R59, two rate changes that overflow
+     - ``long``
+     - ``rate 2/256/66 accepted while an interval of D 922, P 34 is held``
+   * - R60, gap flag after mode 0 and mode 1
+     - ``idle``, five off and on rounds
+     - ``status 0001 after 1645 core cycles off with the ADC running``
+   * - R60, gain fetch frozen by mode 0
+     - ``adcstop``, ``check_off_in_gain_fetch`` (case ``short``)
+     - the design's own check, ``SRAM enabled in idle (rx_state 1)``, at the middle of three shots
+   * - R61, cut packet carried out
+     - ``errors``, cuts in four successive host cycles
+     - ``host reset in slot 4 of a read that runs on: cut packet 12 answered with register 03 = 0002``
+   * - R62, request flood
+     - ``errors``, a read of 0x10 every four host cycles for three intervals (case ``short``)
+     - ``decoded interval at nibble 1184 has 31 of 32 blocks wrong``, after ``request flood: 222 replies, 0 overflow replies, 0 intervals decoded meanwhile``
+
+We found no effect at the pads of the stale FIFO words after an ADC reset in the off state (R60): acquisition, the writer and the reader all count words on the read side, so the stale words only come before the live stream. The capture unit's bench covers them instead: six off states of 200 to 4,200 core cycles with a 400 ns ADC reset in every second one, after each of which no gap and a first sample taken after mode 1 are expected; it fails on 2c5cdbd and passes now. The control unit's bench got the odd-SPS and pair-fit rejections, the host-reset cut at the reported slot and 40 back-to-back requests while three data frames wait; the estimation unit's bench a zero-input search, seven P = 66 searches and the new lost-pilot cases. Each of these fails on 2c5cdbd.
+
+Weak points of these tests:
+
+- The gain-fetch test places its mode packets by exact counts, 1,351 core cycles from the first sample of an interval to the first fetch of its data pass and 22 cycles from the checksum byte's capture to the mode change. On 2c5cdbd only one of eleven delays around the fetch fired. A later change that moves either count by more than a cycle would make all three shots miss, and the test would then pass without covering the fault.
+- The missing-pilot fault shows only at D = 256 and not on every seed (3 in 12 at D = 256, none of 40 at D = 64), so the ``silent`` case uses one window on a seed where 2c5cdbd fails. The fix declares every noise-only pilot lost in the model's ``lost`` run (55 of 55), which is the wider check.
+- The ``long`` run tests the pair rule with D = 922 in use from the start, not reached by a rate change, and the accepted case (D = 880) is checked only in the control unit's bench.
+- The flood test's replies run with the bench's own pacing (a new request while fewer than eight request bytes are unanswered).
+
+``make function`` on the fixed RTL before the last two tests were added (build/signoff_function, commit 7757ee8, whose bench had the tests of R59 to R62 only): coverage passed, and mutants caught 27 of 30 over all modules and 18 of 20 in control logic. The survivors are the survivor memory's redundant busy term, the capture flag ``pair_valid`` without reset, the capture unit's gate held open by ``rx_enable | rate_valid`` stuck at 1 (the unit then runs in the off state with no effect at the pads, a power-only change), the correlator's gain request with ``fetch_block < step_total`` stuck at 1, and the parser's overflow cut with its arming condition inverted, which needs a host FIFO overflow while a cut packet is still ahead of the read pointer, a case no run makes yet.
