@@ -119,4 +119,4 @@ Weak points of these tests:
 - The ``long`` run tests the pair rule with D = 922 in use from the start, not reached by a rate change, and the accepted case (D = 880) is checked only in the control unit's bench.
 - The flood test's replies run with the bench's own pacing (a new request while fewer than eight request bytes are unanswered).
 
-``make function`` on the fixed RTL before the last two tests were added (build/signoff_function, commit 7757ee8, whose bench had the tests of R59 to R62 only): coverage passed, and mutants caught 27 of 30 over all modules and 18 of 20 in control logic. The survivors are the survivor memory's redundant busy term, the capture flag ``pair_valid`` without reset, the capture unit's gate held open by ``rx_enable | rate_valid`` stuck at 1 (the unit then runs in the off state with no effect at the pads, a power-only change), the correlator's gain request with ``fetch_block < step_total`` stuck at 1, and the parser's overflow cut with its arming condition inverted, which needs a host FIFO overflow while a cut packet is still ahead of the read pointer, a case no run makes yet.
+The landing-check rehearsal on a clean clone of commit fb6eb1c, with every test above, passed coverage and caught 27 of 30 mutants over all modules and 18 of 20 in control logic (1,064 s), as ``make function`` had on commit 7757ee8 with the tests of R59 to R62 only. The survivors are the survivor memory's redundant busy term, the capture flag ``pair_valid`` without reset, the capture unit's gate held open by ``rx_enable | rate_valid`` stuck at 1 (the unit then runs in the off state with no effect at the pads, a power-only change), the correlator's gain request with ``fetch_block < step_total`` stuck at 1, and the parser's overflow cut with its arming condition inverted, which needs a host FIFO overflow while a cut packet is still ahead of the read pointer, a case no run makes yet.

@@ -8,18 +8,21 @@ The routed chip of build/m1 (`make picture`): survivor RAMs on the east edge bel
 
 ## Status
 
-The chip is not signed off: the sign-off command passes it (SIGNOFF PASS), and one of our own targets, the core-domain skew, is still missed. The latest complete run is build/m1: build/q1's clean clone (whose stages up to the detailed route are what `make route` of commit afdd0ec gives from a clean checkout, `runs/closure.rst`, "build/q1: make signoff from a clean clone"), brought to commit 791d7d4, which changes only the post-route repair since then, and taken through `make signoff` at the committed twelve threads; make redid the post-route repair, the final database, the GDS, the hand-off views, the sign-off run and our scripts (`runs/closure.rst`, "build/m1: make signoff of commit 791d7d4"). Its sign-off run ended SIGNOFF PASS with 29 checks passed, and `runs/signoff.csv` holds what its `--record` wrote. Our scripts on its final database pass every target but the core-domain skew (1.771 ns against 0.6 ns), which stays in `signoff/pending` after four attempts. The commits after 791d7d4 add an optional tree-stage step that is off in the committed flow (`FLOW_CTS_SRAM_ENDS`, commit 33ee6dd: the stage runs the same commands when it is off, plus two reports) and documents; no complete run has them. Release 1.0 (commit 1ec105c, `runs/release.rst`) is still the last release.
+The chip is not signed off. Seven faults seen at the pads on the RTL of commit 2c5cdbd are fixed, each with a bench test that fails on that RTL (design review R56 to R62, `runs/bench.rst`, "Faults found at the chip ports"): odd SPS is rejected, a zero input is never taken as a pilot and a noise-only pilot is declared lost, acquisition at P = 66 no longer locks on the second copy of the table, the buffer-fit check covers the interval before a rate change's boundary, the off state no longer stops the ADC FIFO's read side or a gain fetch in flight, a packet cut by a host reset is aborted unless it had ended, and data frames and replies take turns at the output port. Global routing stops on an overflow again (R63). The RTL of these fixes (commit 7757ee8; later commits change the bench and documents only) has no complete sign-off run yet. Its layout, build/v1, is a clean clone of commit 7757ee8 taken through `make signoff` at the committed twelve threads; LAYOUTSTATE (`runs/closure.rst`, "build/v1: the layout of the repaired RTL").
 
-Closed in build/m1:
+The last complete sign-off run is build/m1, of commit 791d7d4, whose RTL is that of 2c5cdbd before the fixes. It ended SIGNOFF PASS with 29 checks passed, and `runs/signoff.csv` still holds what its `--record` wrote; our scripts on its final database passed every target but the core-domain skew (1.771 ns against 0.6 ns), which stays in `signoff/pending` after four attempts. Its figures, in the lists and the table below, are of the RTL before the fixes and will be replaced by build/v1's. Release 1.0 (commit 1ec105c, `runs/release.rst`) is still the last release.
+
+Closed in build/m1 (the RTL before the fixes):
 - the sign-off run, all 29 checks: lock, design, size, structure, placement, antenna, crossings, equiv, grid, bench, coverage, parasitics, electrical, slack, corners, exceptions, constrained, clocks, sdc, rtl, power, macros, routing, ir, drc (main rules and density; 866 Pad.fR markers inside the kit's pad cells are recommended rules and not counted), gatesim, mutants (27 of 30, and 18 of 20 in the control draw), lvs (24 of 24 items) and goals;
 - slack: func setup +0.025 ns at the slow corner and hold +0.037 ns at the fast corner in both modes (build/w1: -0.028 ns), from the post-route repair's sizing without pin swaps (commit b33718c, review R54);
 - electrical: no slew, capacitance or fanout miss at any corner in either mode; parasitics: every net extracts whole (review R51);
 - clocks, in both modes at every corner: our recomputation from the run's shift-mode latencies puts the worst port register 1.198 ns from the mean (limit 1.2 ns), as on build/w1 (review R53);
 - our scripts on its final database: the floorplan check, scan shift through all four chains (5,913 to 5,914 flops, two lockup latches), the four-state reset simulation, idle power 16.8% of full load (19.614 of 99.045 mW, typical SPEF) against 20%, quarter rate 30.9% against 40%, IR drop of 0.980% (VDD) and 0.977% (VSS) at full load against 1.6% and 1.225% and 1.221% at 1.25 times against 2%, and 99.70% of flops behind clock gates;
 - density: the GDS passes the density deck with no marker;
-- the landing check: a rehearsal of `.ci/run` on a clean clone of commit 687365c with an empty HOME passed in 1,389 s at low priority beside a post-route repair session; the later commits change only documents.
+- the landing check: LANDINGCHECK
 
 Open:
+- the sign-off run and our scripts on the layout of the fixed RTL (build/v1, above);
 - our scripts (in `signoff/pending` as clock_skew): core-domain skew 1.771 ns against 0.6 ns on build/m1, from survivor RAM 2's clock pin at 4.459 ns (1.1 ns ahead of the flops by design) to a survivor-memory word register at 6.230 ns; the flops alone span 1.076 ns. Four attempts have missed (review R52): the late-branch trim of R43 (build/i1, 1.406 ns), the tree with no SRAM offset (build/o1, 1.282 ns, read setup -0.699 ns), a trim of the routed tree in the repair (build/w2 and build/sz, 1.150 to 1.180 ns, setup -0.109 to -0.153 ns, rejected), and buffers at the SRAM ends with no SRAM offset (probe build/mac, commit 33ee6dd with `FLOW_CTS_SRAM_ENDS=1`: 0.766 ns over every pin on its route, the best figure, but the survivor RAM read misses by 0.330 ns there, so it is not adopted). What limits it: the routed clock differs from the tree's estimate, most where clock wires go round the SRAMs (review R55, up to 0.6 ns at the survivor memory) and by about 0.4 ns on the trunk towards the south-west units, and the survivor RAMs' clock pins still came 0.2 to 0.4 ns later, relative to the flops, than the tree put them, which the read cannot take without an offset. Whether the 0.6 ns limit covers the SRAM clock pins, which the tree offsets on purpose, is undecided, so our check counts them.
 
 Known functional weaknesses: the detector's floor of about 0.7% block errors at high SNR (design plan, Performance; review R20), and acquisition can put either transmitter on the grid point beyond its start when that start lies near the middle of two grid points. Its first interval then decodes poorly, and the timing loop can need more than the long case's four intervals to pull it in, so the bench's long and noisy cases accept the model's decisions for each start (`model/gen_vectors.py`).
