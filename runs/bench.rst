@@ -120,3 +120,5 @@ Weak points of these tests:
 - The flood test's replies run with the bench's own pacing (a new request while fewer than eight request bytes are unanswered).
 
 The landing-check rehearsal on a clean clone of commit fb6eb1c, with every test above, passed coverage and caught 27 of 30 mutants over all modules and 18 of 20 in control logic (1,064 s), as ``make function`` had on commit 7757ee8 with the tests of R59 to R62 only. The survivors are the survivor memory's redundant busy term, the capture flag ``pair_valid`` without reset, the capture unit's gate held open by ``rx_enable | rate_valid`` stuck at 1 (the unit then runs in the off state with no effect at the pads, a power-only change), the correlator's gain request with ``fetch_block < step_total`` stuck at 1, and the parser's overflow cut with its arming condition inverted, which needs a host FIFO overflow while a cut packet is still ahead of the read pointer, a case no run makes yet.
+
+We looked for tests for the two control survivors. The correlator's extra gain request (``fetch_block < step_total`` stuck at 1) asks for one block past the interval's last step, after that pass's last use of a gain and while the estimator is idle, and its fetch ends before the next pass starts, so by our reading of the RTL it has no effect at the pads, only two more gain RAM reads per interval; this was not shown in simulation. The inverted arming condition of the overflow cut changes only the command byte that a whole-dropped packet's overflow reply names, and only when the parser reaches that cut within about three core cycles after a later packet overflows on the host side, which would show as an overflow reply naming that later packet ahead of older replies. A burst of 160 three-byte packets with unknown commands, each with its own command byte, after the request burst of the ``errors`` run gave the same replies with and without the mutant (136 answered, 16 overflow replies), so the window was not reached and the test was not kept; the survivor stays open for a test that sweeps the stall and packet timing.
