@@ -466,5 +466,13 @@ The runs of the closure work (``closure.rst``), with the stage reached, slow-cor
      - 0
      - router 0, antenna 0 after two repair rounds; after the repair router 0, 1 antenna net
      - core 2479.68 um, die 3206 um
+   * - build/v1: clean clone of commit 7757ee8 (the fixed RTL of design review R56 to R62), ``make signoff`` at twelve threads, stopped by the session's end
+     - global route; detailed route clean of router violations, antenna repair in its third round at the stop
+     - +0.101 placed; met after the tree; +0.019 at global route
+     - 0 at global route
+     - met in both modes at global route (4,036 buffers after the tree, 800 and 34 at global route)
+     - 0
+     - router 0 after four iterations, antenna nets 164, 18, 3 after the rounds so far
+     - core 2479.68 um (52.50% expected), die 3206 um
 
 Other records: ``idle_power.rst`` (the estimator's idle power), ``sram_clock.rst`` (SRAM clock offsets), ``bench.rst`` (bench checks), ``cross_timing.rst`` (the cross-term register stage, synthesis and benches only), ``rtl_points.rst`` (the rtl check's points on build/p10c), ``mutants.rst`` (mutant draw and survivors), ``power.rst`` (power, skew and gating scripts), ``gds.rst`` (finishing scripts on a placed database).

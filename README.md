@@ -8,7 +8,7 @@ The routed chip of build/m1 (`make picture`): survivor RAMs on the east edge bel
 
 ## Status
 
-The chip is not signed off. Seven faults seen at the pads on the RTL of commit 2c5cdbd are fixed, each with a bench test that fails on that RTL (design review R56 to R62, `runs/bench.rst`, "Faults found at the chip ports"): odd SPS is rejected, a zero input is never taken as a pilot and a noise-only pilot is declared lost, acquisition at P = 66 no longer locks on the second copy of the table, the buffer-fit check covers the interval before a rate change's boundary, the off state no longer stops the ADC FIFO's read side or a gain fetch in flight, a packet cut by a host reset is aborted unless it had ended, and data frames and replies take turns at the output port. Global routing stops on an overflow again (R63). The RTL of these fixes (commit 7757ee8; later commits change the bench and documents only) has no complete sign-off run yet. Its layout, build/v1, is a clean clone of commit 7757ee8 taken through `make signoff` at the committed twelve threads; LAYOUTSTATE (`runs/closure.rst`, "build/v1: the layout of the repaired RTL").
+The chip is not signed off. Seven faults seen at the pads on the RTL of commit 2c5cdbd are fixed, each with a bench test that fails on that RTL (design review R56 to R62, `runs/bench.rst`, "Faults found at the chip ports"): odd SPS is rejected, a zero input is never taken as a pilot and a noise-only pilot is declared lost, acquisition at P = 66 no longer locks on the second copy of the table, the buffer-fit check covers the interval before a rate change's boundary, the off state no longer stops the ADC FIFO's read side or a gain fetch in flight, a packet cut by a host reset is aborted unless it had ended, and data frames and replies take turns at the output port. Global routing stops on an overflow again (R63). The RTL of these fixes (commit 7757ee8; later commits change the bench and documents only) has no complete sign-off run yet. Its layout, build/v1, is a clean clone of commit 7757ee8 taken through `make signoff` at the committed twelve threads; at the end of this session it had reached a clean detailed route (no router violation) with its antenna repair still running: 99,314 logic cells, 52.50% expected utilization of the same core, placement +0.101 ns, after the tree the flops within 0.444 ns, and at global route no overflow, setup +0.019 ns and hold met in both modes. The post-route repair, the final database, the GDS, the sign-off run and our scripts have not run on it (`runs/closure.rst`, "build/v1: the layout of the repaired RTL").
 
 The last complete sign-off run is build/m1, of commit 791d7d4, whose RTL is that of 2c5cdbd before the fixes. It ended SIGNOFF PASS with 29 checks passed, and `runs/signoff.csv` still holds what its `--record` wrote; our scripts on its final database passed every target but the core-domain skew (1.771 ns against 0.6 ns), which stays in `signoff/pending` after four attempts. Its figures, in the lists and the table below, are of the RTL before the fixes and will be replaced by build/v1's. Release 1.0 (commit 1ec105c, `runs/release.rst`) is still the last release.
 
@@ -18,8 +18,11 @@ Closed in build/m1 (the RTL before the fixes):
 - electrical: no slew, capacitance or fanout miss at any corner in either mode; parasitics: every net extracts whole (review R51);
 - clocks, in both modes at every corner: our recomputation from the run's shift-mode latencies puts the worst port register 1.198 ns from the mean (limit 1.2 ns), as on build/w1 (review R53);
 - our scripts on its final database: the floorplan check, scan shift through all four chains (5,913 to 5,914 flops, two lockup latches), the four-state reset simulation, idle power 16.8% of full load (19.614 of 99.045 mW, typical SPEF) against 20%, quarter rate 30.9% against 40%, IR drop of 0.980% (VDD) and 0.977% (VSS) at full load against 1.6% and 1.225% and 1.221% at 1.25 times against 2%, and 99.70% of flops behind clock gates;
-- density: the GDS passes the density deck with no marker;
-- the landing check: LANDINGCHECK
+- density: the GDS passes the density deck with no marker.
+
+Closed on the fixed RTL:
+- the bench, all 12 runs with the tests of R56 to R62 (`make bench`), and every unit bench (`make unit`);
+- the landing check of the fixed RTL: a rehearsal of `.ci/run` on a clean clone of commit fb6eb1c with an empty HOME passed in 2,383 s at low priority beside a twelve-thread detailed route (coverage, mutants 27 of 30 and 18 of 20); the later commits change only documents and records.
 
 Open:
 - the sign-off run and our scripts on the layout of the fixed RTL (build/v1, above);
@@ -31,14 +34,16 @@ Known functional weaknesses: the detector's floor of about 0.7% block errors at 
 
 The RTL is frozen at commit e82efb7, the RTL of build/p2 and build/r2. At 52% utilization it gives a square core of 2479.68 x 2479.68 um and a die of 3206 x 3206 um (10,278,436 um2, pad ring and seal ring included), the outline that can join the limits as a goal on die_area_um2. Later RTL changes need a reason from a report, a review finding or a failing test. Commit 7408028 changed only the synthesis settings, so that every RTL register stays its own flop for the rtl check (97,594 logic cells against 96,827); the core and die stay the same (build/p9). Commit daf9d9f added only a simulation check to `stcpm_core` (review R30), inside a block that synthesis leaves out. Commits 5d7938a, e302282 and f790686 pipeline the channel-estimation unit for the setup paths that led global route on build/p10c (review R33, `runs/estimator_timing.rst`): 97,317 logic cells, the same core and die, and 211 cycles of estimation after a pilot, within Delta; commit 117f894 puts back the multiplier's third stage and the interpolator's difference operands, which that unit's own global route still needed (227 cycles). Commits 7c417cc to 10d7ef8 (merged at bfa83c2 and after it) give the correlator's spread gated nets local clock gates with the same enables, with the tree report of build/p10 as their reason (review R34, 223 to 324 gates, `runs/clock_gates.rst`, `runs/closure.rst`); on their own they synthesized to 98,201 logic cells and one floorplan step more, while merged with the pipelined estimator the cells fit the frozen outline, and commit 53fce50 makes the rate request one cycle per packet after the bench found it stuck (review R32). Commit 0448a35 registers the correlator's cross-term operand a cycle ahead of its multiples and moves the kappa products a stage earlier, for the cross-term paths that led global route on build/p11 (review R35, run record "Cross-term setup paths"): 97,483 logic cells and 2,511,004 um2 of cells, the same core and die, and the same tables at the same cycles. Commit 12ce21d turns five register bits that hold one value for every input into constants, because synthesis drops their flops and the rtl check of build/p10c reported the two bits at 1 (`runs/rtl_points.rst`). Commit 8459cce registers the ACS store's group selects one-hot a cycle ahead for the release's worst setup path (review R40), commit da9a95b holds the registers that copied a sign bit at the width of their values for the rtl check of build/n1 (R41), and commits 79c8708 to 197224c cut the estimator's idle clocking for the idle power miss (R39, `runs/idle_power.rst`): 98,465 logic cells (23,642 flops) and 2,529,493 um2 of cells, 52.24% of the same core.
 
+The fixes for the faults found at the pads (review R56 to R62, merged at commits 85b6706 to 7757ee8) change the parser and host FIFO, the pilot search, the estimator, the capture FIFO and ADC side, the core's unit gates, the framer and the traceback: 99,314 logic cells (23,717 flops) and 2,544,656 um2 of cells, 52.50% of the same core and die (build/v1).
+
 ## Targets and results
 
-Figures come from build/m1 (`make signoff` of commit 791d7d4 on build/q1's route) and its full sign-off run (build/signoff_full in that clone, `runs/closure.rst`). Other runs are named where they appear; release 1.0's figures are in `runs/release.rst`.
+Figures come from build/m1 (`make signoff` of commit 791d7d4 on build/q1's route, the RTL before the fixes) and its full sign-off run (build/signoff_full in that clone, `runs/closure.rst`). Other runs are named where they appear; release 1.0's figures are in `runs/release.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115.2 MHz (8.68 ns), slow corner with OCV | func setup +0.025 ns in sign-off (shift +1.228 ns); -0.048 ns routed and +0.031 ns after the post-route repair by the flow's own extraction; -0.495 ns at global route | build/m1 (route of build/q1) |
-| placed timing | within 5% of the period (-0.43 ns) in both modes | +0.101 ns, timing-driven, shift met | build/k1, equal in build/q1 |
+| core clock | 115.2 MHz (8.68 ns), slow corner with OCV | func setup +0.025 ns in sign-off (shift +1.228 ns); -0.048 ns routed and +0.031 ns after the post-route repair by the flow's own extraction; -0.495 ns at global route; the fixed RTL +0.019 ns at global route (build/v1, not yet routed and repaired) | build/m1 (route of build/q1) |
+| placed timing | within 5% of the period (-0.43 ns) in both modes | +0.101 ns, timing-driven, shift met; the fixed RTL +0.101 ns (build/v1) | build/k1, equal in build/q1 |
 | scan shift | 25 MHz | setup met at every corner | build/n1 |
 | hold | every corner | met in both modes at every corner after the post-route repair (+0.037 ns at the fast corner in sign-off) | build/m1 |
 | ACS units N | 2 to 8 | 2 (FIGURE acs_units 2) | bench `+test=workload` |
@@ -46,7 +51,7 @@ Figures come from build/m1 (`make signoff` of commit 791d7d4 on build/q1's route
 | throughput 2000 / (period x C) | at least 5.76 Mbit/s | 5.76 Mbit/s by the formula; a step carries 4 bits, so the trellis capacity is 11.5 Mbit/s and the channel rate at SPS = 2 is 9.6 Mbit/s (payload 8.47 Mbit/s at D = 256, P = 34) | bench `+test=workload` |
 | planned size | 196,000 cells (the first synthesis, 97,594, twice), at most 1.5 times that | 97,368 of 196,000 in the size check | build/m1 |
 | die area | at most 10,278,436 um2 | 3206 x 3206 um, 10,278,436 um2 | floorplan |
-| core utilization | 52% | 52.19% expected from the cells, and within 52 +- 2% on the placed database by the floorplan check; core 2479.68 um | `make check-floorplan` in build/q1 |
+| core utilization | 52% | 52.19% expected from the cells, and within 52 +- 2% on the placed database by the floorplan check; core 2479.68 um; the fixed RTL 52.50% expected (build/v1), within 52 +- 2% by the floorplan check of the landing check | `make check-floorplan` in build/q1 |
 | kept-free corner | 6% of the core | 6.03%, hard blockage, outline (2233.98, 2233.98) to (2842.56, 2842.56) um | `make check-floorplan`; `doc/integration.rst` |
 | skew in the core domain | 0.6 ns | 1.771 ns on the routed layout (slow SPEF), from survivor RAM 2's clock pin at 4.459 ns (1.1 ns ahead of the flops by design) to a survivor-memory word register at 6.230 ns; the flops alone 1.076 ns; after the tree 0.555 ns over the flops; four attempts missed (build/i1, build/o1, build/w2, probe build/mac at 0.766 ns with the read at -0.330 ns) | `make clock-report` on build/m1's final database; review R52, R55 |
 | register clock at the shift ports | within 1.2 ns of the mean | clocks check passed at every corner; 1.198 ns at the slow corner by our recomputation from the run's latencies (2,806 port registers); build/q1: 1.781 ns in the ADC domain | build/m1 |
@@ -60,7 +65,7 @@ Figures come from build/m1 (`make signoff` of commit 791d7d4 on build/q1's route
 | scan chains | four, balanced | chains of 5,913 to 5,914 flops shift through, scan_out low in func | `make scan-sim` in build/m1 |
 | control outputs after reset | never unknown | every output known | `make xprop-sim` in build/m1 |
 | DRC, LVS | no marker, every pin on its net | DRC passes with the main rules and density; LVS passes (24 of 24 items); the extra rule sets passed on build/p10c; 866 Pad.fR markers inside the kit's pad cells, which are recommended rules and not counted | build/m1; build/signoff_p10c_drc (`runs/closure.rst`) |
-| mutants | at least 26 of 30 | 27 of 30, and 18 of 20 in the control draw (one more equivalent, one set aside by rule) | build/m1 |
+| mutants | at least 26 of 30 | 27 of 30, and 18 of 20 in the control draw (one more equivalent, one set aside by rule); the fixed RTL and its bench: 27 of 30 and 18 of 20 | build/m1; landing check of commit fb6eb1c |
 
 ## Documents
 
