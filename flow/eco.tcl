@@ -1,16 +1,18 @@
 # stcpm_chip post-route repair on extracted parasitics
 set flow_dir [file dirname [file normalize [info script]]]
 set build_dir $::env(STCPM_BUILD)
+set from $::env(STCPM_ECO_FROM)
+set to $::env(STCPM_ECO_TO)
 
-read_db $build_dir/5_route.odb
+read_db $build_dir/$from.odb
 source $flow_dir/corners.tcl
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_sdc $flow_dir/stcpm_func.sdc
 set_propagated_clock [all_clocks]
-read_spef -corner slow $build_dir/5_route_slow.spef
-read_spef -corner fast $build_dir/5_route_fast.spef
+read_spef -corner slow $build_dir/${from}_slow.spef
+read_spef -corner fast $build_dir/${from}_fast.spef
 set block [ord::get_db_block]
 
 proc report_state {label} {
@@ -347,17 +349,17 @@ puts "eco: $added cells added, $resized resized or moved, [dict size $touched] n
 global_route -end_incremental -allow_congestion
 
 # route
-set drc_report $build_dir/5_3_eco_drc.rpt
+set drc_report $build_dir/${to}_drc.rpt
 detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
 set rounds 0
-while {[check_antennas -report_file $build_dir/5_3_eco_antennas.rpt] > 0 && $rounds < 2} {
+while {[check_antennas -report_file $build_dir/${to}_antennas.rpt] > 0 && $rounds < 2} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
   check_placement -verbose
   global_connect
   detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
   incr rounds
 }
-set antennas [check_antennas -report_file $build_dir/5_3_eco_antennas.rpt]
+set antennas [check_antennas -report_file $build_dir/${to}_antennas.rpt]
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
@@ -365,4 +367,4 @@ set file [open $drc_report]
 set violations [regexp -all -line {^\s*violation type:} [read $file]]
 close $file
 puts "eco: $violations routing violations, $antennas antenna violations after $rounds repair rounds"
-write_db $build_dir/5_3_eco.odb
+write_db $build_dir/$to.odb
