@@ -356,7 +356,7 @@ The balance can only be as early as the latest branch, so that branch sets the i
 
 Where a gated net's registers lie far apart, as in the ACS array's metric store, the builder cannot keep its clusters to 60 um, and a balance chain can end far from its sinks. On the tree of build/p4 such leaf nets carried up to 0.34 pF, and 116 register clock pins of the metric store saw up to 390 ps of slew at the typical corner against 150 ps. After the tree, and again after the balance, the sinks of every leaf net that reach more than 120 um from their driver are cut into groups no wider than 120 um, and each group that reaches past 120 um from the driver gets a buffer of its own at its centre.
 
-Setup is repaired at global route to a margin of 0.3 ns, the gap that build/p10c showed between the global route's parasitics and extraction on its 300 worst endpoints (0.27 ns on average, 0.30 ns median). After routing, the post-route repair runs on extracted parasitics, one corner and mode a session, and its result is kept only if setup at the slow corner and the slew, capacitance and fanout misses end no worse and the route is clean (``make eco``).
+Setup is repaired at global route to a margin of 0.3 ns, the gap that build/p10c showed between the global route's parasitics and extraction on its 300 worst endpoints (0.27 ns on average, 0.30 ns median). After routing, the post-route repair runs on extracted parasitics, and its result is kept only if setup at the slow corner and the slew, capacitance and fanout misses end no worse, by an extraction timed one corner and mode a session, and the route is clean (``make eco``). It runs twice, the second round from the first round's extraction, because the nets that a round reroutes time differently once extracted (on build/v1 a scan hop lost 0.3 ns of hold that way).
 
 Ports are timed against their clock's edge at the pad, as the board sees them: the ADC data on both edges of ``adc_clk``, the host port on ``host_clk``, the outputs on the forwarded ``out_clk``, and in shift every input on the falling and every output on the rising edge of ``clk``. The tree's latency then lies inside the chip's own paths. Before the tree is built the clocks are ideal, so a shift input, which the tester changes 16 ns after the falling edge, would reach the registers' rising edge without the 6 ns that the tree will add. Placed timing in shift therefore gives ``clk`` the tree's expected latency, the mean register clock latency in shift after the tree of build/p6 (5.95 ns). From the tree on, clocks are propagated and the estimate is dropped.
 

@@ -145,9 +145,14 @@ proc size_up {pin} {
       || [string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
     return 0
   }
-  set stronger [stronger_cell [[$inst getMaster] getName]]
+  set master [[$inst getMaster] getName]
+  set stronger [stronger_cell $master]
   if {$stronger eq ""} {
-    dict set ::weak_drivers [get_full_name $driver] $inst
+    # A buf_4 behind a buffer or inverter that is already the strongest
+    # only weakens the net (build/v1: a buf_4 behind a buf_16 on 0.29 pF).
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+      dict set ::weak_drivers [get_full_name $driver] $inst
+    }
     return 0
   }
   replace_cell [get_cells -of_objects $driver] $stronger
@@ -178,16 +183,27 @@ foreach inst [$block getInsts] {
   }
 }
 set sram_slew [expr {0.8 * 0.5952}]
+set sram_over {}
 foreach entry $sram_inputs {
   set pin [lindex $entry 0]
   if {[get_property $pin slew_max] > $sram_slew} {
     dict set over [get_full_name $pin] 1
+    lappend sram_over $entry
+  }
+}
+
+# Several pins of one net name the same driver, which is sized once.
+set drivers {}
+foreach pin_name [dict keys $over] {
+  set driver [driver_of [get_pins $pin_name]]
+  if {[llength $driver]} {
+    dict set drivers [get_full_name $driver] 1
   }
 }
 set sized 0
 set weak_drivers {}
-foreach pin_name [dict keys $over] {
-  incr sized [size_up [get_pins $pin_name]]
+foreach driver_name [dict keys $drivers] {
+  incr sized [size_up [get_pins $driver_name]]
 }
 
 # A driver with no stronger cell (build/q1's repair: an o21ai_1 on 160 um and
@@ -202,10 +218,14 @@ dict for {pin_name inst} $weak_drivers {
     -buffer_name weak_driver_buffer_$driver_buffers -net_name weak_driver_net_$driver_buffers
   incr driver_buffers
 }
+# SRAM inputs are judged on the extraction, before any of these edits. The
+# session times a net that it has changed on estimates, and on build/v1 the
+# survivor RAM address pins read 0.72 ns once extracted where the session
+# had them under 80% after sizing, since most of their slew comes from the
+# wire along the RAM column.
 set buffered 0
-foreach entry $sram_inputs {
+foreach entry $sram_over {
   lassign $entry pin iterm
-  if {[get_property $pin slew_max] <= $sram_slew} continue
   lassign [$iterm getAvgXY] found x y
   set box [[$iterm getInst] getBBox]
   set gaps [list [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}] [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}]]
@@ -261,6 +281,41 @@ report_state shift
 repair_timing -hold -hold_margin $::env(STCPM_HOLD_MARGIN) -setup_margin $::env(STCPM_HOLD_SETUP_MARGIN) \
   -max_buffer_percent 0.5 -verbose
 report_state "shift repaired"
+
+# scan inputs on changed nets
+# A scan input wired straight to a flop's output holds only by that output's
+# own delay, and the session times a net that it has changed on estimates.
+# On build/v1 such hops lost 0.30 ns of hold at the fast corner (and up to
+# 0.39 ns at the slow one) once rerouted, where a sizing or a buffer on
+# another load of the same output made that output faster. Every scan input
+# on a net that this round changed gets a delay cell while its shift hold
+# slack is under 0.4 ns; shift setup has more than 2 ns to spare.
+set changed_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set changed_nets [$net getName] $net
+  }
+}
+set scan_delays 0
+foreach net [dict values $changed_nets] {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] ne "SCD" || ![$iterm isInputSignal]} continue
+    set pin [get_pins "[[$iterm getInst] getName]/SCD"]
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack >= 0.4} continue
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name scan_hold_delay_$scan_delays -net_name scan_hold_net_$scan_delays
+    incr scan_delays
+  }
+}
+puts "eco: $scan_delays scan inputs on changed nets delayed"
+report_state "shift delayed"
 
 # legalization
 # Only new and resized cells may move.

@@ -89,7 +89,7 @@ The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$
 | `make place` | synthesis, floorplan and timing-driven placement in `build/flow/`, with placed timing in both modes; where OpenROAD aborts inside timing-driven global placement, the stage says so and places without it (review R42) |
 | `make cts`, `make grt`, `make route` | clock tree with leaf splitting and latency balance, global route with design-rule, setup and hold repair on its own parasitics (hold in both modes), and detailed route on the placed database (`flow/Makefile.route.inc`); `FLOW_CTS_SRAM_ENDS=1` adds buffers at the SRAM ends for clock nets across an SRAM and `FLOW_CTS_SRAM_OFFSETS` sets the SRAM clock offsets (both off in the committed flow; probe build/mac, review R55) |
 | `make final`, `make gds`, `make handoff`, `make picture` | final database, GDS with seal ring and fill, hand-off views, layout picture (`flow/Makefile.finish.inc`) |
-| `make eco`, `make eco-check-bad`, `make split-nets-bad`, `make wire-order-bad` | post-route repair on extracted parasitics as a stage on `5_route.odb`: the ADC domain's own clock balance, design rules, drivers still over a limit by the extraction, setup by sizing, hold in func and then in shift, and a reroute of the touched nets and of every net whose extraction falls in two parts (`flow/split_nets.py`); then every net that the extractor's own wire order leaves in parts is written again as one tree with the same geometry (`flow/wire_order.py`, review R51); timed one corner and mode a session before and after, and rejected by `flow/eco_check.py` if setup or electrical misses end worse, if the route is not clean or if a split net is left; each check once on a recorded or made bad case. `make final` takes its database, so a rejected repair stops `make signoff`. Four runs were rejected (build/p10e, p10f, p10g, r1e) before the fifth, on build/n1's route, passed (review R45); build/w2 and build/sz, which trimmed the routed clock tree, were rejected too |
+| `make eco`, `make eco-check-bad`, `make split-nets-bad`, `make wire-order-bad` | post-route repair on extracted parasitics in two rounds, `5_route.odb` to `5_3_eco.odb` and then from that round's extraction to `5_4_eco.odb`, each: the ADC domain's own clock balance, design rules, drivers still over a limit by the extraction, setup by sizing, hold in func and then in shift, and a reroute of the touched nets and of every net whose extraction falls in two parts (`flow/split_nets.py`); then every net that the extractor's own wire order leaves in parts is written again as one tree with the same geometry (`flow/wire_order.py`, review R51); each round timed one corner and mode a session before and after, and rejected by `flow/eco_check.py` if setup or electrical misses end worse, if the route is not clean or if a split net is left; each check once on a recorded or made bad case. `make final` takes its database, so a rejected repair stops `make signoff`. Four runs were rejected (build/p10e, p10f, p10g, r1e) before the fifth, on build/n1's route, passed (review R45); build/w2 and build/sz, which trimmed the routed clock tree, were rejected too |
 | `make scan-sim`, `make xprop-sim` | scan shift through every chain and the four-state reset simulation on a netlist, each with its bad-input run (`tests/Makefile.inc`) |
 | `make power`, `make power-units`, `make power-groups`, `make clock-report` | power at idle, quarter and full rate, the same split by unit and clock tree, the estimator's split by register group and the tree's by the gates above it, core-domain skew (every register clock pin, with the flops' own spread beside it) and the gated-flop share (`flow/Makefile.report.inc`) |
 | `make ir-report`, `make pad-list`, `make pad-table` | static IR drop of both rails at 1.0 and 1.25 times full load fed at the pads, the pad list from the final database and its table in `doc/interface.rst`, each with a bad-input run (`ir-report-bad`, `pad-list-bad`) |
