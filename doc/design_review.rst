@@ -327,3 +327,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - minor
      - the stage stops on an overflow again (``FLOW_GRT_ALLOW_CONGESTION`` = 0)
      - build/v1's global route
+   * - R64
+     - on build/v1 the post-route repair passed its own check but left three misses that sign-off found: a scan hop (``read_x[74]`` of an ACS unit straight into the SCD pin of a flop in the branch-metric unit's store) at -0.067 ns of hold, because the repair had sized its flop up and buffered its other load, which the session timed on estimates; and eight survivor RAM address pins at 0.61 to 0.71 ns of slew against 0.595 ns, most of it from the wire along the RAM column, behind a ``buf_4`` that the repair had put after a ``buf_16`` sized up for another pin of the same net
+     - serious
+     - each driver is sized once and no ``buf_4`` goes behind a buffer or inverter; an SRAM input over 80% of its limit by the extraction gets a ``buf_8`` beside the SRAM whatever the sizing did; a scan input on a net that the round changed gets a delay cell while its shift hold slack is under 0.4 ns; and the repair runs a second round from the first round's extraction (commits fb2bc10 and 1e7c5fa)
+     - build/v1's sign-off run (the misses); build/v2, the repair of commit 1e7c5fa on build/v1's route (run record "build/v1")

@@ -466,13 +466,21 @@ The runs of the closure work (``closure.rst``), with the stage reached, slow-cor
      - 0
      - router 0, antenna 0 after two repair rounds; after the repair router 0, 1 antenna net
      - core 2479.68 um, die 3206 um
-   * - build/v1: clean clone of commit 7757ee8 (the fixed RTL of design review R56 to R62), ``make signoff`` at twelve threads, stopped by the session's end
-     - global route; detailed route clean of router violations, antenna repair in its third round at the stop
-     - +0.101 placed; met after the tree; +0.019 at global route
-     - 0 at global route
-     - met in both modes at global route (4,036 buffers after the tree, 800 and 34 at global route)
+   * - build/v1: clean clone of commit 7757ee8 (the fixed RTL of design review R56 to R62), ``make signoff`` at twelve threads; the route stage resumed from its saved first route (commit 004481b), then one round of post-route repair, final, GDS, the full sign-off run and our scripts
+     - finished; sign-off FAIL on slack, electrical and clocks (25 checks passed); our scripts: core-domain skew 1.534 ns, the rest passed
+     - +0.101 placed; +0.019 at global route; +0.054 routed; +0.087 repaired; +0.050 in sign-off
+     - 0 from global route on
+     - routed -0.076 (fast) and -0.251 (slow shift); repaired -0.062 (slow) and -0.040 (fast) on one scan hop; -0.067 in sign-off (R64)
      - 0
-     - router 0 after four iterations, antenna nets 164, 18, 3 after the rounds so far
+     - router 0, antenna nets 164, 9, 1, 0 after three rounds; after the repair router 0, antenna 0 after one round; drc passes (main rules and density), lvs 24 of 24
      - core 2479.68 um (52.50% expected), die 3206 um
+   * - build/v2: copy of build/v1's clone brought to commit fb2bc10 (a second repair round), then to commit 1e7c5fa (both rounds again, R64)
+     - at fb2bc10 the second round rejected by its check (slew misses 9, were 8; hold -0.336 slow); at 1e7c5fa both rounds passed; final and sign-off not finished
+     - +0.070 after the first round; +0.175 after the second
+     - 0
+     - +0.016 (slow) and +0.011 (fast) after the first round; +0.078 and +0.050 after the second
+     - 0
+     - router 0 and antenna 0 after each round (one antenna round each)
+     - as build/v1
 
 Other records: ``idle_power.rst`` (the estimator's idle power), ``sram_clock.rst`` (SRAM clock offsets), ``bench.rst`` (bench checks), ``cross_timing.rst`` (the cross-term register stage, synthesis and benches only), ``rtl_points.rst`` (the rtl check's points on build/p10c), ``mutants.rst`` (mutant draw and survivors), ``power.rst`` (power, skew and gating scripts), ``gds.rst`` (finishing scripts on a placed database).

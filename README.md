@@ -4,29 +4,29 @@ stcpm is the detector chip of a dual-transmitter telemetry receiver. It takes 8-
 
 ![routed chip](runs/layout.png)
 
-The routed chip of build/m1 (`make picture`): survivor RAMs on the east edge below the kept-free corner, sample buffers and gain RAM in the south-west, the signal pads on the open core edges and the supply pads in front of the SRAMs and the corner.
+The routed chip of build/v1 (`make picture`): survivor RAMs on the east edge below the kept-free corner, sample buffers and gain RAM in the south-west, the signal pads on the open core edges and the supply pads in front of the SRAMs and the corner.
 
 ## Status
 
-The chip is not signed off. Seven faults seen at the pads on the RTL of commit 2c5cdbd are fixed, each with a bench test that fails on that RTL (design review R56 to R62, `runs/bench.rst`, "Faults found at the chip ports"): odd SPS is rejected, a zero input is never taken as a pilot and a noise-only pilot is declared lost, acquisition at P = 66 no longer locks on the second copy of the table, the buffer-fit check covers the interval before a rate change's boundary, the off state no longer stops the ADC FIFO's read side or a gain fetch in flight, a packet cut by a host reset is aborted unless it had ended, and data frames and replies take turns at the output port. Global routing stops on an overflow again (R63). The RTL of these fixes (commit 7757ee8; later commits change the bench and documents only) has no complete sign-off run yet. Its layout, build/v1, is a clean clone of commit 7757ee8 taken through `make signoff` at the committed twelve threads; at the end of this session it had reached a clean detailed route (no router violation) with its antenna repair still running: 99,314 logic cells, 52.50% expected utilization of the same core, placement +0.101 ns, after the tree the flops within 0.444 ns, and at global route no overflow, setup +0.019 ns and hold met in both modes. The post-route repair, the final database, the GDS, the sign-off run and our scripts have not run on it (`runs/closure.rst`, "build/v1: the layout of the repaired RTL").
+The chip is not signed off. Seven faults seen at the pads on the RTL of commit 2c5cdbd are fixed, each with a bench test that fails on that RTL (design review R56 to R62, `runs/bench.rst`, "Faults found at the chip ports"): odd SPS is rejected, a zero input is never taken as a pilot and a noise-only pilot is declared lost, acquisition at P = 66 no longer locks on the second copy of the table, the buffer-fit check covers the interval before a rate change's boundary, the off state no longer stops the ADC FIFO's read side or a gain fetch in flight, a packet cut by a host reset is aborted unless it had ended, and data frames and replies take turns at the output port. Global routing stops on an overflow again (R63).
 
-The last complete sign-off run is build/m1, of commit 791d7d4, whose RTL is that of 2c5cdbd before the fixes. It ended SIGNOFF PASS with 29 checks passed, and `runs/signoff.csv` still holds what its `--record` wrote; our scripts on its final database passed every target but the core-domain skew (1.771 ns against 0.6 ns), which stays in `signoff/pending` after four attempts. Its figures, in the lists and the table below, are of the RTL before the fixes and will be replaced by build/v1's. Release 1.0 (commit 1ec105c, `runs/release.rst`) is still the last release.
+The layout of the fixed RTL is build/v1: a clean clone of commit 7757ee8 (later commits change the bench, documents and flow scripts after the detailed route) taken through `make signoff` at twelve threads. Its route stage was stopped in the antenna rounds and resumed from its saved first route (commit 004481b, `FLOW_DRT_RESUME=1`), and it ran the post-route repair of that commit, one round. Its full sign-off run ended SIGNOFF FAIL with 25 checks passed and three failed, each in `signoff/pending` (`runs/closure.rst`, "build/v1"):
+- slack: hold -0.067 ns (slow) and -0.034 ns (fast) on one scan hop, in both modes, left by the post-route repair (review R64);
+- electrical: eight survivor RAM address pins at up to 0.708 ns of slew against 0.595 ns, also left by the repair (R64);
+- clocks: in shift the host FIFO's read-pointer synchronizer is clocked 1.347 ns ahead of the port registers' mean against 1.2 ns (16 of 2,856 over).
 
-Closed in build/m1 (the RTL before the fixes):
-- the sign-off run, all 29 checks: lock, design, size, structure, placement, antenna, crossings, equiv, grid, bench, coverage, parasitics, electrical, slack, corners, exceptions, constrained, clocks, sdc, rtl, power, macros, routing, ir, drc (main rules and density; 866 Pad.fR markers inside the kit's pad cells are recommended rules and not counted), gatesim, mutants (27 of 30, and 18 of 20 in the control draw), lvs (24 of 24 items) and goals;
-- slack: func setup +0.025 ns at the slow corner and hold +0.037 ns at the fast corner in both modes (build/w1: -0.028 ns), from the post-route repair's sizing without pin swaps (commit b33718c, review R54);
-- electrical: no slew, capacitance or fanout miss at any corner in either mode; parasitics: every net extracts whole (review R51);
-- clocks, in both modes at every corner: our recomputation from the run's shift-mode latencies puts the worst port register 1.198 ns from the mean (limit 1.2 ns), as on build/w1 (review R53);
-- our scripts on its final database: the floorplan check, scan shift through all four chains (5,913 to 5,914 flops, two lockup latches), the four-state reset simulation, idle power 16.8% of full load (19.614 of 99.045 mW, typical SPEF) against 20%, quarter rate 30.9% against 40%, IR drop of 0.980% (VDD) and 0.977% (VSS) at full load against 1.6% and 1.225% and 1.221% at 1.25 times against 2%, and 99.70% of flops behind clock gates;
-- density: the GDS passes the density deck with no marker.
+The repair now avoids the first two (commit 1e7c5fa: drivers sized once, SRAM inputs buffered beside the SRAM by the extraction, scan inputs on changed nets delayed, and a second round from the first round's extraction). On build/v1's route (build/v2) its two rounds ended with setup +0.175 ns, hold +0.078 ns (slow) and +0.050 ns (fast), and no slew or capacitance miss by the flow's own extraction; build/v2 has not reached its final database or a sign-off run, and nothing in it addresses the host domain's port skew. Release 1.0 (commit 1ec105c, `runs/release.rst`) is still the last release, and build/m1 (the RTL before the fixes) the last run that ended SIGNOFF PASS.
 
-Closed on the fixed RTL:
-- the bench, all 12 runs with the tests of R56 to R62 (`make bench`), and every unit bench (`make unit`);
-- the landing check of the fixed RTL: a rehearsal of `.ci/run` on a clean clone of commit fb6eb1c with an empty HOME passed in 2,383 s at low priority beside a twelve-thread detailed route (coverage, mutants 27 of 30 and 18 of 20); the later commits change only documents and records.
+Closed in build/v1 (sign-off run and our scripts, commit 004481b):
+- 25 sign-off checks: design, size, structure, bench, placement, equiv, coverage, crossings, antenna, grid, parasitics, corners, lvs (24 of 24 items), constrained, exceptions, sdc, rtl, drc (main rules and density; 866 Pad.fR markers inside the kit's pad cells are recommended rules and not counted), macros, power, routing, gatesim, ir, mutants (27 of 30, and 18 of 20 in the control draw) and goals; the lock check had nothing to compare in that clone, and `make ci` runs it;
+- func setup +0.050 ns at the slow corner, shift setup +2.946 ns;
+- our scripts: the floorplan check, scan shift through four chains of 5,929 to 5,930 flops (two lockup latches), the four-state reset simulation, idle power 16.9% of full load (19.868 of 100.189 mW) against 20%, quarter rate 31.2% against 40%, IR drop 1.001% (VDD) and 0.877% (VSS) at full load against 1.6% and 1.251% and 1.096% at 1.25 times against 2%, and 99.54% of flops behind clock gates;
+- the bench, all 12 runs, every unit bench (`make unit`), and the landing check of the fixed RTL.
 
 Open:
-- the sign-off run and our scripts on the layout of the fixed RTL (build/v1, above);
-- our scripts (in `signoff/pending` as clock_skew): core-domain skew 1.771 ns against 0.6 ns on build/m1, from survivor RAM 2's clock pin at 4.459 ns (1.1 ns ahead of the flops by design) to a survivor-memory word register at 6.230 ns; the flops alone span 1.076 ns. Four attempts have missed (review R52): the late-branch trim of R43 (build/i1, 1.406 ns), the tree with no SRAM offset (build/o1, 1.282 ns, read setup -0.699 ns), a trim of the routed tree in the repair (build/w2 and build/sz, 1.150 to 1.180 ns, setup -0.109 to -0.153 ns, rejected), and buffers at the SRAM ends with no SRAM offset (probe build/mac, commit 33ee6dd with `FLOW_CTS_SRAM_ENDS=1`: 0.766 ns over every pin on its route, the best figure, but the survivor RAM read misses by 0.330 ns there, so it is not adopted). What limits it: the routed clock differs from the tree's estimate, most where clock wires go round the SRAMs (review R55, up to 0.6 ns at the survivor memory) and by about 0.4 ns on the trunk towards the south-west units, and the survivor RAMs' clock pins still came 0.2 to 0.4 ns later, relative to the flops, than the tree put them, which the read cannot take without an offset. Whether the 0.6 ns limit covers the SRAM clock pins, which the tree offsets on purpose, is undecided, so our check counts them.
+- the three sign-off misses above, and a sign-off run of the repair of commit 1e7c5fa (build/v2);
+- our scripts (in `signoff/pending` as clock_skew): core-domain skew 1.534 ns against 0.6 ns on build/v1, from the gain RAM's clock pin at 4.499 ns (ahead of the flops by design) to a survivor-memory word register at 6.033 ns; the flops alone span 0.937 ns. Four attempts have missed (review R52): the late-branch trim of R43 (build/i1, 1.406 ns), the tree with no SRAM offset (build/o1, 1.282 ns, read setup -0.699 ns), a trim of the routed tree in the repair (build/w2 and build/sz, 1.150 to 1.180 ns, setup -0.109 to -0.153 ns, rejected), and buffers at the SRAM ends with no SRAM offset (probe build/mac, commit 33ee6dd with `FLOW_CTS_SRAM_ENDS=1`: 0.766 ns over every pin on its route, the best figure, but the survivor RAM read misses by 0.330 ns there, so it is not adopted). What limits it: the routed clock differs from the tree's estimate, most where clock wires go round the SRAMs (review R55) and on the trunk towards the south-west units, and the survivor RAMs' clock pins came 0.2 to 0.4 ns later, relative to the flops, than the tree put them, which the read cannot take without an offset. Whether the 0.6 ns limit covers the SRAM clock pins, which the tree offsets on purpose, is undecided, so our check counts them;
+- the bench's runs take 44 s or more against the 40 s aim (53 s in build/v1's sign-off run beside the other checks).
 
 Known functional weaknesses: the detector's floor of about 0.7% block errors at high SNR (design plan, Performance; review R20), and acquisition can put either transmitter on the grid point beyond its start when that start lies near the middle of two grid points. Its first interval then decodes poorly, and the timing loop can need more than the long case's four intervals to pull it in, so the bench's long and noisy cases accept the model's decisions for each start (`model/gen_vectors.py`).
 
@@ -38,34 +38,35 @@ The fixes for the faults found at the pads (review R56 to R62, merged at commits
 
 ## Targets and results
 
-Figures come from build/m1 (`make signoff` of commit 791d7d4 on build/q1's route, the RTL before the fixes) and its full sign-off run (build/signoff_full in that clone, `runs/closure.rst`). Other runs are named where they appear; release 1.0's figures are in `runs/release.rst`.
+Figures come from build/v1 (`make signoff` of commit 7757ee8, resumed at commit 004481b, the fixed RTL) and its full sign-off run (build/signoff_full in that clone, `runs/closure.rst`, "build/v1"). Other runs are named where they appear; build/m1, the last passing sign-off of the RTL before the fixes, and release 1.0 are in `runs/closure.rst` and `runs/release.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115.2 MHz (8.68 ns), slow corner with OCV | func setup +0.025 ns in sign-off (shift +1.228 ns); -0.048 ns routed and +0.031 ns after the post-route repair by the flow's own extraction; -0.495 ns at global route; the fixed RTL +0.019 ns at global route (build/v1, not yet routed and repaired) | build/m1 (route of build/q1) |
-| placed timing | within 5% of the period (-0.43 ns) in both modes | +0.101 ns, timing-driven, shift met; the fixed RTL +0.101 ns (build/v1) | build/k1, equal in build/q1 |
-| scan shift | 25 MHz | setup met at every corner | build/n1 |
-| hold | every corner | met in both modes at every corner after the post-route repair (+0.037 ns at the fast corner in sign-off) | build/m1 |
+| core clock | 115.2 MHz (8.68 ns), slow corner with OCV | func setup +0.050 ns in sign-off (shift +2.946 ns); +0.019 ns at global route, +0.054 ns routed and +0.087 ns after the repair by the flow's own extraction; build/v2 +0.175 ns after the two rounds of commit 1e7c5fa | build/v1 |
+| placed timing | within 5% of the period (-0.43 ns) in both modes | +0.101 ns, timing-driven, shift met | build/v1 |
+| scan shift | 25 MHz | setup met at every corner (+2.946 ns at the slow corner) | build/v1 |
+| hold | every corner | missed: -0.067 ns (slow), -0.043 ns (typical) and -0.034 ns (fast) in both modes on one scan hop, the only endpoint (review R64); build/v2 +0.078 ns (slow) and +0.050 ns (fast) by the flow's extraction, no sign-off run | build/v1 |
 | ACS units N | 2 to 8 | 2 (FIGURE acs_units 2) | bench `+test=workload` |
 | cycles per trellis step | at most 64/N + 8 = 40 | 40 (FIGURE symbol_cycles 40) | bench `+test=workload` |
 | throughput 2000 / (period x C) | at least 5.76 Mbit/s | 5.76 Mbit/s by the formula; a step carries 4 bits, so the trellis capacity is 11.5 Mbit/s and the channel rate at SPS = 2 is 9.6 Mbit/s (payload 8.47 Mbit/s at D = 256, P = 34) | bench `+test=workload` |
-| planned size | 196,000 cells (the first synthesis, 97,594, twice), at most 1.5 times that | 97,368 of 196,000 in the size check | build/m1 |
+| planned size | 196,000 cells (the first synthesis, 97,594, twice), at most 1.5 times that | 99,314 logic cells (23,717 flops) in the size check | build/v1 |
 | die area | at most 10,278,436 um2 | 3206 x 3206 um, 10,278,436 um2 | floorplan |
-| core utilization | 52% | 52.19% expected from the cells, and within 52 +- 2% on the placed database by the floorplan check; core 2479.68 um; the fixed RTL 52.50% expected (build/v1), within 52 +- 2% by the floorplan check of the landing check | `make check-floorplan` in build/q1 |
+| core utilization | 52% | 52.50% expected from the cells, and within 52 +- 2% on the placed database by the floorplan check; core 2479.68 um | `make check-floorplan` in build/v1 |
 | kept-free corner | 6% of the core | 6.03%, hard blockage, outline (2233.98, 2233.98) to (2842.56, 2842.56) um | `make check-floorplan`; `doc/integration.rst` |
-| skew in the core domain | 0.6 ns | 1.771 ns on the routed layout (slow SPEF), from survivor RAM 2's clock pin at 4.459 ns (1.1 ns ahead of the flops by design) to a survivor-memory word register at 6.230 ns; the flops alone 1.076 ns; after the tree 0.555 ns over the flops; four attempts missed (build/i1, build/o1, build/w2, probe build/mac at 0.766 ns with the read at -0.330 ns) | `make clock-report` on build/m1's final database; review R52, R55 |
-| register clock at the shift ports | within 1.2 ns of the mean | clocks check passed at every corner; 1.198 ns at the slow corner by our recomputation from the run's latencies (2,806 port registers); build/q1: 1.781 ns in the ADC domain | build/m1 |
-| flops behind clock gates | at least 95% | 99.70% (23,589 of 23,661) | `make clock-report` in build/m1 |
+| skew in the core domain | 0.6 ns | missed: 1.534 ns on the routed layout (slow SPEF), from the gain RAM's clock pin at 4.499 ns to a survivor-memory word register at 6.033 ns; the flops alone 0.937 ns; four attempts missed (build/i1, build/o1, build/w2, probe build/mac at 0.766 ns with the read at -0.330 ns) | `make clock-report` on build/v1's final database; review R52, R55 |
+| register clock at the shift ports | within 1.2 ns of the mean | missed: 1.347 ns at the slow corner in shift, the host FIFO's read-pointer synchronizer, 16 of 2,856 port registers over; build/m1 passed with 2 ps left | build/v1 |
+| flops behind clock gates | at least 95% | 99.54% (23,616 of 23,724) | `make clock-report` in build/v1 |
 | SRAM enable in idle | none | none in the 12 bench runs (simulation check in `stcpm_core`, seen to fail on a bad copy) | `make bench`, `make sram-idle-bad` (`runs/bench.rst`) |
-| idle power | at most 20% of full load | 16.8% (19.614 of 99.045 mW, typical SPEF from the final database) | `make power` in build/m1 (method in `runs/power.rst`) |
-| quarter-rate power | at most 40% of full load | 30.9% (33.036 mW); sample-rate share C = -0.089; off 5.6% with the pads, 1.9% of the cells | `make power` in build/m1 |
-| routing | no overflow, Metal1 to Metal5 | no global-route overflow, detailed route with no violation and no antenna net after three repair rounds (build/q1), and after the post-route repair's one | build/m1 |
-| IR drop | 2% at 1.25 times full load (1.6% at full load) | VDD 0.980% and 1.225%, VSS 0.977% and 1.221% at 1.0 and 1.25 times, fed at the pads | `make ir-report` in build/m1 (method in `runs/ir.rst`) |
-| density | the kit's density rules | no marker | `make gds` in build/m1 |
-| scan chains | four, balanced | chains of 5,913 to 5,914 flops shift through, scan_out low in func | `make scan-sim` in build/m1 |
-| control outputs after reset | never unknown | every output known | `make xprop-sim` in build/m1 |
-| DRC, LVS | no marker, every pin on its net | DRC passes with the main rules and density; LVS passes (24 of 24 items); the extra rule sets passed on build/p10c; 866 Pad.fR markers inside the kit's pad cells, which are recommended rules and not counted | build/m1; build/signoff_p10c_drc (`runs/closure.rst`) |
-| mutants | at least 26 of 30 | 27 of 30, and 18 of 20 in the control draw (one more equivalent, one set aside by rule); the fixed RTL and its bench: 27 of 30 and 18 of 20 | build/m1; landing check of commit fb6eb1c |
+| idle power | at most 20% of full load | 16.9% (19.868 of 100.189 mW, typical SPEF from the final database) | `make power` in build/v1 (method in `runs/power.rst`) |
+| quarter-rate power | at most 40% of full load | 31.2% (33.643 mW); off 6.3% with the pads, 2.7% of the cells | `make power` in build/v1 |
+| routing | no overflow, Metal1 to Metal5 | no global-route overflow, detailed route with no violation and no antenna net after three repair rounds, and after the post-route repair's one | build/v1 |
+| IR drop | 2% at 1.25 times full load (1.6% at full load) | VDD 1.001% and 1.251%, VSS 0.877% and 1.096% at 1.0 and 1.25 times, fed at the pads | `make ir-report` in build/v1 (method in `runs/ir.rst`) |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | missed: eight survivor RAM address pins at 0.610 to 0.708 ns against 0.595 ns at the slow corner (review R64); build/v2 none by the flow's extraction, no sign-off run | build/v1 |
+| density | the kit's density rules | no marker | `make gds` in build/v1 |
+| scan chains | four, balanced | chains of 5,929 to 5,930 flops shift through, scan_out low in func | `make scan-sim` in build/v1 |
+| control outputs after reset | never unknown | every output known | `make xprop-sim` in build/v1 |
+| DRC, LVS | no marker, every pin on its net | DRC passes with the main rules and density; LVS passes (24 of 24 items); the extra rule sets passed on build/p10c; 866 Pad.fR markers inside the kit's pad cells, which are recommended rules and not counted | build/v1; build/signoff_p10c_drc (`runs/closure.rst`) |
+| mutants | at least 26 of 30 | 27 of 30, and 18 of 20 in the control draw (one more equivalent, one set aside by rule) | build/v1 |
 
 ## Documents
 
@@ -87,7 +88,7 @@ The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$
 | `make ci` | the landing check, run by `.ci/run`: the chip testbench with coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, every unit bench (`make unit`), then synthesis, floorplan and global placement legalized without timing repair or timing-driven placement in `build/ci` (8 threads), with the constraint checks, `signoff run --early` and the floorplan check on that database |
 | `make bench` | the chip testbench on the RTL |
 | `make place` | synthesis, floorplan and timing-driven placement in `build/flow/`, with placed timing in both modes; where OpenROAD aborts inside timing-driven global placement, the stage says so and places without it (review R42) |
-| `make cts`, `make grt`, `make route` | clock tree with leaf splitting and latency balance, global route with design-rule, setup and hold repair on its own parasitics (hold in both modes), and detailed route on the placed database (`flow/Makefile.route.inc`); `FLOW_CTS_SRAM_ENDS=1` adds buffers at the SRAM ends for clock nets across an SRAM and `FLOW_CTS_SRAM_OFFSETS` sets the SRAM clock offsets (both off in the committed flow; probe build/mac, review R55) |
+| `make cts`, `make grt`, `make route` | clock tree with leaf splitting and latency balance, global route with design-rule, setup and hold repair on its own parasitics (hold in both modes), and detailed route on the placed database (`flow/Makefile.route.inc`); `FLOW_CTS_SRAM_ENDS=1` adds buffers at the SRAM ends for clock nets across an SRAM and `FLOW_CTS_SRAM_OFFSETS` sets the SRAM clock offsets (both off in the committed flow; probe build/mac, review R55); `FLOW_DRT_RESUME=1` lets `make route` go on from the first detailed route that a stopped session of the same build saved |
 | `make final`, `make gds`, `make handoff`, `make picture` | final database, GDS with seal ring and fill, hand-off views, layout picture (`flow/Makefile.finish.inc`) |
 | `make eco`, `make eco-check-bad`, `make split-nets-bad`, `make wire-order-bad` | post-route repair on extracted parasitics in two rounds, `5_route.odb` to `5_3_eco.odb` and then from that round's extraction to `5_4_eco.odb`, each: the ADC domain's own clock balance, design rules, drivers still over a limit by the extraction, setup by sizing, hold in func and then in shift, and a reroute of the touched nets and of every net whose extraction falls in two parts (`flow/split_nets.py`); then every net that the extractor's own wire order leaves in parts is written again as one tree with the same geometry (`flow/wire_order.py`, review R51); each round timed one corner and mode a session before and after, and rejected by `flow/eco_check.py` if setup or electrical misses end worse, if the route is not clean or if a split net is left; each check once on a recorded or made bad case. `make final` takes its database, so a rejected repair stops `make signoff`. Four runs were rejected (build/p10e, p10f, p10g, r1e) before the fifth, on build/n1's route, passed (review R45); build/w2 and build/sz, which trimmed the routed clock tree, were rejected too |
 | `make scan-sim`, `make xprop-sim` | scan shift through every chain and the four-state reset simulation on a netlist, each with its bad-input run (`tests/Makefile.inc`) |
