@@ -40,6 +40,7 @@ module cap_reader (
   output logic [9:0]  smp_i,
   output logic [9:0]  smp_q,
   output logic        pass_data_active,
+  output logic [4:0]  ivl_sps,
   output logic [10:0] ivl_data_len,
   output logic [6:0]  ivl_pilot_len
 );
@@ -183,6 +184,7 @@ module cap_reader (
       index_last    <= '0;
       tx_now        <= 1'b0;
       pass_now      <= 1'b0;
+      ivl_sps       <= 5'd2;
       ivl_data_len  <= 11'd256;
       ivl_pilot_len <= 7'd34;
       release_index <= '0;
@@ -247,6 +249,7 @@ module cap_reader (
         end
         R_PSTART: begin
           state         <= R_PPOS;
+          ivl_sps       <= next_sps;
           ivl_data_len  <= next_data_len;
           ivl_pilot_len <= next_pilot_len;
         end
@@ -274,6 +277,7 @@ module cap_reader (
         end
         R_DSTART: begin
           state         <= R_DPOS;
+          ivl_sps       <= read_sps;
           ivl_data_len  <= read_data_len;
           ivl_pilot_len <= read_pilot_len;
         end

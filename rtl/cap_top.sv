@@ -37,6 +37,7 @@ module cap_top
   output logic [9:0]  smp_i,
   output logic [9:0]  smp_q,
   output logic        pass_data_active,
+  output logic [4:0]  ivl_sps,
   output logic [10:0] ivl_data_len,
   output logic [6:0]  ivl_pilot_len,
   input  logic        ted_valid,
@@ -218,6 +219,7 @@ module cap_top
     .smp_i            (smp_i),
     .smp_q            (smp_q),
     .pass_data_active (pass_data_active),
+    .ivl_sps          (ivl_sps),
     .ivl_data_len     (ivl_data_len),
     .ivl_pilot_len    (ivl_pilot_len)
   );

@@ -22,10 +22,11 @@ module chest_est
   input  logic               rst_n,
   input  logic               test_mode,
   input  logic               tracking,
+  input  logic               pass_start,
   input  logic               pass_done,
+  input  logic [4:0]         sps,
   input  logic [6:0]         pilot_len,
   input  logic [10:0]        data_len,
-  input  logic [4:0]         sps,
   input  logic [6:0]         threshold_half,
   input  logic [2:0]         drift_shift,
   input  logic signed [25:0] c1_re,
@@ -121,6 +122,9 @@ module chest_est
   logic signed [39:0] best_score;
   logic       parity;
   logic       long_pilot;
+  logic [4:0]  pilot_sps;
+  logic [6:0]  last_pilot_len;
+  logic [10:0] last_data_len;
   logic [10:0] interval_len;
   logic [5:0]  pilot_half;
 
@@ -129,23 +133,35 @@ module chest_est
 
   stcpm_clkgate u_cg_work (
     .clk         (clk),
-    .enable      (busy | pass_done),
+    .enable      (busy | pass_start | pass_done),
     .test_enable (test_mode),
     .gclk        (gclk_work)
   );
 
-  // latched interval settings; both transmitters share the parity of the step
+  // Settings, latched when the pass takes its first sample, while the reader
+  // holds the descriptor of the pilot being read. The pilot's own SPS and
+  // length set the error scale, the gain scale, the cross table and the lost
+  // floor. The interval that ends at this pilot was sent with the previous
+  // pilot's descriptor, kept from the previous pass: its P and D set the
+  // interpolation, the interval length and the parity of the step, which both
+  // transmitters share.
   always_ff @(posedge gclk_work or negedge rst_n) begin
     if (!rst_n) begin
       long_pilot <= 1'b0;
+      pilot_sps <= 5'd2;
+      last_pilot_len <= 7'd34;
+      last_data_len <= 11'd256;
       parity <= 1'b0;
       interval_len <= 11'd0;
       pilot_half <= 6'd0;
-    end else if (pass_done) begin
+    end else if (pass_start) begin
       long_pilot <= (pilot_len == 7'd66);
-      pilot_half <= pilot_len[6:1];
-      parity <= ((pilot_len == 7'd66) ? START_PHASE_TX1_P66[0] : START_PHASE_TX1_P34[0]) ^ data_len[1];
-      interval_len <= 11'(pilot_len) + data_len;
+      pilot_sps <= sps;
+      last_pilot_len <= pilot_len;
+      last_data_len <= data_len;
+      pilot_half <= last_pilot_len[6:1];
+      parity <= ((last_pilot_len == 7'd66) ? START_PHASE_TX1_P66[0] : START_PHASE_TX1_P34[0]) ^ last_data_len[1];
+      interval_len <= 11'(last_pilot_len) + last_data_len;
     end
   end
 
@@ -540,7 +556,7 @@ module chest_est
   // when its division ends and multiplied by SPS in the cycle after.
   assign ratio = div_overflow ? 7'd127 : quotient[6:0];
   assign normalized = (ratio_power == 24'd0) ? 8'sd0 : (ratio_error[25] ? -$signed({1'b0, ratio}) : $signed({1'b0, ratio}));
-  assign ted_product = 13'(normalized_held) * $signed({8'd0, sps});
+  assign ted_product = 13'(normalized_held) * $signed({8'd0, pilot_sps});
 
   // The steps are held at the product's width and sign-extended at the
   // ports, so no flop is a copy of a sign bit.

@@ -25,6 +25,7 @@ module chest_top
   input  logic        smp_last,
   input  logic [9:0]  smp_i,
   input  logic [9:0]  smp_q,
+  input  logic [4:0]  ivl_sps,
   input  logic [10:0] ivl_data_len,
   input  logic [6:0]  ivl_pilot_len,
   output logic        ted_valid,
@@ -72,6 +73,7 @@ module chest_top
   // pilot correlation
   logic               busy;
   logic               take;
+  logic               pass_start;
   logic               pass_done;
   logic signed [25:0] c1_re;
   logic signed [25:0] c1_im;
@@ -97,6 +99,7 @@ module chest_top
 
   assign smp_ready = !busy & corr_ready;
   assign take = tracking & smp_valid & !smp_pass & smp_ready;
+  assign pass_start = take & smp_first;
 
   chest_corr u_corr (
     .clk       (clk),
@@ -142,10 +145,11 @@ module chest_top
     .rst_n       (rst_n),
     .test_mode   (test_mode),
     .tracking    (tracking),
+    .pass_start  (pass_start),
     .pass_done   (pass_done),
+    .sps         (ivl_sps),
     .pilot_len   (ivl_pilot_len),
     .data_len    (ivl_data_len),
-    .sps         (cur_sps),
     .threshold_half (cfg_acq_threshold[7:1]),
     .drift_shift (cfg_drift_shift),
     .c1_re       (c1_re),

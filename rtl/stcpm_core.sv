@@ -117,6 +117,7 @@ module stcpm_core
   logic [9:0]  smp_i;
   logic [9:0]  smp_q;
   logic        pass_data_active;
+  logic [4:0]  ivl_sps;
   logic [10:0] ivl_data_len;
   logic [6:0]  ivl_pilot_len;
 
@@ -281,6 +282,7 @@ module stcpm_core
     .smp_i                (smp_i),
     .smp_q                (smp_q),
     .pass_data_active     (pass_data_active),
+    .ivl_sps              (ivl_sps),
     .ivl_data_len         (ivl_data_len),
     .ivl_pilot_len        (ivl_pilot_len),
     .ted_valid            (ted_valid),
@@ -315,6 +317,7 @@ module stcpm_core
     .smp_last          (smp_last),
     .smp_i             (smp_i),
     .smp_q             (smp_q),
+    .ivl_sps           (ivl_sps),
     .ivl_data_len      (ivl_data_len),
     .ivl_pilot_len     (ivl_pilot_len),
     .ted_valid         (ted_valid),

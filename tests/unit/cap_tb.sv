@@ -93,6 +93,7 @@ module cap_tb;
   logic [9:0]  smp_i;
   logic [9:0]  smp_q;
   logic        pass_data_active;
+  logic [4:0]  ivl_sps;
   logic [10:0] ivl_data_len;
   logic [6:0]  ivl_pilot_len;
   logic        ted_valid = 1'b0;
@@ -153,6 +154,7 @@ module cap_tb;
     .smp_i                (smp_i),
     .smp_q                (smp_q),
     .pass_data_active     (pass_data_active),
+    .ivl_sps              (ivl_sps),
     .ivl_data_len         (ivl_data_len),
     .ivl_pilot_len        (ivl_pilot_len),
     .ted_valid            (ted_valid),
@@ -380,8 +382,10 @@ module cap_tb;
         $display("ERROR %t: pass_data_active %0d in pass %0d", $time, pass_data_active, smp_pass);
         errors++;
       end
-      if (ivl_data_len != 11'(interval_data[pass_index]) || ivl_pilot_len != 7'(interval_pilot[pass_index])) begin
-        $display("ERROR %t: interval settings %0d %0d in pass %0d/%0d", $time, ivl_data_len, ivl_pilot_len, smp_pass, pass_index);
+      if (ivl_data_len != 11'(interval_data[pass_index]) || ivl_pilot_len != 7'(interval_pilot[pass_index]) ||
+          ivl_sps != 5'(interval_sps[pass_index])) begin
+        $display("ERROR %t: interval settings %0d %0d %0d in pass %0d/%0d", $time, ivl_sps, ivl_data_len, ivl_pilot_len,
+                 smp_pass, pass_index);
         errors++;
       end
 

@@ -65,6 +65,7 @@ module chest_tb;
     .smp_last          (smp_last),
     .smp_i             (smp_i),
     .smp_q             (smp_q),
+    .ivl_sps           (5'd2),
     .ivl_data_len      (ivl_data_len),
     .ivl_pilot_len     (ivl_pilot_len),
     .ted_valid         (ted_valid),
