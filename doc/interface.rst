@@ -774,6 +774,8 @@ Registers are 16 bits. A read of an unlisted address returns 0. In 0x06 to 0x08,
 
 Status bit 1 is set, and the state falls from 2 to 1, when the estimator finds a pilot lost by the test of the design plan (Channel estimation). The register changes in the core cycle after the estimation of that pilot ends. In the workload case (SPS 2, D 256, P 34) this came 41 samples, about 490 core cycles, after the last sample of the pilot reached ``adc_d``. Both transmitters silent over a whole pilot always make it lost. If that pilot is the first one tracked after acquisition, the flag can instead rise at the next pilot, one interval later. No frame of the interval that ends at the lost pilot is sent, so that interval is not counted in register 0x10, and the intervals before it are complete. At the reset threshold, a clean transmitter 2 down to 14 dB below transmitter 1 never makes a real pilot lost.
 
+A threshold below the peaks of the data stream lets acquisition lock on data, and the receiver then tracks that lock and sends intervals of wrong blocks. The lost-pilot test may never end such a lock, because it has no real pilot to compare with and the gain of the data lies above its floor. Raising T alone may not end it either, so after raising T the host sends mode 1 to restart acquisition.
+
 Output port
 -----------
 
