@@ -168,6 +168,8 @@ When the start of either transmitter lies near the middle between two grid point
 
 In tracking, the pilot pass gives for each transmitter the correlation C_t of the interpolated pilot samples (after the run-in) with the pilot reference, and the correlation D_t with the reference's time derivative. The gain estimate is g_t = C_t / E, with E the reference energy, and the timing error is Re{conj(C_t) D_t}, which is proportional to the timing offset because the reference has constant envelope.
 
+The reference energy E and the leakage between the two pilots depend on P, and the timing error is scaled by SPS, so each pilot is estimated with the settings of its own descriptor, also at a rate change. The interpolation over interval k and the parity of the step from pilot k to pilot k+1 use the settings of interval k, which came with pilot k.
+
 Before its gains are used, each pilot passes a lost-pilot test. For each transmitter the estimator takes ``|g_t|`` as max + min/2 of the gain parts and compares it with the same transmitter's ``|g_t|`` at the previous pilot. The pilot is lost when, for either transmitter, ``4 |g_t| <= |g_t,prev|`` or ``4 |g_t,prev| <= |g_t|``, or when ``|g_t|`` is at most a floor of T/8 times the pilot's magnitude sum, brought to the gain scale. A test scaled only by the pilot's own power cannot find a missing pilot, because the gain of noise alone lies close to T/2 times its own power. Its gain does, however, fall to under 1% of the last real one. The floor uses <= so that a zero gain on a zero input is lost. The first pilot after acquisition has no predecessor and meets only the floor, so a noise-only first pilot is usually found at the next pilot, whose gain is then more than four times larger. The test runs inside the estimation and adds no cycles. The estimator raises ``pilot_lost`` with the timing errors, before any gain of the interval that ends at the lost pilot is read, so that interval is never decoded.
 
 The ratio of four and the floor were chosen with ``python3 model/stcpm_model.py lost`` (SPS = 2, D = 256, P = 34, 30 dB, 50 Hz offset, 64 seeds of 8 intervals each, reset threshold). With transmitter 2 started from the nearest grid point and from the grid point beyond it, no real pilot was lost down to transmitter 2 at 14 dB below transmitter 1. There the smallest margin was 1.78 against the floor and 1.82 against the rise. At 17 dB the runs from the grid point beyond lost pilots in 6 of 64, so we state 14 dB as the weakest transmitter 2 that is tracked. The floor scales with T, so a higher threshold raises that level. With both transmitters silent from 4 to 12 symbols before a pilot to 4 to 12 after it, every later pilot was lost at once, with ``4 |g_t| / |g_t,prev|`` at most 0.03 for at least one transmitter. A silent first pilot was found at the next pilot in 8 of 9 runs and by the floor in the other.

@@ -278,6 +278,18 @@ unset_case_analysis [get_ports test_mode]
 read_sdc $flow_dir/stcpm_shift.sdc
 set_propagated_clock [all_clocks]
 report_state shift
+
+# test clock inputs
+# The tree stage centres the port registers behind each test clock input on
+# the core's mean by placement estimates, and the routed core tree came out
+# later (build/v1, slow corner: the host FIFO's registers at 3.854 ns against
+# a mean of 5.201 ns, 1.347 ns apart where the port-skew limit is 1.2 ns).
+# Each round centres them again on the extraction, ahead of the hold repair
+# that the delay concerns. The cells sit on the test input alone, so func
+# timing does not change.
+set half [expr {[get_property [get_clocks clk] period] / 2.0}]
+set test_clock_cells [balance_test_clock_inputs {u_core.u_adc_clkmux.u_cell u_core.u_host_clkmux.u_cell} $half 0.15]
+puts "eco: $test_clock_cells test clock delay cells"
 repair_timing -hold -hold_margin $::env(STCPM_HOLD_MARGIN) -setup_margin $::env(STCPM_HOLD_SETUP_MARGIN) \
   -max_buffer_percent 0.5 -verbose
 report_state "shift repaired"
