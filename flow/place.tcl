@@ -16,12 +16,19 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 # OpenROAD aborts in its rebuffering (signal 6 in the required times) when it
 # reweights at an overflow of 0.3 or below on build/i1's netlist, at the
 # default second point of 0.2 as well as alone at 0.3, while the reweight at
-# 0.64 passes. The nets are therefore reweighted once, at 0.64, and the
-# weights hold for the rest of the placement. Should it still abort, the
-# stage places again without timing (flow/Makefile.inc). The landing check
-# places without it, as it places without repair.
+# 0.64 passes, and so does a second one at 0.49 after it. The nets are
+# therefore reweighted once. The design-rule buffers that the reweight
+# inserts stay, so the later it comes, the closer the placement is to where
+# those buffers are needed. At 0.64, build/v3 placed the BMU's product
+# registers 1.1 to 1.7 mm from their multipliers and global route stopped at
+# -0.536 ns. Probes on build/v3's floorplan (four threads, no tree, global
+# route without setup repair) read -1.463 ns (TNS -89.8 ns) with the
+# reweight at 0.64, -0.817 ns (-25.2) at 0.5 and -0.543 ns (-10.6) at 0.4,
+# so it comes at 0.4. Should it abort, the stage places again without
+# timing (flow/Makefile.inc). The landing check places without it, as it
+# places without repair.
 if {$::env(STCPM_PLACE_REPAIR) && $::env(STCPM_PLACE_TIMING)} {
-  global_placement -density $::env(STCPM_PLACE_DENSITY) -timing_driven -timing_driven_net_reweight_overflow {64}
+  global_placement -density $::env(STCPM_PLACE_DENSITY) -timing_driven -timing_driven_net_reweight_overflow {40}
 } else {
   global_placement -density $::env(STCPM_PLACE_DENSITY)
 }
