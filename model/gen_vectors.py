@@ -26,6 +26,9 @@ VECTORS = [
 RATES = dict(segments=[(2, 256, 34, 5), (8, 128, 34, 3), (2, 256, 34, 3)], delays=(3.2, 3.4),
              amplitudes=(60, 30), freq_hz=50.0, snr_db=30.0)
 
+# The pilot length alone goes from 34 to 66 at pilot 5, with SPS and D kept.
+PILOTS = dict(RATES, segments=[(2, 256, 34, 5), (2, 256, 66, 3)])
+
 
 def clean_from_every_start(options, seed):
     """True when the model decodes every interval after the first, starting at pilot 0 or pilot 1."""
@@ -475,6 +478,8 @@ def main():
             write_case(name, options)
     if not chosen or "rates" in chosen:
         write_rates("rates", RATES)
+    if not chosen or "pilots" in chosen:
+        write_rates("pilots", PILOTS)
     if not chosen or "noisy" in chosen:
         write_noisy("noisy", NOISY)
     if not chosen or "weak" in chosen:
