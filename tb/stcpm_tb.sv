@@ -536,10 +536,12 @@ module stcpm_tb;
   bit         collect = 1'b0;
   logic [3:0] collected [$];
 
-  // transmitted intervals of a stream with rate changes, by first nibble
+  // transmitted intervals of a stream with rate changes, by first nibble,
+  // with the wrong blocks allowed and those seen (-1 before alignment)
   int         table_first [$];
   int         table_blocks [$];
-  bit         table_loose [$];
+  int         table_allowed [$];
+  int         table_errors [$];
 
   // frame spacing for the symbol rate
   bit     prev_full = 1'b0;
@@ -576,8 +578,8 @@ module stcpm_tb;
   endfunction
 
   // The first interval after each acquisition sets the alignment; every
-  // later one must match the next transmitted interval exactly. An interval
-  // that the model left unchecked may differ in a tenth of its blocks.
+  // later one must match the next transmitted interval exactly, unless its
+  // table entry allows some wrong blocks.
   function automatic void check_interval();
     int length;
     int best;
@@ -626,6 +628,10 @@ module stcpm_tb;
         return;
       end
       $display("interval aligned at nibble %0d with %0d errors", best, best_errors);
+      entry = table_index(best);
+      if (entry >= 0) begin
+        table_errors[entry] = best_errors;
+      end
       aligned = 1'b1;
       settling = 1'b0;
       align_next = best + length;
@@ -642,8 +648,11 @@ module stcpm_tb;
                      align_next, length, (entry < 0) ? -1 : table_blocks[entry]));
       return;
     end
-    if (errors != 0 && entry >= 0 && table_loose[entry] && errors * 10 <= length) begin
-      $display("interval at nibble %0d, closed by a pilot with new settings: %0d of %0d blocks differ",
+    if (entry >= 0) begin
+      table_errors[entry] = errors;
+    end
+    if (errors != 0 && entry >= 0 && errors <= table_allowed[entry]) begin
+      $display("interval at nibble %0d, beside a pilot with new settings: %0d of %0d blocks differ",
                align_next, errors, length);
       align_next += length;
       return;
@@ -653,7 +662,8 @@ module stcpm_tb;
         intervals_late++;
         return;
       end
-      fail($sformatf("decoded interval at nibble %0d has %0d of %0d blocks wrong", align_next, errors, length));
+      fail($sformatf("decoded interval at nibble %0d has %0d of %0d blocks wrong, %0d allowed", align_next, errors,
+                     length, (entry < 0) ? 0 : table_allowed[entry]));
       return;
     end
     good_last = align_next;
@@ -1295,13 +1305,10 @@ module stcpm_tb;
   // which sample of the pilot counts as the boundary, and how long a packet
   // takes through the host port, are left open, so we keep half an interval
   // away from both boundaries.
-  task automatic send_change(input int c);
+  task automatic send_change(input int c, input int span);
     logic [15:0] value;
     int          lead;
-    lead = change_at[c] - seg_sps[0] * (seg_data[0] + seg_pilot[0]) / 2;
-    if (c > 0) begin
-      lead = change_at[c] - change_sps[c - 1] * (change_data[c - 1] + change_pilot[c - 1]) / 2;
-    end
+    lead = change_at[c] - span / 2;
     if (!fits(change_sps[c], change_data[c], change_pilot[c])) begin
       fail($sformatf("rate change to SPS %0d, D %0d, P %0d does not fit the sample buffer",
                      change_sps[c], change_data[c], change_pilot[c]));
@@ -1330,20 +1337,23 @@ module stcpm_tb;
     $display("rate change %0d applied: SPS %0d, D %0d, P %0d", c, change_sps[c], change_data[c], change_pilot[c]);
   endtask
 
-  // transmitted intervals of the rate stream, with the new D after each unchecked one
-  task automatic build_interval_table();
+  // Transmitted intervals of the rate stream of one segment, from its first
+  // nibble and first change, with the new D after each unchecked one. An
+  // unchecked interval may have a tenth of its blocks wrong.
+  task automatic build_interval_table(input int segment, input int first_nibble, input int first_change);
     int first;
     int blocks;
     int next;
     bit loose;
-    first = 0;
-    next = 0;
-    blocks = seg_data[0] / 2;
+    first = first_nibble;
+    next = first_change;
+    blocks = seg_data[segment] / 2;
     while (first < tx_count) begin
       loose = (next < unchecked_count) && (first == unchecked_first[next]);
       table_first.push_back(first);
       table_blocks.push_back(blocks);
-      table_loose.push_back(loose);
+      table_allowed.push_back(loose ? blocks / 10 : 0);
+      table_errors.push_back(-1);
       first += blocks;
       if (loose) begin
         if (unchecked_blocks[next] != blocks) begin
@@ -1362,11 +1372,12 @@ module stcpm_tb;
   task automatic run_rates();
     int first_new;
     int limit;
+    int span;
     load_case("rates");
     if (change_count < 2 || unchecked_count != change_count) begin
       fail("rate vectors need two changes or more, each after an unchecked interval");
     end
-    build_interval_table();
+    build_interval_table(0, 0, 0);
     watchdog_ns = $realtime + (adc_count + 3000) * ADC_PERIOD + 2.0e5;
 
     // the first interval after acquisition may be wrong while the timing loop pulls in
@@ -1392,7 +1403,9 @@ module stcpm_tb;
       fail("no exact interval before the first rate change");
     end
     for (int c = 0; c < change_count; c++) begin
-      send_change(c);
+      span = (c == 0) ? seg_sps[0] * (seg_data[0] + seg_pilot[0])
+                      : change_sps[c - 1] * (change_data[c - 1] + change_pilot[c - 1]);
+      send_change(c, span);
       first_new = unchecked_first[c] + unchecked_blocks[c];
       limit = change_at[c] + 5 * change_sps[c] * (change_data[c] + change_pilot[c]) / 2;
       while (good_last < first_new) begin
@@ -1415,6 +1428,95 @@ module stcpm_tb;
       end
     end
     $display("intervals decoded %0d, correct %0d", intervals_seen, intervals_good);
+  endtask
+
+  // Only P changes, from 34 to 66, while we track. The first pilot with the
+  // new length must be estimated as one of that length, or its gain comes out
+  // twice as large and the interval that it closes and the one that it opens
+  // decode badly. Both may have 6% of their blocks plus 3 wrong, and every
+  // later interval must decode exactly.
+  task automatic check_pilot_change();
+    int  segment;
+    int  first_nibble;
+    int  first_change;
+    int  closed;
+    int  entry;
+    int  span;
+    int  limit;
+    real ivl;
+    first_nibble = tx_count;
+    first_change = change_count;
+    next_case("pilots", segment);
+    if (change_count != first_change + 1 || unchecked_count != change_count) begin
+      fail("pilot vectors need one change, after an unchecked interval");
+    end
+    if (change_sps[first_change] != seg_sps[segment] || change_data[first_change] != seg_data[segment] ||
+        change_pilot[first_change] == seg_pilot[segment]) begin
+      fail("pilot vectors change more than P");
+    end
+    build_interval_table(segment, first_nibble, first_change);
+    closed = table_index(unchecked_first[first_change]);
+    if (closed < 0 || closed + 2 >= table_first.size()) begin
+      fail("pilot vectors end too early after the change");
+    end
+    for (entry = closed; entry <= closed + 1; entry++) begin
+      table_allowed[entry] = (6 * table_blocks[entry] + 300) / 100;
+    end
+    span = seg_sps[segment] * (seg_data[segment] + seg_pilot[segment]);
+    ivl = interval_ns(seg_sps[segment], seg_data[segment], seg_pilot[segment]);
+    watchdog_ns = $realtime + (adc_count - seg_base[segment] + 3000) * ADC_PERIOD + 2.0e5;
+
+    // acquisition and tracking on P = 34
+    expected_blocks = 0;
+    settling = 1'b1;
+    set_mode(8'd1);
+    wait_state(2'd1, 20000.0);
+    expect_status(16'h0000, FLAG_GAP);
+    start_feed(seg_base[segment]);
+    wait_state(2'd2, seg_lead[segment] * ADC_PERIOD + 4.0 * ivl);
+    while (good_last < first_nibble) begin
+      @(posedge adc_clk);
+      if (adc_index > change_at[first_change] - span / 2) begin
+        fail("no exact interval before the pilot length change");
+      end
+    end
+
+    // P = 66 from the boundary on, exact from the second interval with it
+    send_change(first_change, span);
+    span = change_sps[first_change] * (change_data[first_change] + change_pilot[first_change]);
+    limit = change_at[first_change] + 7 * span / 2;
+    while (good_last < table_first[closed + 2]) begin
+      @(posedge adc_clk);
+      if (adc_index > limit) begin
+        fail("second interval with the new pilot length not decoded exactly in time");
+      end
+    end
+    while (!feed_done) begin
+      #(1000.0);
+    end
+    expect_status(16'h0000, 16'h0000);
+    limit = adc_index + span;
+    while (align_next != tx_count) begin
+      @(posedge adc_clk);
+      if (adc_index > limit) begin
+        fail($sformatf("decoding stopped at nibble %0d of %0d", align_next, tx_count));
+      end
+    end
+
+    // wrong blocks of every interval after the one that set the alignment
+    entry = table_index(first_nibble);
+    while (table_errors[entry] < 0) begin
+      entry++;
+    end
+    entry++;
+    while (entry < table_first.size()) begin
+      $display("interval at nibble %0d, P %0d: %0d of %0d blocks wrong, %0d allowed", table_first[entry],
+               (entry <= closed) ? seg_pilot[segment] : change_pilot[first_change], table_errors[entry],
+               table_blocks[entry], table_allowed[entry]);
+      entry++;
+    end
+    $display("FIGURE pilot_change_closed_errors %0d", table_errors[closed]);
+    $display("FIGURE pilot_change_opened_errors %0d", table_errors[closed + 1]);
   endtask
 
   // The chip must reproduce the model's decisions, errors included, for the
@@ -2399,7 +2501,11 @@ module stcpm_tb;
         check_zero_input();
       end
       "quarter":  run_quarter();
-      "rates":    run_rates();
+      "rates": begin
+        run_rates();
+        check_pilot_change();
+      end
+      "pilots":   check_pilot_change();
       "errors":   run_errors();
       "adcstop": begin
         run_adcstop();
