@@ -122,3 +122,36 @@ Weak points of these tests:
 The landing-check rehearsal on a clean clone of commit fb6eb1c, with every test above, passed coverage and caught 27 of 30 mutants over all modules and 18 of 20 in control logic (1,064 s), as ``make function`` had on commit 7757ee8 with the tests of R59 to R62 only. The survivors are the survivor memory's redundant busy term, the capture flag ``pair_valid`` without reset, the capture unit's gate held open by ``rx_enable | rate_valid`` stuck at 1 (the unit then runs in the off state with no effect at the pads, a power-only change), the correlator's gain request with ``fetch_block < step_total`` stuck at 1, and the parser's overflow cut with its arming condition inverted, which needs a host FIFO overflow while a cut packet is still ahead of the read pointer, a case no run makes yet.
 
 We looked for tests for the two control survivors. The correlator's extra gain request (``fetch_block < step_total`` stuck at 1) asks for one block past the interval's last step, after that pass's last use of a gain and while the estimator is idle, and its fetch ends before the next pass starts, so by our reading of the RTL it has no effect at the pads, only two more gain RAM reads per interval; this was not shown in simulation. The inverted arming condition of the overflow cut changes only the command byte that a whole-dropped packet's overflow reply names, and only when the parser reaches that cut within about three core cycles after a later packet overflows on the host side, which would show as an overflow reply naming that later packet ahead of older replies. A burst of 160 three-byte packets with unknown commands, each with its own command byte, after the request burst of the ``errors`` run gave the same replies with and without the mutant (136 answered, 16 overflow replies), so the window was not reached and the test was not kept; the survivor stays open for a test that sweeps the stall and packet timing.
+
+Pilot length change while tracking
+----------------------------------
+
+No run changed P alone while tracking, and the estimator of commit 1d2b8c3 took the pilot length at the end of the pilot pass, when the sample reader had already moved on to the descriptor of the data interval. The first pilot with a new P was therefore scaled, cross-corrected and tested as a pilot of the old length. Its gain came out about twice as large at a change from 34 to 66, and the two intervals beside it decoded badly. Commit 1768ae0 latches the settings when the pass takes its first sample.
+
+The new case ``pilots`` (``model/gen_vectors.py pilots``, seed 87) runs five intervals at SPS 2, D 256, P 34 and three at P 66 from sample 2968, at 60 and 30 LSB, 30 dB and 50 Hz. The bench acquires, tracks and sends the rate packet for P 66 half an interval before that pilot, with SPS and D unchanged. The packet must get no reply, the state must read 0x0012 and then 0x0002 with P 66 after the boundary. The interval that the first P = 66 pilot closes (which the model leaves unchecked) and the interval that it opens may each have 6% of their blocks plus 3 wrong (10 of 128), and every later interval must match the transmitted nibbles exactly, the second one with P 66 within 3.5 intervals of the boundary. The run prints the wrong blocks of each interval and ``FIGURE pilot_change_closed_errors`` and ``FIGURE pilot_change_opened_errors``.
+
+The sign-off command allows twelve runs, and a thirteenth fails its design check (``fail bench/runs: 13 runs (at most 12)``). The test therefore follows the rate changes in the ``rates`` run, from the off state, and ``+test=pilots`` runs it alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - closed interval
+     - opened interval
+     - ``+test=pilots`` and ``+test=rates``
+   * - commit 1d2b8c3
+     - 21 of 128
+     - 9 of 128
+     - ``BENCH FAIL: decoded interval at nibble 512 has 21 of 128 blocks wrong, 10 allowed``
+   * - commit 1768ae0
+     - 0 of 128
+     - 0 of 128
+     - ``BENCH PASS``
+
+The counts on 1d2b8c3 come from a scratch copy of the bench that allowed every block to differ in the two intervals. On 1d2b8c3 the other eleven runs pass. ``make bench`` passes all 12 runs on 1768ae0 with the test. The ``pilots`` run alone takes 2.6 to 3.0 s, and the ``rates`` run grows from 3.9 to 4.4 s to 6.6 to 7.7 s, each measured three times on a shared machine.
+
+Weak points of this test:
+
+- On this seed only the closed interval is over its bound on 1d2b8c3. The opened one, with 9 wrong blocks, stays under it.
+- Only a change from 34 to 66 is run. A change from 66 to 34, which halves the gain, is not.
+- Coverage and mutants have not been run with the test.
