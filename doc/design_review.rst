@@ -332,3 +332,18 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - each driver is sized once and no ``buf_4`` goes behind a buffer or inverter; an SRAM input over 80% of its limit by the extraction gets a ``buf_8`` beside the SRAM whatever the sizing did; a scan input on a net that the round changed gets a delay cell while its shift hold slack is under 0.4 ns; and the repair runs a second round from the first round's extraction (commits fb2bc10 and 1e7c5fa)
      - build/v1's sign-off run (the misses); build/v2, the repair of commit 1e7c5fa on build/v1's route (run record "build/v1")
+   * - R65
+     - after a rate packet that changes P alone in tracking, the first pilot with the new P was scaled, cross-corrected and tested against the lost floor as a pilot of the old length, because the estimator took the length at the end of the pilot pass, when the sample reader had usually moved on to the data interval's settings: at 34 to 66 its gain came out about twice that of the pilots beside it, and the two intervals beside it had 11 to 43 wrong blocks of 256
+     - serious
+     - the estimator latches the settings when the pilot pass takes its first sample, while the reader still holds the pilot's own descriptor: the pilot's P and SPS set the gain scale, the cross table, the lost floor and the error scale, and the interval that ends at the pilot takes its P and D from the previous pilot's descriptor, kept from the previous pass (commit 1768ae0; plan, Channel estimation)
+     - bench ``rates`` (and ``+test=pilots`` on its own): after the rate changes, the ``pilots`` case changes P alone from 34 to 66 in tracking, and each interval beside the boundary may have at most 6% + 3 of its blocks wrong; on the RTL before the fix the closed interval had 21 of 128 and the run failed, after it both had 0 (run record in ``runs/bench.rst``); unit bench ``cap``: the pass's SPS with each pass
+   * - R66
+     - on build/v1 the register clock at the shift ports missed by 0.147 ns: the tree stage centres the host domain's port registers on the core's mean by placement estimates, and the routed core tree came out later, so in shift the host FIFO's registers sat 1.347 ns before the mean (build/v2, with the repair of commit 1e7c5fa, the same at 1.346 ns)
+     - serious
+     - each round of the post-route repair centres the ADC and host test clock inputs again on the extraction, before its shift hold repair (commit fdfdd78)
+     - probe session on build/v2's repaired route: the host group from 4.070-5.468 ns to 4.561-5.958 ns against a mean of 5.367 ns with four cells; a layout with the change has not reached sign-off
+   * - R67
+     - on build/v3 (the RTL of R65) global placement put the BMU's ``product_high`` registers 1.1 to 1.7 mm from their multipliers, beside their loads, and the global route's repair stopped at -0.536 ns on them, where build/v1 had +0.019 ns; the single timing-driven reweight at 0.64 overflow saw +0.455 ns of slack and weighted no net, a second reweight aborted OpenROAD at 0.49, and the register's output side has 4 to 7 ns of slack to give
+     - serious
+     - open: probes of the global placement (run record "build/v3") found no setting that keeps those registers by their cones; the layout of R65's RTL has not been routed
+     - build/v3's global route; probes of the global placement on build/v3's floorplan
