@@ -475,12 +475,28 @@ The runs of the closure work (``closure.rst``), with the stage reached, slow-cor
      - router 0, antenna nets 164, 9, 1, 0 after three rounds; after the repair router 0, antenna 0 after one round; drc passes (main rules and density), lvs 24 of 24
      - core 2479.68 um (52.50% expected), die 3206 um
    * - build/v2: copy of build/v1's clone brought to commit fb2bc10 (a second repair round), then to commit 1e7c5fa (both rounds again, R64)
-     - at fb2bc10 the second round rejected by its check (slew misses 9, were 8; hold -0.336 slow); at 1e7c5fa both rounds passed; final and sign-off not finished
-     - +0.070 after the first round; +0.175 after the second
+     - at fb2bc10 the second round rejected by its check (slew misses 9, were 8; hold -0.336 slow); at 1e7c5fa both rounds passed; final, full sign-off run: FAIL on clocks (1.346 ns) alone, slack and electrical met (their pending rows left to remove); our scripts: core-domain skew 1.554 ns, the rest passed
+     - +0.070 after the first round; +0.175 after the second; +0.150 in sign-off
      - 0
-     - +0.016 (slow) and +0.011 (fast) after the first round; +0.078 and +0.050 after the second
+     - +0.016 (slow) and +0.011 (fast) after the first round; +0.078 and +0.050 after the second; +0.050 in sign-off
      - 0
      - router 0 and antenna 0 after each round (one antenna round each)
      - as build/v1
+   * - build/v3: clean clone of commit 1768ae0 (the estimator fix of review R65) at twelve threads, placement with the timing-driven reweight at 0.64
+     - global route; the detailed route stopped (review R67)
+     - +0.076 placed; -0.056 after the tree; -0.536 at global route (TNS -3.010)
+     - 0
+     - -0.023 at global route
+     - 0
+     - not routed
+     - core 2479.68 um, die 3206 um
+   * - probes of global placement on build/v3's floorplan, four threads (runs/closure.rst, "build/v3")
+     - global placement, repair_design, legalization and global route without the tree or setup repair
+     - global route -1.463 (reweight at 0.64), -0.817 (0.5), -0.543 (0.4); a second reweight at 0.49 aborted OpenROAD
+     - -89.8, -25.2, -10.6
+     - not timed
+     - 0
+     - not routed
+     - as build/v3
 
 Other records: ``idle_power.rst`` (the estimator's idle power), ``sram_clock.rst`` (SRAM clock offsets), ``bench.rst`` (bench checks), ``cross_timing.rst`` (the cross-term register stage, synthesis and benches only), ``rtl_points.rst`` (the rtl check's points on build/p10c), ``mutants.rst`` (mutant draw and survivors), ``power.rst`` (power, skew and gating scripts), ``gds.rst`` (finishing scripts on a placed database).

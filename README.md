@@ -8,25 +8,24 @@ The routed chip of build/v1 (`make picture`): survivor RAMs on the east edge bel
 
 ## Status
 
-The chip is not signed off. Seven faults seen at the pads on the RTL of commit 2c5cdbd are fixed, each with a bench test that fails on that RTL (design review R56 to R62, `runs/bench.rst`, "Faults found at the chip ports"): odd SPS is rejected, a zero input is never taken as a pilot and a noise-only pilot is declared lost, acquisition at P = 66 no longer locks on the second copy of the table, the buffer-fit check covers the interval before a rate change's boundary, the off state no longer stops the ADC FIFO's read side or a gain fetch in flight, a packet cut by a host reset is aborted unless it had ended, and data frames and replies take turns at the output port. Global routing stops on an overflow again (R63).
+The chip is not signed off. The RTL now carries the estimator fix of commit 1768ae0 (design review R65): the first pilot after a change of P was estimated as a pilot of the old length, and the two intervals beside it decoded badly. Each pilot is now estimated with its own settings, and the interval before it with the settings it was sent with. The bench's `rates` run (and `+test=pilots` on its own) changes P alone in tracking and bounds the wrong blocks beside the boundary; it fails on the RTL before the fix (21 of 128 blocks against 10 allowed) and passes after it (0 and 0). Every bench run and unit bench passes on that RTL.
 
-The layout of the fixed RTL is build/v1: a clean clone of commit 7757ee8 (later commits change the bench, documents and flow scripts after the detailed route) taken through `make signoff` at twelve threads. Its route stage was stopped in the antenna rounds and resumed from its saved first route (commit 004481b, `FLOW_DRT_RESUME=1`), and it ran the post-route repair of that commit, one round. Its full sign-off run ended SIGNOFF FAIL with 25 checks passed and three failed, each in `signoff/pending` (`runs/closure.rst`, "build/v1"):
-- slack: hold -0.067 ns (slow) and -0.034 ns (fast) on one scan hop, in both modes, left by the post-route repair (review R64);
-- electrical: eight survivor RAM address pins at up to 0.708 ns of slew against 0.595 ns, also left by the repair (R64);
-- clocks: in shift the host FIFO's read-pointer synchronizer is clocked 1.347 ns ahead of the port registers' mean against 1.2 ns (16 of 2,856 over).
+No layout of that RTL has been routed yet. Its first placement (build/v3) put the BMU's product registers 1.1 to 1.7 mm from their multipliers, and global route stopped at -0.536 ns (R67), so placement now reweights its nets once at 0.4 overflow instead of 0.64 (commit d10e0dc, probes in `runs/closure.rst`, "build/v3"), and build/v3 is being placed again with it. The post-route repair now also centres the host and ADC test clock inputs on the extraction in shift (commit fdfdd78, R66), for the clocks miss below.
 
-The repair now avoids the first two (commit 1e7c5fa: drivers sized once, SRAM inputs buffered beside the SRAM by the extraction, scan inputs on changed nets delayed, and a second round from the first round's extraction). On build/v1's route (build/v2) its two rounds ended with setup +0.175 ns, hold +0.078 ns (slow) and +0.050 ns (fast), and no slew or capacitance miss by the flow's own extraction; build/v2 has not reached its final database or a sign-off run, and nothing in it addresses the host domain's port skew. Release 1.0 (commit 1ec105c, `runs/release.rst`) is still the last release, and build/m1 (the RTL before the fixes) the last run that ended SIGNOFF PASS.
+The figures below come from the layout of the previous RTL (commit 7757ee8): build/v1, and build/v2, which is build/v1's route with the post-route repair of commit 1e7c5fa (two rounds) and its own final database, sign-off run and scripts. build/v2's sign-off run ended SIGNOFF FAIL with 25 checks passed: slack and electrical found nothing left under their pending rows (func setup +0.150 ns, hold +0.050 ns), and clocks failed on its pending row, the host domain's register clock at the shift ports 1.346 ns from the mean against 1.2 ns, which nothing in that repair addressed. Release 1.0 (commit 1ec105c, `runs/release.rst`) is still the last release, and build/m1 (the RTL before the port fixes) the last run that ended SIGNOFF PASS.
 
-Closed in build/v1 (sign-off run and our scripts, commit 004481b):
-- 25 sign-off checks: design, size, structure, bench, placement, equiv, coverage, crossings, antenna, grid, parasitics, corners, lvs (24 of 24 items), constrained, exceptions, sdc, rtl, drc (main rules and density; 866 Pad.fR markers inside the kit's pad cells are recommended rules and not counted), macros, power, routing, gatesim, ir, mutants (27 of 30, and 18 of 20 in the control draw) and goals; the lock check had nothing to compare in that clone, and `make ci` runs it;
-- func setup +0.050 ns at the slow corner, shift setup +2.946 ns;
-- our scripts: the floorplan check, scan shift through four chains of 5,929 to 5,930 flops (two lockup latches), the four-state reset simulation, idle power 16.9% of full load (19.868 of 100.189 mW) against 20%, quarter rate 31.2% against 40%, IR drop 1.001% (VDD) and 0.877% (VSS) at full load against 1.6% and 1.251% and 1.096% at 1.25 times against 2%, and 99.54% of flops behind clock gates;
-- the bench, all 12 runs, every unit bench (`make unit`), and the landing check of the fixed RTL.
+Closed on build/v2 (sign-off run at commit 1e7c5fa, our scripts on its final database):
+- 25 sign-off checks: design, size, structure, bench, placement, equiv, coverage, crossings, antenna, grid, parasitics, corners, lvs, constrained, exceptions, sdc, rtl, drc (main rules and density; the Pad.fR markers inside the kit's pad cells are recommended rules and not counted), macros, power, routing, gatesim, ir, mutants and goals, with slack and electrical met; the lock check had nothing to compare in that clone, and `make ci` runs it;
+- func setup +0.150 ns at the slow corner, hold +0.050 ns;
+- our scripts: the floorplan check, scan shift through four chains of 5,929 to 5,930 flops, the four-state reset simulation, idle power 16.9% of full load (19.870 mW) against 20%, quarter rate 31.2% against 40%, IR drop 1.002% (VDD) and 0.878% (VSS) at full load against 1.6% and 1.252% and 1.098% at 1.25 times against 2%, and 99.54% of flops behind clock gates;
+- the bench, all 12 runs, and every unit bench on the RTL of commit 1768ae0.
 
 Open:
-- the three sign-off misses above, and a sign-off run of the repair of commit 1e7c5fa (build/v2);
-- our scripts (in `signoff/pending` as clock_skew): core-domain skew 1.534 ns against 0.6 ns on build/v1, from the gain RAM's clock pin at 4.499 ns (ahead of the flops by design) to a survivor-memory word register at 6.033 ns; the flops alone span 0.937 ns. Four attempts have missed (review R52): the late-branch trim of R43 (build/i1, 1.406 ns), the tree with no SRAM offset (build/o1, 1.282 ns, read setup -0.699 ns), a trim of the routed tree in the repair (build/w2 and build/sz, 1.150 to 1.180 ns, setup -0.109 to -0.153 ns, rejected), and buffers at the SRAM ends with no SRAM offset (probe build/mac, commit 33ee6dd with `FLOW_CTS_SRAM_ENDS=1`: 0.766 ns over every pin on its route, the best figure, but the survivor RAM read misses by 0.330 ns there, so it is not adopted). What limits it: the routed clock differs from the tree's estimate, most where clock wires go round the SRAMs (review R55) and on the trunk towards the south-west units, and the survivor RAMs' clock pins came 0.2 to 0.4 ns later, relative to the flops, than the tree put them, which the read cannot take without an offset. Whether the 0.6 ns limit covers the SRAM clock pins, which the tree offsets on purpose, is undecided, so our check counts them;
-- the bench's runs take 44 s or more against the 40 s aim (53 s in build/v1's sign-off run beside the other checks).
+- the layout of the RTL of commit 1768ae0 and its sign-off run (build/v3);
+- clocks: the register clock at the shift ports, 1.346 ns on build/v2 against 1.2 ns; the repair's balance of commit fdfdd78 has run only in a probe session on build/v2's route (host group 0.806 ns before to 0.591 ns after the mean);
+- our scripts (in `signoff/pending` as clock_skew): core-domain skew 1.554 ns on build/v2 (1.534 ns on build/v1) against 0.6 ns, from the gain RAM's clock pin to a survivor-memory word register; the flops alone span 0.946 ns. Four attempts have missed (review R52): the late-branch trim of R43 (build/i1, 1.406 ns), the tree with no SRAM offset (build/o1, 1.282 ns, read setup -0.699 ns), a trim of the routed tree in the repair (build/w2 and build/sz, 1.150 to 1.180 ns, setup -0.109 to -0.153 ns, rejected), and buffers at the SRAM ends with no SRAM offset (probe build/mac, commit 33ee6dd with `FLOW_CTS_SRAM_ENDS=1`: 0.766 ns over every pin, the best figure, but the survivor RAM read misses by 0.330 ns there, so it is not adopted). What limits it: the routed clock differs from the tree's estimate, most where clock wires go round the SRAMs (review R55) and on the trunk towards the south-west units, and the survivor RAMs' clock pins came 0.2 to 0.4 ns later, relative to the flops, than the tree put them, which the read cannot take without an offset. Whether the 0.6 ns limit covers the SRAM clock pins, which the tree offsets on purpose, is undecided, so our check counts them;
+- the bench's runs take 44 s or more against the 40 s aim (53 s in build/v1's sign-off run beside the other checks); the `pilots` check adds about 3 s to the `rates` run;
+- the `pilots` check tests 34 to 66 only, and on its case only the interval that the new pilot closes catches the old fault (the opened interval had 9 wrong blocks, under its bound of 10).
 
 Known functional weaknesses: the detector's floor of about 0.7% block errors at high SNR (design plan, Performance; review R20), and acquisition can put either transmitter on the grid point beyond its start when that start lies near the middle of two grid points. Its first interval then decodes poorly, and the timing loop can need more than the long case's four intervals to pull it in, so the bench's long and noisy cases accept the model's decisions for each start (`model/gen_vectors.py`).
 
@@ -38,14 +37,14 @@ The fixes for the faults found at the pads (review R56 to R62, merged at commits
 
 ## Targets and results
 
-Figures come from build/v1 (`make signoff` of commit 7757ee8, resumed at commit 004481b, the fixed RTL) and its full sign-off run (build/signoff_full in that clone, `runs/closure.rst`, "build/v1"). Other runs are named where they appear; build/m1, the last passing sign-off of the RTL before the fixes, and release 1.0 are in `runs/closure.rst` and `runs/release.rst`.
+Figures come from build/v2 (build/v1's route of commit 7757ee8 with the post-route repair of commit 1e7c5fa, its final database, full sign-off run and our scripts, `runs/closure.rst`, "build/v1" and "build/v2"), and from build/v1 where its stages came before the repair. They are figures of the RTL before the estimator fix of commit 1768ae0, whose layout has not been routed. Other runs are named where they appear; build/m1, the last passing sign-off of the RTL before the fixes, and release 1.0 are in `runs/closure.rst` and `runs/release.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115.2 MHz (8.68 ns), slow corner with OCV | func setup +0.050 ns in sign-off (shift +2.946 ns); +0.019 ns at global route, +0.054 ns routed and +0.087 ns after the repair by the flow's own extraction; build/v2 +0.175 ns after the two rounds of commit 1e7c5fa | build/v1 |
+| core clock | 115.2 MHz (8.68 ns), slow corner with OCV | func setup +0.150 ns in sign-off; +0.019 ns at global route and +0.054 ns routed (build/v1), +0.175 ns after the repair's two rounds by the flow's own extraction; build/v1's one-round repair read +0.050 ns in sign-off | build/v2 |
 | placed timing | within 5% of the period (-0.43 ns) in both modes | +0.101 ns, timing-driven, shift met | build/v1 |
 | scan shift | 25 MHz | setup met at every corner (+2.946 ns at the slow corner) | build/v1 |
-| hold | every corner | missed: -0.067 ns (slow), -0.043 ns (typical) and -0.034 ns (fast) in both modes on one scan hop, the only endpoint (review R64); build/v2 +0.078 ns (slow) and +0.050 ns (fast) by the flow's extraction, no sign-off run | build/v1 |
+| hold | every corner | +0.050 ns in sign-off, every corner and mode; build/v1's one-round repair missed by 0.067 ns on one scan hop (review R64) | build/v2 |
 | ACS units N | 2 to 8 | 2 (FIGURE acs_units 2) | bench `+test=workload` |
 | cycles per trellis step | at most 64/N + 8 = 40 | 40 (FIGURE symbol_cycles 40) | bench `+test=workload` |
 | throughput 2000 / (period x C) | at least 5.76 Mbit/s | 5.76 Mbit/s by the formula; a step carries 4 bits, so the trellis capacity is 11.5 Mbit/s and the channel rate at SPS = 2 is 9.6 Mbit/s (payload 8.47 Mbit/s at D = 256, P = 34) | bench `+test=workload` |
@@ -53,15 +52,15 @@ Figures come from build/v1 (`make signoff` of commit 7757ee8, resumed at commit 
 | die area | at most 10,278,436 um2 | 3206 x 3206 um, 10,278,436 um2 | floorplan |
 | core utilization | 52% | 52.50% expected from the cells, and within 52 +- 2% on the placed database by the floorplan check; core 2479.68 um | `make check-floorplan` in build/v1 |
 | kept-free corner | 6% of the core | 6.03%, hard blockage, outline (2233.98, 2233.98) to (2842.56, 2842.56) um | `make check-floorplan`; `doc/integration.rst` |
-| skew in the core domain | 0.6 ns | missed: 1.534 ns on the routed layout (slow SPEF), from the gain RAM's clock pin at 4.499 ns to a survivor-memory word register at 6.033 ns; the flops alone 0.937 ns; four attempts missed (build/i1, build/o1, build/w2, probe build/mac at 0.766 ns with the read at -0.330 ns) | `make clock-report` on build/v1's final database; review R52, R55 |
-| register clock at the shift ports | within 1.2 ns of the mean | missed: 1.347 ns at the slow corner in shift, the host FIFO's read-pointer synchronizer, 16 of 2,856 port registers over; build/m1 passed with 2 ps left | build/v1 |
+| skew in the core domain | 0.6 ns | missed: 1.554 ns on build/v2 and 1.534 ns on build/v1 (slow SPEF), from the gain RAM's clock pin at 4.499 ns to a survivor-memory word register at 6.033 ns (build/v1); the flops alone 0.946 ns (0.937 ns); four attempts missed (build/i1, build/o1, build/w2, probe build/mac at 0.766 ns with the read at -0.330 ns) | `make clock-report` on build/v1's final database; review R52, R55 |
+| register clock at the shift ports | within 1.2 ns of the mean | missed: 1.346 ns at the slow corner in shift, the host FIFO's read-pointer synchronizer, 16 of 2,856 port registers over (build/v1 1.347 ns); build/m1 passed with 2 ps left; the repair's test clock balance (commit fdfdd78) not yet on a layout | build/v2 |
 | flops behind clock gates | at least 95% | 99.54% (23,616 of 23,724) | `make clock-report` in build/v1 |
 | SRAM enable in idle | none | none in the 12 bench runs (simulation check in `stcpm_core`, seen to fail on a bad copy) | `make bench`, `make sram-idle-bad` (`runs/bench.rst`) |
-| idle power | at most 20% of full load | 16.9% (19.868 of 100.189 mW, typical SPEF from the final database) | `make power` in build/v1 (method in `runs/power.rst`) |
-| quarter-rate power | at most 40% of full load | 31.2% (33.643 mW); off 6.3% with the pads, 2.7% of the cells | `make power` in build/v1 |
+| idle power | at most 20% of full load | 16.9% (19.870 mW; build/v1 19.868 of 100.189 mW, typical SPEF from the final database) | `make power` in build/v2 and build/v1 (method in `runs/power.rst`) |
+| quarter-rate power | at most 40% of full load | 31.2% (33.667 mW; build/v1 33.643 mW); off 6.3% with the pads, 2.7% of the cells (build/v1) | `make power` in build/v2 and build/v1 |
 | routing | no overflow, Metal1 to Metal5 | no global-route overflow, detailed route with no violation and no antenna net after three repair rounds, and after the post-route repair's one | build/v1 |
-| IR drop | 2% at 1.25 times full load (1.6% at full load) | VDD 1.001% and 1.251%, VSS 0.877% and 1.096% at 1.0 and 1.25 times, fed at the pads | `make ir-report` in build/v1 (method in `runs/ir.rst`) |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | missed: eight survivor RAM address pins at 0.610 to 0.708 ns against 0.595 ns at the slow corner (review R64); build/v2 none by the flow's extraction, no sign-off run | build/v1 |
+| IR drop | 2% at 1.25 times full load (1.6% at full load) | VDD 1.002% and 1.252%, VSS 0.878% and 1.098% at 1.0 and 1.25 times, fed at the pads (build/v1 1.001%, 1.251%, 0.877%, 1.096%) | `make ir-report` in build/v2 (method in `runs/ir.rst`) |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met in sign-off; build/v1's one-round repair left eight survivor RAM address pins at 0.610 to 0.708 ns against 0.595 ns (review R64) | build/v2 |
 | density | the kit's density rules | no marker | `make gds` in build/v1 |
 | scan chains | four, balanced | chains of 5,929 to 5,930 flops shift through, scan_out low in func | `make scan-sim` in build/v1 |
 | control outputs after reset | never unknown | every output known | `make xprop-sim` in build/v1 |
