@@ -495,7 +495,7 @@ The runs of the closure work (``closure.rst``), with the stage reached, slow-cor
      - global route -1.463 (reweight at 0.64), -0.817 (0.5), -0.543 (0.4); a second reweight at 0.49 aborted OpenROAD
      - -89.8, -25.2, -10.6
      - not timed
-     - 0
+     - not read (global route allowed to go on past congestion)
      - not routed
      - as build/v3
 
