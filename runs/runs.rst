@@ -498,5 +498,13 @@ The runs of the closure work (``closure.rst``), with the stage reached, slow-cor
      - not read (global route allowed to go on past congestion)
      - not routed
      - as build/v3
+   * - build/v3 placed again at commit d10e0dc (the reweight at 0.4), same clone, synthesis and floorplan kept
+     - global route repair in progress at the end of the session
+     - +0.141 placed; 0.000 after the tree; -0.758 at the start of the global route's repair, -0.292 after 608 iterations of its first pass
+     - -27.0 at the start of that repair, -3.8 after 608 iterations
+     - met after the tree (6,828 buffers)
+     - 0
+     - not routed
+     - core 2479.68 um, die 3206 um
 
 Other records: ``idle_power.rst`` (the estimator's idle power), ``sram_clock.rst`` (SRAM clock offsets), ``bench.rst`` (bench checks), ``cross_timing.rst`` (the cross-term register stage, synthesis and benches only), ``rtl_points.rst`` (the rtl check's points on build/p10c), ``mutants.rst`` (mutant draw and survivors), ``power.rst`` (power, skew and gating scripts), ``gds.rst`` (finishing scripts on a placed database).

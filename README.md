@@ -10,7 +10,7 @@ The routed chip of build/v1 (`make picture`): survivor RAMs on the east edge bel
 
 The chip is not signed off. The RTL now carries the estimator fix of commit 1768ae0 (design review R65): the first pilot after a change of P was estimated as a pilot of the old length, and the two intervals beside it decoded badly. Each pilot is now estimated with its own settings, and the interval before it with the settings it was sent with. The bench's `rates` run (and `+test=pilots` on its own) changes P alone in tracking and bounds the wrong blocks beside the boundary; it fails on the RTL before the fix (21 of 128 blocks against 10 allowed) and passes after it (0 and 0). Every bench run and unit bench passes on that RTL.
 
-No layout of that RTL has been routed yet. Its first placement (build/v3) put the BMU's product registers 1.1 to 1.7 mm from their multipliers, and global route stopped at -0.536 ns (R67), so placement now reweights its nets once at 0.4 overflow instead of 0.64 (commit d10e0dc, probes in `runs/closure.rst`, "build/v3"), and build/v3 is being placed again with it. The post-route repair now also centres the host and ADC test clock inputs on the extraction in shift (commit fdfdd78, R66), for the clocks miss below.
+No layout of that RTL has been routed yet. Its first placement (build/v3) put the BMU's product registers 1.1 to 1.7 mm from their multipliers, and global route stopped at -0.536 ns (R67), so placement now reweights its nets once at 0.4 overflow instead of 0.64 (commit d10e0dc, probes in `runs/closure.rst`, "build/v3"), and build/v3 was placed again with it: +0.141 ns placed, and its global route's setup repair had gone from -0.758 ns to -0.292 ns in its first pass when this was written (build/v1: -0.812 ns to -0.335 ns, then +0.019 ns after the second pass). The post-route repair now also centres the host and ADC test clock inputs on the extraction in shift (commit fdfdd78, R66), for the clocks miss below.
 
 The figures below come from the layout of the previous RTL (commit 7757ee8): build/v1, and build/v2, which is build/v1's route with the post-route repair of commit 1e7c5fa (two rounds) and its own final database, sign-off run and scripts. build/v2's sign-off run ended SIGNOFF FAIL with 25 checks passed: slack and electrical found nothing left under their pending rows (func setup +0.150 ns, hold +0.050 ns), and clocks failed on its pending row, the host domain's register clock at the shift ports 1.346 ns from the mean against 1.2 ns, which nothing in that repair addressed. Release 1.0 (commit 1ec105c, `runs/release.rst`) is still the last release, and build/m1 (the RTL before the port fixes) the last run that ended SIGNOFF PASS.
 
