@@ -345,5 +345,10 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R67
      - on build/v3 (the RTL of R65) global placement put the BMU's ``product_high`` registers 1.1 to 1.7 mm from their multipliers, beside their loads, and the global route's repair stopped at -0.536 ns on them, where build/v1 had +0.019 ns; the single timing-driven reweight at 0.64 overflow saw +0.455 ns of slack and weighted no net, a second reweight aborted OpenROAD at 0.49, and the register's output side has 4 to 7 ns of slack to give
      - serious
-     - open: probes of the global placement (run record "build/v3") found no setting that keeps those registers by their cones; the layout of R65's RTL has not been routed
-     - build/v3's global route; probes of the global placement on build/v3's floorplan
+     - placement reweights its nets once at 0.4 overflow instead of 0.64 (commit d10e0dc); the probes of the global placement (run record "build/v3") found no setting that keeps those registers by their cones, but at 0.4 the design-rule buffers on their wires lie along them
+     - build/v3 placed again: +0.141 ns placed, +0.038 ns at the end of the global route's repair, routed with no violation (run record "build/v3")
+   * - R68
+     - with the committed tree, build/v3's routed core-domain skew is 1.823 ns (survivor RAM 2's clock pin at 4.615 ns, a survivor-memory word register at 6.439 ns), over the 1.534 ns of build/v1 that the layout of R65's RTL must keep: the survivor memory's clock nets go round the SRAM ends (R55), 1.2 ns later at global route than the tree's estimate put them
+     - serious
+     - open: on the same placement, the tree with buffers at the SRAM ends and a survivor offset of 0.35 ns (build/v4) spread the clock arrivals over 0.840 ns at global route, against 1.866 ns, but the survivor RAM 2 read missed by 0.254 ns there, most of it a read multiplexer's 600 um net routed round the SRAMs; a survivor offset of 0.7 ns is under trial (build/v5)
+     - build/v3's route and ``make clock-report`` on it; build/v4's global route (run record "build/v3")

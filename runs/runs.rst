@@ -498,13 +498,21 @@ The runs of the closure work (``closure.rst``), with the stage reached, slow-cor
      - not read (global route allowed to go on past congestion)
      - not routed
      - as build/v3
-   * - build/v3 placed again at commit d10e0dc (the reweight at 0.4), same clone, synthesis and floorplan kept
-     - global route repair in progress at the end of the session
-     - +0.141 placed; 0.000 after the tree; -0.758 at the start of the global route's repair, -0.292 after 608 iterations of its first pass
-     - -27.0 at the start of that repair, -3.8 after 608 iterations
-     - met after the tree (6,828 buffers)
+   * - build/v3 placed again at commit d10e0dc (the reweight at 0.4), same clone, synthesis and floorplan kept; global route run again from the tree's database in the next session
+     - detailed route and its extraction; core-domain skew 1.823 ns routed (build/v1 1.534), so not repaired further
+     - +0.141 placed; 0.000 after the tree; +0.038 at the end of the global route's repair; -0.207 routed (slow func, flow's extraction)
+     - -0.365 routed
+     - met after the tree (6,828 buffers); -0.204 at global route (repair stalled, 23 buffers); -0.064 slow, -0.096 fast routed
+     - 0
+     - router 0, antenna 1 after three rounds
+     - core 2479.68 um, die 3206 um
+   * - build/v4: build/v3's placement in a clean clone of commit 4de5000, tree with buffers at the SRAM ends and survivor offset 0.35 ns (``FLOW_CTS_SRAM_ENDS=1 FLOW_CTS_SRAM_OFFSETS="0.35 0.0 0.0"``), three threads
+     - global route; clock spread 0.840 ns there (build/v3 1.866)
+     - 0.000 after the tree; -0.254 at global route (survivor RAM 2 read)
+     - -0.390 at global route
+     - met after the tree (7,194 buffers); -0.071 at global route
      - 0
      - not routed
-     - core 2479.68 um, die 3206 um
+     - as build/v3
 
 Other records: ``idle_power.rst`` (the estimator's idle power), ``sram_clock.rst`` (SRAM clock offsets), ``bench.rst`` (bench checks), ``cross_timing.rst`` (the cross-term register stage, synthesis and benches only), ``rtl_points.rst`` (the rtl check's points on build/p10c), ``mutants.rst`` (mutant draw and survivors), ``power.rst`` (power, skew and gating scripts), ``gds.rst`` (finishing scripts on a placed database).
