@@ -350,5 +350,5 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R68
      - with the committed tree, build/v3's routed core-domain skew is 1.823 ns (survivor RAM 2's clock pin at 4.615 ns, a survivor-memory word register at 6.439 ns), over the 1.534 ns of build/v1 that the layout of R65's RTL must keep: the survivor memory's clock nets go round the SRAM ends (R55), 1.2 ns later at global route than the tree's estimate put them
      - serious
-     - open: on the same placement, the tree with buffers at the SRAM ends and a survivor offset of 0.35 ns (build/v4) spread the clock arrivals over 0.840 ns at global route, against 1.866 ns, but the survivor RAM 2 read missed by 0.254 ns there, most of it a read multiplexer's 600 um net routed round the SRAMs; a survivor offset of 0.7 ns is under trial (build/v5)
+     - open: on the same placement, the tree with buffers at the SRAM ends and a survivor offset of 0.35 ns (build/v4) spread the clock arrivals over 0.840 ns at global route, against 1.866 ns, but the survivor RAM 2 read missed by 0.254 ns there, most of it a read multiplexer's 600 um net routed round the SRAMs; with a survivor offset of 0.7 ns (build/v5) a probe global route without repair read 1.233 ns of spread and that read at +0.131 ns; build/v5 has not been routed
      - build/v3's route and ``make clock-report`` on it; build/v4's global route (run record "build/v3")

@@ -10,7 +10,7 @@ The routed chip of build/v1 (`make picture`): survivor RAMs on the east edge bel
 
 The chip is not signed off. The RTL now carries the estimator fix of commit 1768ae0 (design review R65): the first pilot after a change of P was estimated as a pilot of the old length, and the two intervals beside it decoded badly. Each pilot is now estimated with its own settings, and the interval before it with the settings it was sent with. The bench's `rates` run (and `+test=pilots` on its own) changes P alone in tracking and bounds the wrong blocks beside the boundary; it fails on the RTL before the fix (21 of 128 blocks against 10 allowed) and passes after it (0 and 0). Every bench run and unit bench passes on that RTL.
 
-The layout of that RTL is not finished. Its first placement (build/v3) put the BMU's product registers 1.1 to 1.7 mm from their multipliers, and global route stopped at -0.536 ns (R67), so placement now reweights its nets once at 0.4 overflow instead of 0.64 (commit d10e0dc, probes in `runs/closure.rst`, "build/v3"). build/v3 placed again with it met setup at global route and routed with no violation, but with the committed tree its routed core-domain skew is 1.823 ns (flops 5.111 to 6.439 ns, survivor RAM 2's clock pin at 4.615 ns), over the 1.534 ns of build/v1 (R68), and setup -0.207 ns and hold -0.096 ns before the post-route repair. The same placement with the tree's buffers at the SRAM ends and a survivor offset of 0.35 ns (build/v4) read 0.840 ns of clock spread at global route against build/v3's 1.866 ns, but its survivor RAM 2 read missed by 0.254 ns there, which the post-route repair cannot size away; a tree with a survivor offset of 0.7 ns on that placement (build/v5) was being built when this was written. The post-route repair now also centres the host and ADC test clock inputs on the extraction in shift (commit fdfdd78, R66), for the clocks miss below. No layout of the fixed RTL has been through the post-route repair or a sign-off run.
+The layout of that RTL is not finished. Its first placement (build/v3) put the BMU's product registers 1.1 to 1.7 mm from their multipliers, and global route stopped at -0.536 ns (R67), so placement now reweights its nets once at 0.4 overflow instead of 0.64 (commit d10e0dc, probes in `runs/closure.rst`, "build/v3"). build/v3 placed again with it met setup at global route and routed with no violation, but with the committed tree its routed core-domain skew is 1.823 ns (flops 5.111 to 6.439 ns, survivor RAM 2's clock pin at 4.615 ns), over the 1.534 ns of build/v1 (R68), and setup -0.207 ns and hold -0.096 ns before the post-route repair. The same placement with the tree's buffers at the SRAM ends and a survivor offset of 0.35 ns (build/v4) read 0.840 ns of clock spread at global route against build/v3's 1.866 ns, but its survivor RAM 2 read missed by 0.254 ns there, which the post-route repair cannot size away; with a survivor offset of 0.7 ns on that placement (build/v5, tree built, global route not yet run), a probe global route without repair read 1.233 ns of spread and the RAM 2 read at +0.131 ns. The post-route repair now also centres the host and ADC test clock inputs on the extraction in shift (commit fdfdd78, R66), for the clocks miss below. No layout of the fixed RTL has been through the post-route repair or a sign-off run.
 
 The figures below come from the layout of the previous RTL (commit 7757ee8): build/v1, and build/v2, which is build/v1's route with the post-route repair of commit 1e7c5fa (two rounds) and its own final database, sign-off run and scripts. build/v2's sign-off run ended SIGNOFF FAIL with 25 checks passed: slack and electrical found nothing left under their pending rows (func setup +0.150 ns, hold +0.050 ns), and clocks failed on its pending row, the host domain's register clock at the shift ports 1.346 ns from the mean against 1.2 ns, which nothing in that repair addressed. Release 1.0 (commit 1ec105c, `runs/release.rst`) is still the last release, and build/m1 (the RTL before the port fixes) the last run that ended SIGNOFF PASS.
 
