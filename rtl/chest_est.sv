@@ -138,8 +138,8 @@ module chest_est
     .gclk        (gclk_work)
   );
 
-  // Settings, latched when the pass takes its first sample, while the reader
-  // holds the descriptor of the pilot being read. The pilot's own SPS and
+  // Settings, latched once per pass when it takes transmitter 1's first
+  // sample, while the reader holds the descriptor of the pilot being read. The pilot's own SPS and
   // length set the error scale, the gain scale, the cross table and the lost
   // floor. The interval that ends at this pilot was sent with the previous
   // pilot's descriptor, kept from the previous pass: its P and D set the

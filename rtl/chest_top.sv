@@ -6,6 +6,7 @@ module chest_top
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic [1:0]  rx_state,
+  input  logic        search_restart,
   input  logic [7:0]  cfg_acq_threshold,
   input  logic [4:0]  cur_sps,
   input  logic [6:0]  cur_pilot_len,
@@ -50,12 +51,20 @@ module chest_top
   assign acquiring = (rx_state == RX_ACQUIRE);
   assign tracking = (rx_state == RX_TRACK);
 
-  // pilot search
+  // Pilot search. An event that sends the receiver to acquisition (a sample
+  // gap from an ADC reset or the watchdog, or an overflow) also stops the
+  // search for one cycle when it is already acquiring, which clears its peak,
+  // countdown, confirmation and warm-up, so only samples read after the
+  // event can place the stream.
+  logic search_on;
+
+  assign search_on = acquiring & !search_restart;
+
   chest_acq u_acq (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
-    .enable     (acquiring),
+    .enable     (search_on),
     .threshold  (cfg_acq_threshold),
     .cur_sps    (cur_sps),
     .pilot_len  (cur_pilot_len),
@@ -99,7 +108,9 @@ module chest_top
 
   assign smp_ready = !busy & corr_ready;
   assign take = tracking & smp_valid & !smp_pass & smp_ready;
-  assign pass_start = take & smp_first;
+  // The reader issues index 0 of a pass for transmitter 1 and then for
+  // transmitter 2, so the pass starts at transmitter 1's first sample alone.
+  assign pass_start = take & smp_first & !smp_tx;
 
   chest_corr u_corr (
     .clk       (clk),

@@ -298,6 +298,7 @@ module stcpm_core
     .rst_n             (core_rst_n),
     .test_mode         (test_mode),
     .rx_state          (rx_state),
+    .search_restart    (ev_sample_gap | ev_sbuf_overflow | ev_adc_fifo_overflow),
     .cfg_acq_threshold (cfg_acq_threshold),
     .cur_sps           (cur_sps),
     .cur_pilot_len     (cur_pilot_len),

@@ -46,6 +46,7 @@ module chest_tb;
     .rst_n             (rst_n),
     .test_mode         (1'b0),
     .rx_state          (rx_state),
+    .search_restart    (1'b0),
     .cfg_acq_threshold (cfg_acq_threshold),
     .cur_sps           (5'd2),
     .cur_pilot_len     (cur_pilot_len),
