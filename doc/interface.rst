@@ -834,7 +834,7 @@ Where requests meet
      - A full FIFO drops the rest of the packet being written and every packet that starts while it stays full. A packet that lost bytes is never executed, and flag 4 is set. Which dropped packets get an error reply (code 6, or code 1 or 3 for a packet of which only the first bytes got in) is free, and so is the number of code 6 replies. The other packets are answered as usual.
    * - configuration
      - a rate packet during an interval
-     - A second rate packet before the boundary replaces a pending one. The boundary is where the sample buffer writer passes the start of the pilot block of transmitter 1, counted in whole intervals from the start that acquisition found. With ``host_clk`` at 25 MHz, a packet whose last byte is captured at least 38 core cycles before the falling ``adc_clk`` edge that captures the Q of the pilot's first sample applies at that pilot, one captured less than 33 core cycles before that edge applies at the boundary after, and in between the boundary is free. When acquisition finds pilot k, a packet accepted before pilot k+1 applies at pilot k+2, because the writer starts at pilot k+1.
+     - A second rate packet before the boundary replaces a pending one. The boundary is where the sample buffer writer passes the start of the pilot block of transmitter 1, counted in whole intervals from the start that acquisition found. With ``host_clk`` at 25 MHz, a packet whose last byte is captured at least 38 core cycles before the falling ``adc_clk`` edge that captures the Q of the pilot's first sample applies at that pilot, one captured less than 33 core cycles before that edge applies at the boundary after, and in between the boundary is free. When acquisition finds pilot k, a packet accepted before pilot k+1 applies at pilot k+2, because the writer starts at pilot k+1. If the transmitters change at a boundary before the one that the packet takes, the receiver reads the intervals from there on with the wrong settings, and the lost-pilot test may not end that. The host then sends mode 1.
    * - configuration
      - rate changes at boundaries close together
      - A change waits in a two-entry queue until the sample buffer reader starts the first interval that uses it, and a change whose boundary finds two changes waiting is held past that boundary. After a long interval the reader lags the stream by up to that interval, so the host keeps the boundaries of two changes in a row at least two of the longest intervals since acquisition apart (2 x 12 SPS (D + P) core cycles). Then no change is held.
