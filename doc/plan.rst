@@ -158,7 +158,7 @@ The timing loop of each transmitter is a PI filter on the timing error that the 
 Channel estimation
 ~~~~~~~~~~~~~~~~~~
 
-Acquisition correlates every SPS/2-th live sample with sign-quantized copies of the 64 pilot reference samples after the run-in, for each transmitter. Decisions start once the search has taken 64 grid samples, so that the line and the power average are filled. A grid point is above the threshold when ``49 |C1| > T x S``, with S a running sum of the grid samples' magnitudes (interface, Registers, 0x06, defines both terms). The compare is strict because a zero input gives C1 = 0 and S = 0, and such an input (an ADC in standby, for example) must never give a pilot, so the receiver stays in acquisition for as long as it lasts. A pilot is found when the transmitter-1 correlation peaks above the threshold and stays the largest for four more grid points. Transmitter 2 takes its largest correlation within four grid points of that peak, after transmitter 1's leakage into it, (57 - 47j)/1024 of C1, has been removed. At the workload's levels the pilot peaks sit at 1.15 times the reset threshold at worst, random data at 0.86 and noise at 0.69. The peak positions give each transmitter's integer sample offset. Acquisition uses no SRAM.
+Acquisition correlates every SPS/2-th live sample with sign-quantized copies of the 64 pilot reference samples after the run-in, for each transmitter. Decisions start once the search has taken 64 grid samples, so that the line and the power average are filled. A grid point is above the threshold when ``49 |C1| > T x S``, with S a running sum of the grid samples' magnitudes (interface, Registers, 0x06, defines both terms). The compare is strict because a zero input gives C1 = 0 and S = 0, and such an input (an ADC in standby, for example) must never give a pilot, so the receiver stays in acquisition for as long as it lasts. A pilot is found when the transmitter-1 correlation peaks above the threshold and stays the largest for four more grid points. Transmitter 2 takes its largest correlation within four grid points of that peak, after transmitter 1's leakage into it, (57 - 47j)/1024 of C1, has been removed. At the workload's levels the pilot peaks sit at 1.15 times the reset threshold at worst, random data at 0.86 and noise at 0.69. The peak positions give each transmitter's integer sample offset. Acquisition uses no SRAM. A sample gap or an overflow in acquisition starts the search again, with its decisions waiting for 64 new grid samples, because positions count the samples read and a peak or line from before the gap would place the stream late by the samples lost.
 
 With P = 66 the 32-symbol table is sent twice, and the two copies give the same peak 64 grid points apart. A peak found as above is then taken only if the grid point 64 grid points after it is above the threshold too, and the offsets are those of the first copy. A peak without this second copy was the second copy itself, and the search goes on from the next grid point. A search must therefore take its first decision by the first copy's peak, which means that its first grid sample comes at most 1.5 SPS samples after the start of the pilot (symbol 0 of transmitter 1). A search that starts later locks on the start of the next pilot. For example, at SPS = 2 a search whose first sample is 20 samples into a pilot has passed the first copy's peak during its warm-up, rejects the second copy one table later, and locks on the next pilot. The unit bench checks searches that start from 60 samples before to 80 samples into a pilot.
 
