@@ -215,6 +215,36 @@ module chest_tb;
     smp_valid = 1'b0;
   endtask
 
+  // Pilot pass as the sample reader issues it. Index 0 is flagged for both
+  // transmitters, and once both are taken the descriptor switches to the one
+  // of the interval that this pilot closes, as it does at the data pass start.
+  task automatic reader_pass(input int base, input int count, input logic [6:0] closed_pilot_len,
+                             input logic [10:0] closed_data_len);
+    int n;
+    n = 0;
+    while (n < count) begin
+      @(negedge clk);
+      if (taken) begin
+        n++;
+      end
+      if (n == 4) begin
+        ivl_pilot_len = closed_pilot_len;
+        ivl_data_len = closed_data_len;
+      end
+      if (n < count && $urandom_range(0, 3) != 0) begin
+        smp_valid = 1'b1;
+        smp_tx = pilot_in[base + n][22];
+        smp_first = pilot_in[base + n][21] | (n == 1);
+        smp_last = pilot_in[base + n][20];
+        smp_i = pilot_in[base + n][19:10];
+        smp_q = pilot_in[base + n][9:0];
+      end else begin
+        smp_valid = 1'b0;
+      end
+    end
+    smp_valid = 1'b0;
+  endtask
+
   task automatic data_noise(input int count);
     // data-pass samples belong to the correlator and must be ignored here
     for (int n = 0; n < count; n++) begin
@@ -241,6 +271,13 @@ module chest_tb;
     int lost_count;
     logic [47:0] want;
     logic [59:0] gain_want;
+    logic [6:0]  change_pilot_len [5];
+    logic [10:0] change_data_len [5];
+    int          short_base;
+    int          long_base;
+    int          closed_pilot_len;
+    int          closed_data_len;
+    int          want_parity;
 
     $readmemh("tests/cases/chest_cfg.hex", cfg);
     $readmemh("tests/cases/chest_acq_in.hex", acq_in);
@@ -352,6 +389,56 @@ module chest_tb;
         end
         data_noise(20);
       end
+    end
+
+    // Settings changes at pilot boundaries: D with its bit 1, then P both
+    // ways. Passes at P = 34 take the first run's samples and the pass at
+    // P = 66 the second run's. Each pass must latch the closed interval's
+    // P and D from the pilot before it, not from its own descriptor.
+    change_pilot_len = '{7'd34, 7'd34, 7'd34, 7'd66, 7'd34};
+    change_data_len = '{11'd256, 11'd254, 11'd258, 11'd256, 11'd256};
+    short_base = 0;
+    long_base = int'(cfg[3]) * 4 * (int'(cfg[1]) - 2);
+    rx_state = RX_ACQUIRE;
+    repeat (3) @(negedge clk);
+    rx_state = RX_TRACK;
+
+    for (int p = 0; p < 5; p++) begin
+      int pilot_len;
+      pilot_len = int'(change_pilot_len[p]);
+      closed_pilot_len = (p == 0) ? pilot_len : int'(change_pilot_len[p - 1]);
+      closed_data_len = (p == 0) ? int'(change_data_len[p]) : int'(change_data_len[p - 1]);
+      ivl_pilot_len = change_pilot_len[p];
+      ivl_data_len = change_data_len[p];
+      if (pilot_len == 66) begin
+        reader_pass(long_base, 4 * (pilot_len - 2), 7'(closed_pilot_len), 11'(closed_data_len));
+        long_base += 4 * (pilot_len - 2);
+      end else begin
+        reader_pass(short_base, 4 * (pilot_len - 2), 7'(closed_pilot_len), 11'(closed_data_len));
+        short_base += 4 * (pilot_len - 2);
+      end
+      latency = 0;
+      while (!ted_valid) begin
+        @(negedge clk);
+        latency++;
+        if (latency > 2000) begin
+          $display("FAIL: no ted_valid after settings pilot %0d", p);
+          $finish;
+        end
+      end
+
+      $display("settings pilot %0d at P=%0d D=%0d closes P=%0d D=%0d: interval %0d, half pilot %0d, parity %0d, long pilot %0d",
+               p, pilot_len, change_data_len[p], closed_pilot_len, closed_data_len, u_dut.u_est.interval_len,
+               u_dut.u_est.pilot_half, u_dut.u_est.parity, u_dut.u_est.long_pilot);
+      if (p > 0) begin
+        want_parity = (int'((closed_pilot_len == 66) ? START_PHASE_TX1_P66 : START_PHASE_TX1_P34) + closed_data_len / 2) % 2;
+        check($sformatf("settings pilot %0d interval_len", p), 64'(u_dut.u_est.interval_len),
+              64'(closed_pilot_len + closed_data_len));
+        check($sformatf("settings pilot %0d pilot_half", p), 64'(u_dut.u_est.pilot_half), 64'(closed_pilot_len / 2));
+        check($sformatf("settings pilot %0d parity", p), 64'(u_dut.u_est.parity), 64'(want_parity));
+        check($sformatf("settings pilot %0d long_pilot", p), 64'(u_dut.u_est.long_pilot), 64'(pilot_len == 66));
+      end
+      data_noise(20);
     end
 
     check("gain RAM enabled outside tracking", 64'(ram_in_acquisition), 64'd0);
