@@ -2070,6 +2070,57 @@ module stcpm_tb;
       restart();
       wait_decoding(1);
     end
+    check_gap_after_peak();
+  endtask
+
+  // ADC resets in acquisition near the end of pilot 0, where the pilot
+  // search takes transmitter 1's peak and confirms it four grid points
+  // later. The samples of the gap are lost, so a peak kept over the gap
+  // would place the stream late by their number. Each try starts from the
+  // off state with the feed at sample 0, and the receiver must then lock on
+  // a later pilot and decode two intervals exactly, with the gap flag alone.
+  task automatic check_gap_after_peak();
+    int          offsets [4] = '{58, 62, 66, 70};
+    int          good;
+    int          reset_at;
+    int          tracking_at;
+    logic [15:0] value;
+    real         ivl;
+    ivl = interval_ns(seg_sps[0], seg_data[0], seg_pilot[0]);
+    watchdog_ns = $realtime + $size(offsets) * 8.0 * ivl + 1.0e5;
+    foreach (offsets[k]) begin
+
+      // off, then acquisition with the feed from its first sample
+      set_mode(8'd0);
+      disturb();
+      wait_state(2'd0, 20000.0);
+      set_mode(8'd1);
+      wait_state(2'd1, 20000.0);
+      expect_status(16'h0000, FLAG_GAP);
+      start_feed(0);
+
+      // the reset falls between the I and Q captures of sample reset_at
+      reset_at = seg_lead[0] + offsets[k];
+      wait_feed(reset_at + 1);
+      #(ADC_PERIOD / 4.0);
+      adc_rst_n = 1'b0;
+      #(ADC_RESET_NS);
+      adc_rst_n = 1'b1;
+      #(1000.0);
+      read_state(value);
+      if (value[1:0] != 2'd1) begin
+        fail($sformatf("state %h after an ADC reset at sample %0d", value, reset_at));
+      end
+
+      // lock on a later pilot, then two exact intervals
+      good = intervals_good;
+      wait_state(2'd2, 2.5 * ivl);
+      tracking_at = adc_index;
+      wait_good(good + 2, 5.0 * ivl);
+      expect_status(FLAG_GAP, 16'h0000);
+      $display("ADC reset at sample %0d: tracking at sample %0d, two exact intervals at sample %0d",
+               reset_at, tracking_at, adc_index);
+    end
   endtask
 
   // port checks: buffer fit with the interval in use, off and on again, cut packets, request flood
