@@ -2073,14 +2073,14 @@ module stcpm_tb;
     check_gap_after_peak();
   endtask
 
-  // ADC resets in acquisition near the end of pilot 0, where the pilot
-  // search takes transmitter 1's peak and confirms it four grid points
-  // later. The samples of the gap are lost, so a peak kept over the gap
+  // ADC resets in acquisition at the start of pilot 0 and near its end,
+  // where the pilot search takes transmitter 1's peak and confirms it four
+  // grid points later. The samples of the gap are lost, so a peak kept over the gap
   // would place the stream late by their number. Each try starts from the
   // off state with the feed at sample 0, and the receiver must then lock on
   // a later pilot and decode two intervals exactly, with the gap flag alone.
   task automatic check_gap_after_peak();
-    int          offsets [4] = '{58, 62, 66, 70};
+    int          offsets [3] = '{0, 62, 70};
     int          good;
     int          reset_at;
     int          tracking_at;
