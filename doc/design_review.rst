@@ -352,3 +352,13 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - serious
      - open: on the same placement, the tree with buffers at the SRAM ends and a survivor offset of 0.35 ns (build/v4) spread the clock arrivals over 0.840 ns at global route, against 1.866 ns, but the survivor RAM 2 read missed by 0.254 ns there, most of it a read multiplexer's 600 um net routed round the SRAMs; with a survivor offset of 0.7 ns (build/v5) a probe global route without repair read 1.233 ns of spread and that read at +0.131 ns; build/v5 has not been routed
      - build/v3's route and ``make clock-report`` on it; build/v4's global route (run record "build/v3")
+   * - R69
+     - at a change of D or P, the interval that ends at the first pilot with the new settings was interpolated and its step rounded with that pilot's settings: the reader flags index 0 for both transmitters, so the estimator's pass start came twice per pilot pass and its second pulse formed the closed interval's length, parity and pilot half from the new descriptor (at 2/256 to 2/246, 11 wrong blocks of 123 at the interval's end)
+     - serious
+     - the pass starts on transmitter 1's first sample alone (commit 43dd888); the correlator counts each transmitter's index on its own, and the BMU's pass start is held off by its registered pass state, so no other per-pass event is taken from the flag alone
+     - unit bench ``chest``: five pilot passes driven as the reader drives them, with D and P changing, and the closed interval's length, parity and pilot half checked after each; 8 errors on the RTL before the fix (run record "Settings of the interval that a pilot closes" in ``runs/bench.rst``)
+   * - R70
+     - an ADC reset in acquisition just after transmitter 1's pilot peak: the search kept its peak, countdown and line over the gap, placed the stream late by the samples lost, and the receiver sent every interval with chance-level blocks and no flag but the gap flag (4 of 48 random resets early in acquisition)
+     - serious
+     - a sample gap (ADC reset or watchdog) or an overflow stops the search for one cycle while it acquires, which clears its peak, confirmation and warm-up (commit 43dd888; plan, Channel estimation)
+     - bench ``resets``: ADC resets at the start of pilot 0 and 62 and 70 samples into it, each followed by tracking, two exact intervals and the gap flag alone; fails on the RTL before the fix (run record "Sample gap in acquisition" in ``runs/bench.rst``)

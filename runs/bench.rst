@@ -155,3 +155,57 @@ Weak points of this test:
 - On this seed only the closed interval is over its bound on 1d2b8c3. The opened one, with 9 wrong blocks, stays under it.
 - Only a change from 34 to 66 is run. A change from 66 to 34, which halves the gain, is not.
 - Coverage and mutants have not been run with the test.
+
+Settings of the interval that a pilot closes
+--------------------------------------------
+
+The sample reader flags index 0 of a pilot pass for both transmitters, transmitter 1 first. On commit 41025e6 the estimator's pass start was taken from that flag alone, so it came twice in every pilot pass, two core cycles apart. The first pulse moved the kept settings to the new pilot's descriptor, and the second formed the interval length, the step parity and the pilot half of the closing interval from them. At a change of D or P the interval that ends at the first pilot with the new settings was therefore interpolated and rounded with that pilot's settings. Commit 43dd888 starts the pass on transmitter 1's first sample alone.
+
+The estimator's unit bench had not seen this, because its pilot vectors flag index 0 for transmitter 1 only and hold the descriptor fixed within a run. A new section after its runs drives five pilot passes the way the reader does: the pilot's own descriptor at the pass start, index 0 flagged for both transmitters, and the closed interval's descriptor once four samples are taken, as at the data pass start. The descriptors are (P, D) = (34, 256), (34, 254), (34, 258), (66, 256) and (34, 256), so D changes with its bit 1 and P changes both ways. From the second pass on it checks ``interval_len`` = P + D, ``pilot_half`` = P/2 and the step parity of the closed interval against the previous pilot's settings, and ``long_pilot`` against the pilot's own P. ``make unit-chest`` prints one line per pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - closes (P, D)
+     - 41025e6: length, half, parity
+     - expected
+   * - 1
+     - (34, 256)
+     - 288, 17, 0
+     - 290, 17, 1
+   * - 2
+     - (34, 254)
+     - 292, 17, 0
+     - 288, 17, 0
+   * - 3
+     - (34, 258)
+     - 322, 33, 1
+     - 292, 17, 0
+   * - 4
+     - (66, 256)
+     - 290, 17, 1
+     - 322, 33, 1
+
+On 41025e6 (its RTL in a scratch folder with the new bench, less the new port line) the bench fails with 8 errors, all in the new section. On 43dd888 it passes, ``make unit-chest-bad`` still fails on its latency bound, and ``make unit`` passes all 10 runs. The ``long_pilot`` check does not fail on that fault, since the second pulse still saw the pilot's own descriptor. The switch of the descriptor comes at one fixed point of the pass, and the vectors must keep transmitter 1's sample first.
+
+Sample gap in acquisition
+-------------------------
+
+On commit 41025e6 a sample gap in acquisition (an ADC reset, or the watchdog) kept the receiver in acquisition without stopping the pilot search, so a peak, its countdown and the sample line from before the gap carried over it. The search counts positions in samples read, and such a peak placed the stream after the gap late by the samples lost. The receiver then tracked and sent every interval complete with chance-level blocks and no flag but the gap flag. Commit 43dd888 stops the search for one cycle at every gap or overflow event while it acquires.
+
+The ``resets`` run now ends with three tries on the workload case. Each sends mode 0 and mode 1, starts the feed at sample 0 and pulls ``adc_rst_n`` low for 320 ns (three ``adc_clk`` cycles) at the start of transmitter 1's pilot 0 or 62 or 70 samples into it, around the search's peak and its confirmation four grid points later. The feed goes on, so the samples of the gap are lost. State 1 must read back after the reset, tracking must follow within 2.5 intervals, two intervals must then decode exactly within five, and the status must hold the gap flag alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``+test=resets``
+   * - commit 41025e6
+     - ``BENCH FAIL: decoded interval of 128 blocks matches no transmitted interval (best 30 errors at 128)`` on the first try; the tries at 62 and 70 run alone fail too (111 or 112 of 128 blocks wrong, and tracking 1 us after the reset)
+   * - commit 43dd888 with only the restart removed
+     - fails the same way
+   * - commit 43dd888
+     - ``BENCH PASS``: each try tracks from samples 747 to 756 (pilot 1) and has two exact intervals by sample 2989
+
+The bench passes all 12 runs on commit 42b9257 in a landing-check rehearsal on a clean clone (build/signoff_function there), with 51 s of runs in all beside a global route; the three tries add about 4 s to the ``resets`` run. The tries are fixed, not random, and a reset in tracking near a pilot is covered only by the earlier random reset of the same run.

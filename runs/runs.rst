@@ -514,13 +514,13 @@ The runs of the closure work (``closure.rst``), with the stage reached, slow-cor
      - 0
      - not routed
      - as build/v3
-   * - build/v5: as build/v4 with survivor offset 0.7 ns (``FLOW_CTS_SRAM_OFFSETS="0.7 0.0 0.0"``), three threads
-     - tree; a probe global route without repair: spread 1.233 ns, survivor RAM 2 read +0.131 ns
-     - 0.000 after the tree
-     - 0.000 after the tree
-     - met after the tree (7,028 buffers)
-     - not run
-     - not routed
+   * - build/v5: as build/v4 with survivor offset 0.7 ns (``FLOW_CTS_SRAM_OFFSETS="0.7 0.0 0.0"``), three threads for the tree, four for global route
+     - global route; clock spread 1.232 ns there
+     - 0.000 after the tree; +0.064 at global route
+     - 0.000
+     - met after the tree (7,028 buffers); -0.071 at global route
+     - 0
+     - not routed (RTL since changed)
      - as build/v3
 
 Other records: ``idle_power.rst`` (the estimator's idle power), ``sram_clock.rst`` (SRAM clock offsets), ``bench.rst`` (bench checks), ``cross_timing.rst`` (the cross-term register stage, synthesis and benches only), ``rtl_points.rst`` (the rtl check's points on build/p10c), ``mutants.rst`` (mutant draw and survivors), ``power.rst`` (power, skew and gating scripts), ``gds.rst`` (finishing scripts on a placed database).
