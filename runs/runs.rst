@@ -522,5 +522,21 @@ The runs of the closure work (``closure.rst``), with the stage reached, slow-cor
      - 0
      - not routed (RTL since changed)
      - as build/v3
+   * - build/y1: clean clone of commit 43dd888 (fixes of R69 and R70, tree with buffers at the SRAM ends and survivor offset 0.7 ns by default), twelve threads
+     - detailed route (antenna rounds running at the record); clock spread 1.084 ns at global route
+     - +0.110 placed; -0.494 at global route (BMU ``kappa_first_im``)
+     - -4.1 at global route
+     - met after the tree (5,914 buffers) and at global route
+     - 0
+     - first route 0 violations
+     - as build/v3
+   * - build/y2: build/y1's placement and tree in a clean clone of commit 94b1bd8 (design-rule repair at half the slew limit)
+     - global route started
+     - not yet
+     - not yet
+     - met after the tree
+     - not yet
+     - not routed
+     - as build/v3
 
 Other records: ``idle_power.rst`` (the estimator's idle power), ``sram_clock.rst`` (SRAM clock offsets), ``bench.rst`` (bench checks), ``cross_timing.rst`` (the cross-term register stage, synthesis and benches only), ``rtl_points.rst`` (the rtl check's points on build/p10c), ``mutants.rst`` (mutant draw and survivors), ``power.rst`` (power, skew and gating scripts), ``gds.rst`` (finishing scripts on a placed database).

@@ -8,9 +8,9 @@ The routed chip of build/v1 (`make picture`): survivor RAMs on the east edge bel
 
 ## Status
 
-The chip is not signed off. The RTL now carries the estimator fix of commit 1768ae0 (design review R65): the first pilot after a change of P was estimated as a pilot of the old length, and the two intervals beside it decoded badly. Each pilot is now estimated with its own settings, and the interval before it with the settings it was sent with. The bench's `rates` run (and `+test=pilots` on its own) changes P alone in tracking and bounds the wrong blocks beside the boundary; it fails on the RTL before the fix (21 of 128 blocks against 10 allowed) and passes after it (0 and 0). Every bench run and unit bench passes on that RTL.
+The chip is not signed off. The RTL carries three estimator and search fixes that no layout has yet taken to sign-off. Commit 1768ae0 (design review R65) estimates each pilot with its own settings; the bench's `rates` run (and `+test=pilots` on its own) changes P alone in tracking and bounds the wrong blocks beside the boundary, failing before the fix (21 of 128 blocks against 10 allowed). Commit 43dd888 starts the estimator's pass on transmitter 1's first sample alone, so the interval that a pilot closes keeps its own length, step parity and pilot half (R69; the estimator's unit bench drives pilot passes as the reader does and fails with 8 errors before the fix), and restarts the pilot search at every sample gap or overflow in acquisition (R70; the `resets` run puts ADC resets around transmitter 1's pilot-0 peak and fails before the fix). Every bench run and unit bench passes on commit 42b9257, and a landing-check rehearsal on a clean clone of that commit passed coverage and mutants.
 
-The layout of that RTL is not finished. Its first placement (build/v3) put the BMU's product registers 1.1 to 1.7 mm from their multipliers, and global route stopped at -0.536 ns (R67), so placement now reweights its nets once at 0.4 overflow instead of 0.64 (commit d10e0dc, probes in `runs/closure.rst`, "build/v3"). build/v3 placed again with it met setup at global route and routed with no violation, but with the committed tree its routed core-domain skew is 1.823 ns (flops 5.111 to 6.439 ns, survivor RAM 2's clock pin at 4.615 ns), over the 1.534 ns of build/v1 (R68), and setup -0.207 ns and hold -0.096 ns before the post-route repair. The same placement with the tree's buffers at the SRAM ends and a survivor offset of 0.35 ns (build/v4) read 0.840 ns of clock spread at global route against build/v3's 1.866 ns, but its survivor RAM 2 read missed by 0.254 ns there, which the post-route repair cannot size away; with a survivor offset of 0.7 ns on that placement (build/v5, tree built, global route not yet run), a probe global route without repair read 1.233 ns of spread and the RAM 2 read at +0.131 ns. The post-route repair now also centres the host and ADC test clock inputs on the extraction in shift (commit fdfdd78, R66), for the clocks miss below. No layout of the fixed RTL has been through the post-route repair or a sign-off run.
+The layout of that RTL is in progress. build/y1 (a clean clone of commit 43dd888, whose flow now puts the tree's buffers at the SRAM ends and the survivor RAMs' clocks 0.7 ns ahead, R68) read 1.084 ns of clock spread at global route, against build/v3's 1.866 ns and build/v1's 1.539 ns, but its setup ended there at -0.494 ns on one weak gate driving a long wire in the BMU's kappa adder (R71). The global route's design-rule repair now holds slews to half the library's limit (commit 94b1bd8), which took that path to +0.072 ns in a probe; build/y2 runs the global route again with it from build/y1's tree. build/y1's detailed route went on as a fallback. Records: `runs/closure.rst`, "build/y1". The post-route repair also centres the host and ADC test clock inputs on the extraction in shift (commit fdfdd78, R66), for the clocks miss below; no layout with it has reached a sign-off run.
 
 The figures below come from the layout of the previous RTL (commit 7757ee8): build/v1, and build/v2, which is build/v1's route with the post-route repair of commit 1e7c5fa (two rounds) and its own final database, sign-off run and scripts. build/v2's sign-off run ended SIGNOFF FAIL with 25 checks passed: slack and electrical found nothing left under their pending rows (func setup +0.150 ns, hold +0.050 ns), and clocks failed on its pending row, the host domain's register clock at the shift ports 1.346 ns from the mean against 1.2 ns, which nothing in that repair addressed. Release 1.0 (commit 1ec105c, `runs/release.rst`) is still the last release, and build/m1 (the RTL before the port fixes) the last run that ended SIGNOFF PASS.
 
@@ -18,13 +18,14 @@ Closed on build/v2 (sign-off run at commit 1e7c5fa, our scripts on its final dat
 - 25 sign-off checks: design, size, structure, bench, placement, equiv, coverage, crossings, antenna, grid, parasitics, corners, lvs, constrained, exceptions, sdc, rtl, drc (main rules and density; the Pad.fR markers inside the kit's pad cells are recommended rules and not counted), macros, power, routing, gatesim, ir, mutants and goals, with slack and electrical met; the lock check had nothing to compare in that clone, and `make ci` runs it;
 - func setup +0.150 ns at the slow corner, hold +0.050 ns;
 - our scripts: the floorplan check, scan shift through four chains of 5,929 to 5,930 flops, the four-state reset simulation, idle power 16.9% of full load (19.870 mW) against 20%, quarter rate 31.2% against 40%, IR drop 1.002% (VDD) and 0.878% (VSS) at full load against 1.6% and 1.252% and 1.098% at 1.25 times against 2%, and 99.54% of flops behind clock gates;
-- the bench, all 12 runs, and every unit bench on the RTL of commit 1768ae0.
+- the bench, all 12 runs, and every unit bench on the RTL of commit 43dd888 (tests of commit 42b9257).
 
 Open:
-- the layout of the RTL of commit 1768ae0 and its sign-off run: build/v3 is routed but its core-domain skew (1.823 ns routed) is worse than build/v1's; the tree with buffers at the SRAM ends (build/v4, build/v5) has not been routed;
+- the layout of the RTL of commit 43dd888 (with the fixes of 1768ae0) and its sign-off run: build/y1's global route missed setup by 0.494 ns, build/y2 repeats the global route with the repair of commit 94b1bd8, and neither has reached the routed extraction, the post-route repair or a sign-off run;
 - clocks: the register clock at the shift ports, 1.346 ns on build/v2 against 1.2 ns; the repair's balance of commit fdfdd78 has run only in a probe session on build/v2's route (host group 0.806 ns before to 0.591 ns after the mean);
 - our scripts (in `signoff/pending` as clock_skew): core-domain skew 1.554 ns on build/v2 (1.534 ns on build/v1) against 0.6 ns, from the gain RAM's clock pin to a survivor-memory word register; the flops alone span 0.946 ns. Four attempts have missed (review R52): the late-branch trim of R43 (build/i1, 1.406 ns), the tree with no SRAM offset (build/o1, 1.282 ns, read setup -0.699 ns), a trim of the routed tree in the repair (build/w2 and build/sz, 1.150 to 1.180 ns, setup -0.109 to -0.153 ns, rejected), and buffers at the SRAM ends with no SRAM offset (probe build/mac, commit 33ee6dd with `FLOW_CTS_SRAM_ENDS=1`: 0.766 ns over every pin, the best figure, but the survivor RAM read misses by 0.330 ns there, so it is not adopted). What limits it: the routed clock differs from the tree's estimate, most where clock wires go round the SRAMs (review R55) and on the trunk towards the south-west units, and the survivor RAMs' clock pins came 0.2 to 0.4 ns later, relative to the flops, than the tree put them, which the read cannot take without an offset. Whether the 0.6 ns limit covers the SRAM clock pins, which the tree offsets on purpose, is undecided, so our check counts them;
-- the bench's runs take 44 s or more against the 40 s aim (53 s in build/v1's sign-off run beside the other checks); the `pilots` check adds about 3 s to the `rates` run;
+- the bench's runs take 51 s in the landing-check rehearsal of commit 42b9257 against the 40 s aim; the `pilots` check adds about 3 s to the `rates` run and the gap tries about 4 s to the `resets` run;
+- the new checks of R69 and R70 are narrow: the estimator's unit bench switches the descriptor at one fixed point of the pass and its `long_pilot` check does not fail on the R69 fault, and the `resets` gap tries are three fixed offsets around pilot 0;
 - the `pilots` check tests 34 to 66 only, and on its case only the interval that the new pilot closes catches the old fault (the opened interval had 9 wrong blocks, under its bound of 10).
 
 Known functional weaknesses: the detector's floor of about 0.7% block errors at high SNR (design plan, Performance; review R20), and acquisition can put either transmitter on the grid point beyond its start when that start lies near the middle of two grid points. Its first interval then decodes poorly, and the timing loop can need more than the long case's four intervals to pull it in, so the bench's long and noisy cases accept the model's decisions for each start (`model/gen_vectors.py`).
@@ -37,7 +38,7 @@ The fixes for the faults found at the pads (review R56 to R62, merged at commits
 
 ## Targets and results
 
-Figures come from build/v2 (build/v1's route of commit 7757ee8 with the post-route repair of commit 1e7c5fa, its final database, full sign-off run and our scripts, `runs/closure.rst`, "build/v1" and "build/v2"), and from build/v1 where its stages came before the repair. They are figures of the RTL before the estimator fix of commit 1768ae0, whose layout has not been routed. Other runs are named where they appear; build/m1, the last passing sign-off of the RTL before the fixes, and release 1.0 are in `runs/closure.rst` and `runs/release.rst`.
+Figures come from build/v2 (build/v1's route of commit 7757ee8 with the post-route repair of commit 1e7c5fa, its final database, full sign-off run and our scripts, `runs/closure.rst`, "build/v1" and "build/v2"), and from build/v1 where its stages came before the repair. They are figures of the RTL before the fixes of commits 1768ae0 and 43dd888, whose layout has not yet been routed to sign-off. Other runs are named where they appear; build/m1, the last passing sign-off of the RTL before the fixes, and release 1.0 are in `runs/closure.rst` and `runs/release.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
