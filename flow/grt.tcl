@@ -81,11 +81,7 @@ if {$mode eq "func"} {
   # test_mode reaches every clock gate's test pin and is constant in both
   # modes, so it is left free too, or its net is never buffered.
   unset_case_analysis [get_ports test_mode]
-  # Slews are held to half the library's 2.5 ns. In build/y1 an o21ai_1
-  # inside the BMU's kappa adder drove 0.157 pF at 2.35 ns of slew, within
-  # the limit but 1.8 ns of delay, and the setup repair never buffered that
-  # two-pin net, so the stage ended at -0.494 ns on it.
-  repair_design -slew_margin 50
+  repair_design
   set_case_analysis 0 [get_ports test_mode]
   global_route -start_incremental
   detailed_placement
