@@ -350,7 +350,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R68
      - with the committed tree, build/v3's routed core-domain skew is 1.823 ns (survivor RAM 2's clock pin at 4.615 ns, a survivor-memory word register at 6.439 ns), over the 1.534 ns of build/v1 that the layout of R65's RTL must keep: the survivor memory's clock nets go round the SRAM ends (R55), 1.2 ns later at global route than the tree's estimate put them
      - serious
-     - open: on the same placement, the tree with buffers at the SRAM ends and a survivor offset of 0.35 ns (build/v4) spread the clock arrivals over 0.840 ns at global route, against 1.866 ns, but the survivor RAM 2 read missed by 0.254 ns there, most of it a read multiplexer's 600 um net routed round the SRAMs; with a survivor offset of 0.7 ns (build/v5) its global route read 1.232 ns of spread with setup met; the flow takes both settings as its defaults (commit 43dd888), and on the layout of R69's and R70's RTL (build/y1) the global route's spread is 1.084 ns; no layout with them has been routed to its extraction yet
+     - open: on the same placement, the tree with buffers at the SRAM ends and a survivor offset of 0.35 ns (build/v4) spread the clock arrivals over 0.840 ns at global route, against 1.866 ns, but the survivor RAM 2 read missed by 0.254 ns there, most of it a read multiplexer's 600 um net routed round the SRAMs; with a survivor offset of 0.7 ns (build/v5) its global route read 1.232 ns of spread with setup met; the flow takes both settings as its defaults (commit 43dd888), and on the layout of R69's and R70's RTL (build/y1) the global route's spread is 1.084 ns and the routed core-domain skew 1.152 ns (flops 4.738 to 5.651 ns, survivor RAM 2's clock pin at 4.500 ns), before its post-route repair
      - build/v3's route and ``make clock-report`` on it; build/v4's global route (run record "build/v3")
    * - R69
      - at a change of D or P, the interval that ends at the first pilot with the new settings was interpolated and its step rounded with that pilot's settings: the reader flags index 0 for both transmitters, so the estimator's pass start came twice per pilot pass and its second pulse formed the closed interval's length, parity and pilot half from the new descriptor (at 2/256 to 2/246, 11 wrong blocks of 123 at the interval's end)
@@ -365,5 +365,5 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R71
      - build/y1's global route ended at -0.494 ns on the BMU's ``kappa_first_im`` bits: an o21ai_1 inside the kappa adder drove 0.157 pF (about 850 um) at 2.35 ns of slew, inside the library's 2.5 ns, for 1.8 ns of delay, and neither setup repair pass buffered that two-pin net
      - serious
-     - the global route's design-rule repair holds slews to half the library's limit (commit 94b1bd8)
-     - probe on build/y1's global-route database: the path from -0.494 to +0.072 ns with two buf_4 on the net; build/y2's global route with the change (run record "build/y1")
+     - none in the flow: build/y1's routed extraction read the path at -0.040 ns, its only setup miss, which the post-route repair is to take; a design-rule repair at half the slew limit (commit 94b1bd8) was taken out again (commit cfb77cd) so that the flow stays the one that made build/y1
+     - probe on build/y1's global-route database: the path from -0.494 to +0.072 ns with two buf_4 on the net; build/y1's extraction (run record "build/y1")

@@ -523,19 +523,19 @@ The runs of the closure work (``closure.rst``), with the stage reached, slow-cor
      - not routed (RTL since changed)
      - as build/v3
    * - build/y1: clean clone of commit 43dd888 (fixes of R69 and R70, tree with buffers at the SRAM ends and survivor offset 0.7 ns by default), twelve threads
-     - detailed route (antenna rounds running at the record); clock spread 1.084 ns at global route
-     - +0.110 placed; -0.494 at global route (BMU ``kappa_first_im``)
-     - -4.1 at global route
-     - met after the tree (5,914 buffers) and at global route
+     - detailed route and extraction; clock spread 1.084 ns at global route, core-domain skew 1.152 ns routed
+     - +0.110 placed; -0.494 at global route (BMU ``kappa_first_im``); -0.040 routed
+     - -4.1 at global route; -0.040 routed
+     - met after the tree (5,914 buffers) and at global route; -0.223 slow and -0.075 fast routed
      - 0
-     - first route 0 violations
+     - 0 violations, 0 antenna after three rounds
      - as build/v3
    * - build/y2: build/y1's placement and tree in a clean clone of commit 94b1bd8 (design-rule repair at half the slew limit)
-     - global route started
-     - not yet
-     - not yet
+     - global route, stopped when build/y1's extraction came in
+     - not run
+     - not run
      - met after the tree
-     - not yet
+     - not run
      - not routed
      - as build/v3
 

@@ -10,7 +10,7 @@ The routed chip of build/v1 (`make picture`): survivor RAMs on the east edge bel
 
 The chip is not signed off. The RTL carries three estimator and search fixes that no layout has yet taken to sign-off. Commit 1768ae0 (design review R65) estimates each pilot with its own settings; the bench's `rates` run (and `+test=pilots` on its own) changes P alone in tracking and bounds the wrong blocks beside the boundary, failing before the fix (21 of 128 blocks against 10 allowed). Commit 43dd888 starts the estimator's pass on transmitter 1's first sample alone, so the interval that a pilot closes keeps its own length, step parity and pilot half (R69; the estimator's unit bench drives pilot passes as the reader does and fails with 8 errors before the fix), and restarts the pilot search at every sample gap or overflow in acquisition (R70; the `resets` run puts ADC resets around transmitter 1's pilot-0 peak and fails before the fix). Every bench run and unit bench passes on commit 42b9257, and a landing-check rehearsal on a clean clone of that commit passed coverage and mutants.
 
-The layout of that RTL is in progress. build/y1 (a clean clone of commit 43dd888, whose flow now puts the tree's buffers at the SRAM ends and the survivor RAMs' clocks 0.7 ns ahead, R68) read 1.084 ns of clock spread at global route, against build/v3's 1.866 ns and build/v1's 1.539 ns, but its setup ended there at -0.494 ns on one weak gate driving a long wire in the BMU's kappa adder (R71). The global route's design-rule repair now holds slews to half the library's limit (commit 94b1bd8), which took that path to +0.072 ns in a probe; build/y2 runs the global route again with it from build/y1's tree. build/y1's detailed route went on as a fallback. Records: `runs/closure.rst`, "build/y1". The post-route repair also centres the host and ADC test clock inputs on the extraction in shift (commit fdfdd78, R66), for the clocks miss below; no layout with it has reached a sign-off run.
+The layout of that RTL is routed but not repaired or signed off. build/y1 (a clean clone of commit 43dd888, whose flow puts the tree's buffers at the SRAM ends and the survivor RAMs' clocks 0.7 ns ahead, R68) read 1.084 ns of clock spread and -0.494 ns of setup at global route, the setup on one weak gate driving a long wire in the BMU's kappa adder (R71). Its detailed route has no violation and no antenna net, and the flow's extraction reads slow func setup -0.040 ns (that path alone), hold -0.223 ns slow and -0.075 ns fast, 29 slew and 1 capacitance misses, and `make clock-report` a core-domain skew of 1.152 ns (build/v1 1.534 ns). The post-route repair, final, GDS and `make signoff` on it have not run. Records: `runs/closure.rst`, "build/y1". The post-route repair also centres the host and ADC test clock inputs on the extraction in shift (commit fdfdd78, R66), for the clocks miss below; no layout with it has reached a sign-off run.
 
 The figures below come from the layout of the previous RTL (commit 7757ee8): build/v1, and build/v2, which is build/v1's route with the post-route repair of commit 1e7c5fa (two rounds) and its own final database, sign-off run and scripts. build/v2's sign-off run ended SIGNOFF FAIL with 25 checks passed: slack and electrical found nothing left under their pending rows (func setup +0.150 ns, hold +0.050 ns), and clocks failed on its pending row, the host domain's register clock at the shift ports 1.346 ns from the mean against 1.2 ns, which nothing in that repair addressed. Release 1.0 (commit 1ec105c, `runs/release.rst`) is still the last release, and build/m1 (the RTL before the port fixes) the last run that ended SIGNOFF PASS.
 
@@ -21,7 +21,7 @@ Closed on build/v2 (sign-off run at commit 1e7c5fa, our scripts on its final dat
 - the bench, all 12 runs, and every unit bench on the RTL of commit 43dd888 (tests of commit 42b9257).
 
 Open:
-- the layout of the RTL of commit 43dd888 (with the fixes of 1768ae0) and its sign-off run: build/y1's global route missed setup by 0.494 ns, build/y2 repeats the global route with the repair of commit 94b1bd8, and neither has reached the routed extraction, the post-route repair or a sign-off run;
+- the layout of the RTL of commit 43dd888 (with the fixes of 1768ae0) and its sign-off run: build/y1 is routed and extracted (setup -0.040 ns, hold -0.223 ns, core-domain skew 1.152 ns), and its post-route repair, final, GDS and sign-off run are still to come;
 - clocks: the register clock at the shift ports, 1.346 ns on build/v2 against 1.2 ns; the repair's balance of commit fdfdd78 has run only in a probe session on build/v2's route (host group 0.806 ns before to 0.591 ns after the mean);
 - our scripts (in `signoff/pending` as clock_skew): core-domain skew 1.554 ns on build/v2 (1.534 ns on build/v1) against 0.6 ns, from the gain RAM's clock pin to a survivor-memory word register; the flops alone span 0.946 ns. Four attempts have missed (review R52): the late-branch trim of R43 (build/i1, 1.406 ns), the tree with no SRAM offset (build/o1, 1.282 ns, read setup -0.699 ns), a trim of the routed tree in the repair (build/w2 and build/sz, 1.150 to 1.180 ns, setup -0.109 to -0.153 ns, rejected), and buffers at the SRAM ends with no SRAM offset (probe build/mac, commit 33ee6dd with `FLOW_CTS_SRAM_ENDS=1`: 0.766 ns over every pin, the best figure, but the survivor RAM read misses by 0.330 ns there, so it is not adopted). What limits it: the routed clock differs from the tree's estimate, most where clock wires go round the SRAMs (review R55) and on the trunk towards the south-west units, and the survivor RAMs' clock pins came 0.2 to 0.4 ns later, relative to the flops, than the tree put them, which the read cannot take without an offset. Whether the 0.6 ns limit covers the SRAM clock pins, which the tree offsets on purpose, is undecided, so our check counts them;
 - the bench's runs take 51 s in the landing-check rehearsal of commit 42b9257 against the 40 s aim; the `pilots` check adds about 3 s to the `rates` run and the gap tries about 4 s to the `resets` run;
