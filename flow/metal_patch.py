@@ -68,7 +68,7 @@ for net_name, layer_name, point, rect in PATCHES:
 
     encoder = odb.dbWireEncoder()
     encoder.append(wire)
-    encoder.newPath(junction)
+    encoder.newPath(junction, "ROUTED")
     encoder.addRect(x1 - x, y1 - y, x2 - x, y2 - y)
     encoder.end()
     print(f"metal patch: {net_name} {layer_name} {rect[0]:.3f} {rect[1]:.3f} {rect[2]:.3f} {rect[3]:.3f} um")
