@@ -331,7 +331,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - on build/v1 the post-route repair passed its own check but left three misses that sign-off found: a scan hop (``read_x[74]`` of an ACS unit straight into the SCD pin of a flop in the branch-metric unit's store) at -0.067 ns of hold, because the repair had sized its flop up and buffered its other load, which the session timed on estimates; and eight survivor RAM address pins at 0.61 to 0.71 ns of slew against 0.595 ns, most of it from the wire along the RAM column, behind a ``buf_4`` that the repair had put after a ``buf_16`` sized up for another pin of the same net
      - serious
      - each driver is sized once and no ``buf_4`` goes behind a buffer or inverter; an SRAM input over 80% of its limit by the extraction gets a ``buf_8`` beside the SRAM whatever the sizing did; a scan input on a net that the round changed gets a delay cell while its shift hold slack is under 0.4 ns; and the repair runs a second round from the first round's extraction (commits fb2bc10 and 1e7c5fa)
-     - build/v1's sign-off run (the misses); build/v2, the repair of commit 1e7c5fa on build/v1's route (run record "build/v1")
+     - build/v1's sign-off run (the misses); build/v2, the repair of commit 1e7c5fa on build/v1's route (run record "build/v1"); build/y1's sign-off run, slack and electrical met after the two rounds (hold +0.050 ns)
    * - R65
      - after a rate packet that changes P alone in tracking, the first pilot with the new P was scaled, cross-corrected and tested against the lost floor as a pilot of the old length, because the estimator took the length at the end of the pilot pass, when the sample reader had usually moved on to the data interval's settings: at 34 to 66 its gain came out about twice that of the pilots beside it, and the two intervals beside it had 11 to 43 wrong blocks of 256
      - serious
@@ -341,7 +341,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - on build/v1 the register clock at the shift ports missed by 0.147 ns: the tree stage centres the host domain's port registers on the core's mean by placement estimates, and the routed core tree came out later, so in shift the host FIFO's registers sat 1.347 ns before the mean (build/v2, with the repair of commit 1e7c5fa, the same at 1.346 ns)
      - serious
      - each round of the post-route repair centres the ADC and host test clock inputs again on the extraction, before its shift hold repair (commit fdfdd78)
-     - probe session on build/v2's repaired route: the host group from 4.070-5.468 ns to 4.561-5.958 ns against a mean of 5.367 ns with four cells; a layout with the change has not reached sign-off
+     - build/y1's sign-off run: the register clock at the shift ports within 0.805 ns of the mean at the slow corner, against 1.2 ns (the repair's first round gave the host test clock input two delay cells); probe session on build/v2's repaired route before it (run record "build/y1")
    * - R67
      - on build/v3 (the RTL of R65) global placement put the BMU's ``product_high`` registers 1.1 to 1.7 mm from their multipliers, beside their loads, and the global route's repair stopped at -0.536 ns on them, where build/v1 had +0.019 ns; the single timing-driven reweight at 0.64 overflow saw +0.455 ns of slack and weighted no net, a second reweight aborted OpenROAD at 0.49, and the register's output side has 4 to 7 ns of slack to give
      - serious
@@ -350,8 +350,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R68
      - with the committed tree, build/v3's routed core-domain skew is 1.823 ns (survivor RAM 2's clock pin at 4.615 ns, a survivor-memory word register at 6.439 ns), over the 1.534 ns of build/v1 that the layout of R65's RTL must keep: the survivor memory's clock nets go round the SRAM ends (R55), 1.2 ns later at global route than the tree's estimate put them
      - serious
-     - open: on the same placement, the tree with buffers at the SRAM ends and a survivor offset of 0.35 ns (build/v4) spread the clock arrivals over 0.840 ns at global route, against 1.866 ns, but the survivor RAM 2 read missed by 0.254 ns there, most of it a read multiplexer's 600 um net routed round the SRAMs; with a survivor offset of 0.7 ns (build/v5) its global route read 1.232 ns of spread with setup met; the flow takes both settings as its defaults (commit 43dd888), and on the layout of R69's and R70's RTL (build/y1) the global route's spread is 1.084 ns and the routed core-domain skew 1.152 ns (flops 4.738 to 5.651 ns, survivor RAM 2's clock pin at 4.500 ns), before its post-route repair
-     - build/v3's route and ``make clock-report`` on it; build/v4's global route (run record "build/v3")
+     - open: on the same placement, the tree with buffers at the SRAM ends and a survivor offset of 0.35 ns (build/v4) spread the clock arrivals over 0.840 ns at global route, against 1.866 ns, but the survivor RAM 2 read missed by 0.254 ns there, most of it a read multiplexer's 600 um net routed round the SRAMs; with a survivor offset of 0.7 ns (build/v5) its global route read 1.232 ns of spread with setup met; the flow takes both settings as its defaults (commit 43dd888), and on the layout of R69's and R70's RTL (build/y1) the global route's spread is 1.084 ns the routed core-domain skew 1.152 ns before its post-route repair, and 1.144 ns on its final database (flops 4.739 to 5.646 ns, survivor RAM 2's clock pin at 4.502 ns), still over the 0.6 ns limit
+     - build/v3's route and ``make clock-report`` on it; build/v4's global route (run record "build/v3"); ``make clock-report`` on build/y1's final database
    * - R69
      - at a change of D or P, the interval that ends at the first pilot with the new settings was interpolated and its step rounded with that pilot's settings: the reader flags index 0 for both transmitters, so the estimator's pass start came twice per pilot pass and its second pulse formed the closed interval's length, parity and pilot half from the new descriptor (at 2/256 to 2/246, 11 wrong blocks of 123 at the interval's end)
      - serious
@@ -365,5 +365,10 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R71
      - build/y1's global route ended at -0.494 ns on the BMU's ``kappa_first_im`` bits: an o21ai_1 inside the kappa adder drove 0.157 pF (about 850 um) at 2.35 ns of slew, inside the library's 2.5 ns, for 1.8 ns of delay, and neither setup repair pass buffered that two-pin net
      - serious
-     - none in the flow: build/y1's routed extraction read the path at -0.040 ns, its only setup miss, which the post-route repair is to take; a design-rule repair at half the slew limit (commit 94b1bd8) was taken out again (commit cfb77cd) so that the flow stays the one that made build/y1
-     - probe on build/y1's global-route database: the path from -0.494 to +0.072 ns with two buf_4 on the net; build/y1's extraction (run record "build/y1")
+     - none in the flow: build/y1's routed extraction read the path at -0.040 ns, its only setup miss, and the post-route repair's first round took it to +0.165 ns by sizing one gate; a design-rule repair at half the slew limit (commit 94b1bd8) was taken out again (commit cfb77cd) so that the flow stays the one that made build/y1
+     - probe on build/y1's global-route database: the path from -0.494 to +0.072 ns with two buf_4 on the net; build/y1's extraction, repair and sign-off run (func setup +0.143 ns; run record "build/y1")
+   * - R72
+     - build/y1's sign-off run found one Metal2 spacing marker (M2.b, 0.21 um) that the router's own check passed: a wire 5 nm off the centre of its via on net ``_085125_`` left a 5 nm step 0.2099 um from an inner corner of the same net
+     - serious
+     - a metal patch stage after the post-route repair (``flow/metal_patch.py``, commit 5c99167) fills the step with one Metal2 rectangle on the net's own wire; the stage stops if the net or the point of its wire is not found, so it cannot land on another layout
+     - build/y1's sign-off run (the marker, run record "build/y1"); ``make metal-patch-bad``; a sign-off run on the patched layout is still to come

@@ -522,13 +522,13 @@ The runs of the closure work (``closure.rst``), with the stage reached, slow-cor
      - 0
      - not routed (RTL since changed)
      - as build/v3
-   * - build/y1: clean clone of commit 43dd888 (fixes of R69 and R70, tree with buffers at the SRAM ends and survivor offset 0.7 ns by default), twelve threads
-     - detailed route and extraction; clock spread 1.084 ns at global route, core-domain skew 1.152 ns routed
-     - +0.110 placed; -0.494 at global route (BMU ``kappa_first_im``); -0.040 routed
-     - -4.1 at global route; -0.040 routed
-     - met after the tree (5,914 buffers) and at global route; -0.223 slow and -0.075 fast routed
+   * - build/y1: clean clone of commit 43dd888 (fixes of R69 and R70, tree with buffers at the SRAM ends and survivor offset 0.7 ns by default), twelve threads; sign-off at commit 7d24ca6
+     - ``make signoff``: SIGNOFF FAIL, 26 checks passed, drc (one M2.b marker, patched since) and clocks (only its pending row) failed; clock spread 1.084 ns at global route, core-domain skew 1.152 ns routed and 1.144 ns final
+     - +0.110 placed; -0.494 at global route (BMU ``kappa_first_im``); -0.040 routed; +0.165 after the repair's two rounds; +0.143 in sign-off
+     - -4.1 at global route; -0.040 routed; 0 after the repair
+     - met after the tree (5,914 buffers) and at global route; -0.223 slow and -0.075 fast routed; +0.083 and +0.050 after the repair; +0.075 slow and +0.050 fast in sign-off
      - 0
-     - 0 violations, 0 antenna after three rounds
+     - 0 violations, 0 antenna after three rounds and after each repair round; one M2.b marker in sign-off
      - as build/v3
    * - build/y2: build/y1's placement and tree in a clean clone of commit 94b1bd8 (design-rule repair at half the slew limit)
      - global route, stopped when build/y1's extraction came in

@@ -4,29 +4,28 @@ stcpm is the detector chip of a dual-transmitter telemetry receiver. It takes 8-
 
 ![routed chip](runs/layout.png)
 
-The routed chip of build/v1 (`make picture`): survivor RAMs on the east edge below the kept-free corner, sample buffers and gain RAM in the south-west, the signal pads on the open core edges and the supply pads in front of the SRAMs and the corner.
+The routed chip of build/y1 (`make picture`): survivor RAMs on the east edge below the kept-free corner, sample buffers and gain RAM in the south-west, the signal pads on the open core edges and the supply pads in front of the SRAMs and the corner.
 
 ## Status
 
-The chip is not signed off. The RTL carries three estimator and search fixes that no layout has yet taken to sign-off. Commit 1768ae0 (design review R65) estimates each pilot with its own settings; the bench's `rates` run (and `+test=pilots` on its own) changes P alone in tracking and bounds the wrong blocks beside the boundary, failing before the fix (21 of 128 blocks against 10 allowed). Commit 43dd888 starts the estimator's pass on transmitter 1's first sample alone, so the interval that a pilot closes keeps its own length, step parity and pilot half (R69; the estimator's unit bench drives pilot passes as the reader does and fails with 8 errors before the fix), and restarts the pilot search at every sample gap or overflow in acquisition (R70; the `resets` run puts ADC resets around transmitter 1's pilot-0 peak and fails before the fix). Every bench run and unit bench passes on commit 42b9257, and a landing-check rehearsal on a clean clone of that commit passed coverage and mutants.
+The chip is not signed off. build/y1 is the layout of the present RTL (commit 43dd888, with the estimator fixes of review R65 and R69 and the search restart of R70): a clean clone, laid out at twelve threads, repaired after routing in two rounds, and taken through `make signoff` at commit 7d24ca6. That run ended SIGNOFF FAIL with 26 checks passed. Two failed. Clocks failed only because its pending row was still listed (the register clock at the shift ports is now within 0.805 ns of the mean), and the row is removed. DRC found one Metal2 spacing marker (M2.b) inside one net, a 5 nm step between a wire and its via that the router's own check passes (review R72). A metal patch stage after the repair (`flow/metal_patch.py`, commit 5c99167) fills that step. Neither `make signoff` nor the sign-off command's DRC has yet run on the patched layout, so no run of this RTL has given SIGNOFF PASS. Records: `runs/closure.rst`, "build/y1".
 
-The layout of that RTL is routed but not repaired or signed off. build/y1 (a clean clone of commit 43dd888, whose flow puts the tree's buffers at the SRAM ends and the survivor RAMs' clocks 0.7 ns ahead, R68) read 1.084 ns of clock spread and -0.494 ns of setup at global route, the setup on one weak gate driving a long wire in the BMU's kappa adder (R71). Its detailed route has no violation and no antenna net, and the flow's extraction reads slow func setup -0.040 ns (that path alone), hold -0.223 ns slow and -0.075 ns fast, 29 slew and 1 capacitance misses, and `make clock-report` a core-domain skew of 1.152 ns (build/v1 1.534 ns). The post-route repair, final, GDS and `make signoff` on it have not run. Records: `runs/closure.rst`, "build/y1". The post-route repair also centres the host and ADC test clock inputs on the extraction in shift (commit fdfdd78, R66), for the clocks miss below; no layout with it has reached a sign-off run.
+Release 1.0 (commit 1ec105c, `runs/release.rst`) is still the last release, and build/m1 (the RTL before the port fixes) the last run that ended SIGNOFF PASS.
 
-The figures below come from the layout of the previous RTL (commit 7757ee8): build/v1, and build/v2, which is build/v1's route with the post-route repair of commit 1e7c5fa (two rounds) and its own final database, sign-off run and scripts. build/v2's sign-off run ended SIGNOFF FAIL with 25 checks passed: slack and electrical found nothing left under their pending rows (func setup +0.150 ns, hold +0.050 ns), and clocks failed on its pending row, the host domain's register clock at the shift ports 1.346 ns from the mean against 1.2 ns, which nothing in that repair addressed. Release 1.0 (commit 1ec105c, `runs/release.rst`) is still the last release, and build/m1 (the RTL before the port fixes) the last run that ended SIGNOFF PASS.
-
-Closed on build/v2 (sign-off run at commit 1e7c5fa, our scripts on its final database):
-- 25 sign-off checks: design, size, structure, bench, placement, equiv, coverage, crossings, antenna, grid, parasitics, corners, lvs, constrained, exceptions, sdc, rtl, drc (main rules and density; the Pad.fR markers inside the kit's pad cells are recommended rules and not counted), macros, power, routing, gatesim, ir, mutants and goals, with slack and electrical met; the lock check had nothing to compare in that clone, and `make ci` runs it;
-- func setup +0.150 ns at the slow corner, hold +0.050 ns;
-- our scripts: the floorplan check, scan shift through four chains of 5,929 to 5,930 flops, the four-state reset simulation, idle power 16.9% of full load (19.870 mW) against 20%, quarter rate 31.2% against 40%, IR drop 1.002% (VDD) and 0.878% (VSS) at full load against 1.6% and 1.252% and 1.098% at 1.25 times against 2%, and 99.54% of flops behind clock gates;
+Closed on build/y1 (sign-off run at commit 7d24ca6, our scripts on its final database):
+- 26 sign-off checks: design, size, structure, equiv, antenna, crossings, placement, bench, grid, parasitics, electrical, slack, corners, coverage, rtl, power, constrained, exceptions, sdc, macros, routing, gatesim, ir, mutants, lvs and goals; the lock check had nothing to compare in that clone, and `make ci` runs it;
+- func setup +0.143 ns at the slow corner, hold +0.075 ns slow and +0.050 ns fast in both modes, no slew, capacitance or fanout miss;
+- the register clock at the shift ports, 0.805 ns from the mean against 1.2 ns (build/v2 1.346 ns), with the repair's test clock balance of commit fdfdd78 (review R66);
+- our scripts: the floorplan check, scan shift through four chains of 5,936 to 5,937 flops, the four-state reset simulation, idle power 17.0% of full load (19.874 of 99.859 mW) against 20%, quarter rate 31.2% against 40%, IR drop 0.960% (VDD) and 0.925% (VSS) at full load against 1.6% and 1.200% and 1.157% at 1.25 times against 2%, and 99.55% of flops behind clock gates;
 - the bench, all 12 runs, and every unit bench on the RTL of commit 43dd888 (tests of commit 42b9257).
 
 Open:
-- the layout of the RTL of commit 43dd888 (with the fixes of 1768ae0) and its sign-off run: build/y1 is routed and extracted (setup -0.040 ns, hold -0.223 ns, core-domain skew 1.152 ns), and its post-route repair, final, GDS and sign-off run are still to come;
-- clocks: the register clock at the shift ports, 1.346 ns on build/v2 against 1.2 ns; the repair's balance of commit fdfdd78 has run only in a probe session on build/v2's route (host group 0.806 ns before to 0.591 ns after the mean);
-- our scripts (in `signoff/pending` as clock_skew): core-domain skew 1.554 ns on build/v2 (1.534 ns on build/v1) against 0.6 ns, from the gain RAM's clock pin to a survivor-memory word register; the flops alone span 0.946 ns. Four attempts have missed (review R52): the late-branch trim of R43 (build/i1, 1.406 ns), the tree with no SRAM offset (build/o1, 1.282 ns, read setup -0.699 ns), a trim of the routed tree in the repair (build/w2 and build/sz, 1.150 to 1.180 ns, setup -0.109 to -0.153 ns, rejected), and buffers at the SRAM ends with no SRAM offset (probe build/mac, commit 33ee6dd with `FLOW_CTS_SRAM_ENDS=1`: 0.766 ns over every pin, the best figure, but the survivor RAM read misses by 0.330 ns there, so it is not adopted). What limits it: the routed clock differs from the tree's estimate, most where clock wires go round the SRAMs (review R55) and on the trunk towards the south-west units, and the survivor RAMs' clock pins came 0.2 to 0.4 ns later, relative to the flops, than the tree put them, which the read cannot take without an offset. Whether the 0.6 ns limit covers the SRAM clock pins, which the tree offsets on purpose, is undecided, so our check counts them;
+- SIGNOFF PASS for the layout of the present RTL: `make signoff` on build/y1 with the metal patch (review R72), which is expected to remove the one DRC marker and leave every other figure as it is;
+- our scripts (in `signoff/pending` as clock_skew): core-domain skew 1.144 ns on build/y1 against 0.6 ns, from survivor RAM 2's clock pin at 4.502 ns, which the tree puts 0.7 ns ahead of the flops for the survivor read, to a BMU register at 5.646 ns; the flops alone span 0.907 ns. Four attempts have missed (review R52): the late-branch trim of R43 (build/i1, 1.406 ns), the tree with no SRAM offset (build/o1, 1.282 ns, read setup -0.699 ns), a trim of the routed tree in the repair (build/w2 and build/sz, 1.150 to 1.180 ns, setup -0.109 to -0.153 ns, rejected), and buffers at the SRAM ends with no SRAM offset (probe build/mac, 0.766 ns over every pin, but the survivor RAM read missed by 0.330 ns). The flow now keeps the buffers at the SRAM ends with a survivor offset of 0.7 ns (R68), which gave build/y1's 1.144 ns against build/v1's 1.534 ns. What limits it: the routed clock differs from the tree's estimate, most where clock wires go round the SRAMs (review R55), and the survivor read needs its RAM's clock further ahead of the flops than the limit leaves. Whether the 0.6 ns limit covers the SRAM clock pins, which the tree offsets on purpose, is undecided, so our check counts them;
 - the bench's runs take 51 s in the landing-check rehearsal of commit 42b9257 against the 40 s aim; the `pilots` check adds about 3 s to the `rates` run and the gap tries about 4 s to the `resets` run;
 - the new checks of R69 and R70 are narrow: the estimator's unit bench switches the descriptor at one fixed point of the pass and its `long_pilot` check does not fail on the R69 fault, and the `resets` gap tries are three fixed offsets around pilot 0;
-- the `pilots` check tests 34 to 66 only, and on its case only the interval that the new pilot closes catches the old fault (the opened interval had 9 wrong blocks, under its bound of 10).
+- the `pilots` check tests 34 to 66 only, and on its case only the interval that the new pilot closes catches the old fault (the opened interval had 9 wrong blocks, under its bound of 10);
+- the metal patch names one net of build/y1's route, so a layout that routes differently stops at the patch stage and needs its own sign-off review of the router's steps (R72).
 
 Known functional weaknesses: the detector's floor of about 0.7% block errors at high SNR (design plan, Performance; review R20), and acquisition can put either transmitter on the grid point beyond its start when that start lies near the middle of two grid points. Its first interval then decodes poorly, and the timing loop can need more than the long case's four intervals to pull it in, so the bench's long and noisy cases accept the model's decisions for each start (`model/gen_vectors.py`).
 
@@ -38,35 +37,35 @@ The fixes for the faults found at the pads (review R56 to R62, merged at commits
 
 ## Targets and results
 
-Figures come from build/v2 (build/v1's route of commit 7757ee8 with the post-route repair of commit 1e7c5fa, its final database, full sign-off run and our scripts, `runs/closure.rst`, "build/v1" and "build/v2"), and from build/v1 where its stages came before the repair. They are figures of the RTL before the fixes of commits 1768ae0 and 43dd888, whose layout has not yet been routed to sign-off. Other runs are named where they appear; build/m1, the last passing sign-off of the RTL before the fixes, and release 1.0 are in `runs/closure.rst` and `runs/release.rst`.
+Figures come from build/y1: a clean clone of commit 43dd888 (the present RTL and flow), routed and repaired there, with its final database, GDS, full sign-off run and our scripts at commit 7d24ca6 (`runs/closure.rst`, "build/y1"). That layout is the one before the metal patch of commit 5c99167, which changes one net's Metal2. Other runs are named where they appear; build/m1, the last passing sign-off (the RTL before the port fixes), and release 1.0 are in `runs/closure.rst` and `runs/release.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115.2 MHz (8.68 ns), slow corner with OCV | func setup +0.150 ns in sign-off; +0.019 ns at global route and +0.054 ns routed (build/v1), +0.175 ns after the repair's two rounds by the flow's own extraction; build/v1's one-round repair read +0.050 ns in sign-off | build/v2 |
-| placed timing | within 5% of the period (-0.43 ns) in both modes | +0.101 ns, timing-driven, shift met | build/v1 |
-| scan shift | 25 MHz | setup met at every corner (+2.946 ns at the slow corner) | build/v1 |
-| hold | every corner | +0.050 ns in sign-off, every corner and mode; build/v1's one-round repair missed by 0.067 ns on one scan hop (review R64) | build/v2 |
+| core clock | 115.2 MHz (8.68 ns), slow corner with OCV | func setup +0.143 ns in sign-off; -0.494 ns at global route, -0.040 ns routed and +0.165 ns after the repair's two rounds by the flow's own extraction (review R71) | build/y1 |
+| placed timing | within 5% of the period (-0.43 ns) in both modes | +0.110 ns, timing-driven, shift met | build/y1 |
+| scan shift | 25 MHz | setup met at every corner (+3.561 ns at the slow corner) | build/y1 |
+| hold | every corner | +0.075 ns slow and +0.050 ns fast in sign-off, both modes | build/y1 |
 | ACS units N | 2 to 8 | 2 (FIGURE acs_units 2) | bench `+test=workload` |
 | cycles per trellis step | at most 64/N + 8 = 40 | 40 (FIGURE symbol_cycles 40) | bench `+test=workload` |
 | throughput 2000 / (period x C) | at least 5.76 Mbit/s | 5.76 Mbit/s by the formula; a step carries 4 bits, so the trellis capacity is 11.5 Mbit/s and the channel rate at SPS = 2 is 9.6 Mbit/s (payload 8.47 Mbit/s at D = 256, P = 34) | bench `+test=workload` |
-| planned size | 196,000 cells (the first synthesis, 97,594, twice), at most 1.5 times that | 99,314 logic cells (23,717 flops) in the size check | build/v1 |
+| planned size | 196,000 cells (the first synthesis, 97,594, twice), at most 1.5 times that | 99,230 cells in the size check, buffers and ties aside | build/y1 |
 | die area | at most 10,278,436 um2 | 3206 x 3206 um, 10,278,436 um2 | floorplan |
-| core utilization | 52% | 52.50% expected from the cells, and within 52 +- 2% on the placed database by the floorplan check; core 2479.68 um | `make check-floorplan` in build/v1 |
+| core utilization | 52% | within 52 +- 2% on the placed database by the floorplan check; core 2479.68 um | `make check-floorplan` in build/y1 |
 | kept-free corner | 6% of the core | 6.03%, hard blockage, outline (2233.98, 2233.98) to (2842.56, 2842.56) um | `make check-floorplan`; `doc/integration.rst` |
-| skew in the core domain | 0.6 ns | missed: 1.554 ns on build/v2 and 1.534 ns on build/v1 (slow SPEF), from the gain RAM's clock pin at 4.499 ns to a survivor-memory word register at 6.033 ns (build/v1); the flops alone 0.946 ns (0.937 ns); four attempts missed (build/i1, build/o1, build/w2, probe build/mac at 0.766 ns with the read at -0.330 ns) | `make clock-report` on build/v1's final database; review R52, R55 |
-| register clock at the shift ports | within 1.2 ns of the mean | missed: 1.346 ns at the slow corner in shift, the host FIFO's read-pointer synchronizer, 16 of 2,856 port registers over (build/v1 1.347 ns); build/m1 passed with 2 ps left; the repair's test clock balance (commit fdfdd78) not yet on a layout | build/v2 |
-| flops behind clock gates | at least 95% | 99.54% (23,616 of 23,724) | `make clock-report` in build/v1 |
+| skew in the core domain | 0.6 ns | missed: 1.144 ns (slow SPEF), from survivor RAM 2's clock pin at 4.502 ns to a BMU register at 5.646 ns; the flops alone 0.907 ns; build/v1 1.534 ns; four attempts missed (build/i1, build/o1, build/w2, probe build/mac at 0.766 ns with the read at -0.330 ns) | `make clock-report` on build/y1's final database; review R52, R55, R68 |
+| register clock at the shift ports | within 1.2 ns of the mean | 0.805 ns at the slow corner in shift, the host FIFO's read-pointer synchronizer, 0 of 2,886 port registers over (build/v2 1.346 ns) | build/y1 |
+| flops behind clock gates | at least 95% | 99.55% (23,644 of 23,752) | `make clock-report` in build/y1 |
 | SRAM enable in idle | none | none in the 12 bench runs (simulation check in `stcpm_core`, seen to fail on a bad copy) | `make bench`, `make sram-idle-bad` (`runs/bench.rst`) |
-| idle power | at most 20% of full load | 16.9% (19.870 mW; build/v1 19.868 of 100.189 mW, typical SPEF from the final database) | `make power` in build/v2 and build/v1 (method in `runs/power.rst`) |
-| quarter-rate power | at most 40% of full load | 31.2% (33.667 mW; build/v1 33.643 mW); off 6.3% with the pads, 2.7% of the cells (build/v1) | `make power` in build/v2 and build/v1 |
-| routing | no overflow, Metal1 to Metal5 | no global-route overflow, detailed route with no violation and no antenna net after three repair rounds, and after the post-route repair's one | build/v1 |
-| IR drop | 2% at 1.25 times full load (1.6% at full load) | VDD 1.002% and 1.252%, VSS 0.878% and 1.098% at 1.0 and 1.25 times, fed at the pads (build/v1 1.001%, 1.251%, 0.877%, 1.096%) | `make ir-report` in build/v2 (method in `runs/ir.rst`) |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | met in sign-off; build/v1's one-round repair left eight survivor RAM address pins at 0.610 to 0.708 ns against 0.595 ns (review R64) | build/v2 |
-| density | the kit's density rules | no marker | `make gds` in build/v1 |
-| scan chains | four, balanced | chains of 5,929 to 5,930 flops shift through, scan_out low in func | `make scan-sim` in build/v1 |
-| control outputs after reset | never unknown | every output known | `make xprop-sim` in build/v1 |
-| DRC, LVS | no marker, every pin on its net | DRC passes with the main rules and density; LVS passes (24 of 24 items); the extra rule sets passed on build/p10c; 866 Pad.fR markers inside the kit's pad cells, which are recommended rules and not counted | build/v1; build/signoff_p10c_drc (`runs/closure.rst`) |
-| mutants | at least 26 of 30 | 27 of 30, and 18 of 20 in the control draw (one more equivalent, one set aside by rule) | build/v1 |
+| idle power | at most 20% of full load | 17.0% (19.874 of 99.859 mW, typical SPEF from the final database) | `make power` in build/y1 (method in `runs/power.rst`) |
+| quarter-rate power | at most 40% of full load | 31.2% (33.598 mW); off 6.204 mW with the pads, 2.6% of the cells | `make power` in build/y1 |
+| routing | no overflow, Metal1 to Metal5 | no global-route overflow, detailed route with no violation and no antenna net after three repair rounds, and after each of the post-route repair's two rounds | build/y1 |
+| IR drop | 2% at 1.25 times full load (1.6% at full load) | VDD 0.960% and 1.200%, VSS 0.925% and 1.157% at 1.0 and 1.25 times, fed at the pads | `make ir-report` in build/y1 (method in `runs/ir.rst`) |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met in sign-off | build/y1 |
+| density | the kit's density rules | no marker | `make gds` in build/y1 |
+| scan chains | four, balanced | chains of 5,936 to 5,937 flops shift through, scan_out low in func | `make scan-sim` in build/y1 |
+| control outputs after reset | never unknown | every output known | `make xprop-sim` in build/y1 |
+| DRC, LVS | no marker, every pin on its net | LVS passes (24 of 24 items); DRC found one M2.b marker inside net `_085125_` (review R72), which the metal patch of commit 5c99167 fills, not yet checked; the extra rule sets passed on build/p10c; 866 Pad.fR markers inside the kit's pad cells, which are recommended rules and not counted | build/y1; build/signoff_p10c_drc (`runs/closure.rst`) |
+| mutants | at least 26 of 30 | 28 of 30, and 18 of 20 in the control draw (one more equivalent, one set aside by rule) | build/y1 |
 
 ## Documents
 
@@ -88,13 +87,13 @@ The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$
 | `make ci` | the landing check, run by `.ci/run`: the chip testbench with coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, every unit bench (`make unit`), then synthesis, floorplan and global placement legalized without timing repair or timing-driven placement in `build/ci` (8 threads), with the constraint checks, `signoff run --early` and the floorplan check on that database |
 | `make bench` | the chip testbench on the RTL |
 | `make place` | synthesis, floorplan and timing-driven placement in `build/flow/`, with placed timing in both modes; where OpenROAD aborts inside timing-driven global placement, the stage says so and places without it (review R42) |
-| `make cts`, `make grt`, `make route` | clock tree with leaf splitting and latency balance, global route with design-rule, setup and hold repair on its own parasitics (hold in both modes), and detailed route on the placed database (`flow/Makefile.route.inc`); `FLOW_CTS_SRAM_ENDS=1` adds buffers at the SRAM ends for clock nets across an SRAM and `FLOW_CTS_SRAM_OFFSETS` sets the SRAM clock offsets (both off in the committed flow; probe build/mac, review R55); `FLOW_DRT_RESUME=1` lets `make route` go on from the first detailed route that a stopped session of the same build saved |
+| `make cts`, `make grt`, `make route` | clock tree with leaf splitting and latency balance, global route with design-rule, setup and hold repair on its own parasitics (hold in both modes), and detailed route on the placed database (`flow/Makefile.route.inc`); `FLOW_CTS_SRAM_ENDS` (1 by default) adds buffers at the SRAM ends for clock nets across an SRAM and `FLOW_CTS_SRAM_OFFSETS` (0.7 0.0 0.0 by default) puts the survivor RAMs' clocks 0.7 ns ahead of the flops and the other SRAMs' with them (review R55, R68); `FLOW_DRT_RESUME=1` lets `make route` go on from the first detailed route that a stopped session of the same build saved |
 | `make final`, `make gds`, `make handoff`, `make picture` | final database, GDS with seal ring and fill, hand-off views, layout picture (`flow/Makefile.finish.inc`) |
-| `make eco`, `make eco-check-bad`, `make split-nets-bad`, `make wire-order-bad` | post-route repair on extracted parasitics in two rounds, `5_route.odb` to `5_3_eco.odb` and then from that round's extraction to `5_4_eco.odb`, each: the ADC domain's own clock balance, design rules, drivers still over a limit by the extraction, setup by sizing, hold in func and then in shift, and a reroute of the touched nets and of every net whose extraction falls in two parts (`flow/split_nets.py`); then every net that the extractor's own wire order leaves in parts is written again as one tree with the same geometry (`flow/wire_order.py`, review R51); each round timed one corner and mode a session before and after, and rejected by `flow/eco_check.py` if setup or electrical misses end worse, if the route is not clean or if a split net is left; each check once on a recorded or made bad case. `make final` takes its database, so a rejected repair stops `make signoff`. Four runs were rejected (build/p10e, p10f, p10g, r1e) before the fifth, on build/n1's route, passed (review R45); build/w2 and build/sz, which trimmed the routed clock tree, were rejected too |
+| `make eco`, `make eco-check-bad`, `make split-nets-bad`, `make wire-order-bad` | post-route repair on extracted parasitics in two rounds, `5_route.odb` to `5_3_eco.odb` and then from that round's extraction to `5_4_eco.odb`, each: the ADC domain's own clock balance, the ADC and host test clock inputs centred on the port registers' mean, design rules, drivers still over a limit by the extraction, setup by sizing, hold in func and then in shift, and a reroute of the touched nets and of every net whose extraction falls in two parts (`flow/split_nets.py`); then every net that the extractor's own wire order leaves in parts is written again as one tree with the same geometry (`flow/wire_order.py`, review R51); each round timed one corner and mode a session before and after, and rejected by `flow/eco_check.py` if setup or electrical misses end worse, if the route is not clean or if a split net is left; each check once on a recorded or made bad case. A metal patch stage (`flow/metal_patch.py`, `5_5_patch.odb`) then fills the router's steps that sign-off's DRC found, on the nets it names, and stops on a layout that lacks them (`make metal-patch-bad`, review R72); `make final` takes its database, so a rejected repair stops `make signoff`. Four runs were rejected (build/p10e, p10f, p10g, r1e) before the fifth, on build/n1's route, passed (review R45); build/w2 and build/sz, which trimmed the routed clock tree, were rejected too |
 | `make scan-sim`, `make xprop-sim` | scan shift through every chain and the four-state reset simulation on a netlist, each with its bad-input run (`tests/Makefile.inc`) |
 | `make power`, `make power-units`, `make power-groups`, `make clock-report` | power at idle, quarter and full rate, the same split by unit and clock tree, the estimator's split by register group and the tree's by the gates above it, core-domain skew (every register clock pin, with the flops' own spread beside it) and the gated-flop share (`flow/Makefile.report.inc`) |
 | `make ir-report`, `make pad-list`, `make pad-table` | static IR drop of both rails at 1.0 and 1.25 times full load fed at the pads, the pad list from the final database and its table in `doc/interface.rst`, each with a bad-input run (`ir-report-bad`, `pad-list-bad`) |
-| `make signoff` | everything from a clean checkout to GDS with the flow at 12 threads and the post-route repair, then `signoff run --record` in full on four cores (the kit's extra DRC rule sets left out) with the scripts above beside it; release 1.0 took 5 h 8 min without the repair, which adds about 80 minutes at four threads |
+| `make signoff` | everything from a clean checkout to GDS with the flow at 12 threads and the post-route repair, then `signoff run --record` in full on four cores (the kit's extra DRC rule sets left out) with the scripts above beside it; on build/y1 the repair took 82 minutes at twelve threads, and final, GDS, hand-off views and the sign-off run with the scripts 2 h 49 min more (lvs, the last check, at 7,474 s); release 1.0 took 5 h 8 min without the repair |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets, and shows it fails on a broken floorplan |
 | `make sram-idle-bad` | the bench's idle SRAM check on a copy of the RTL with every SRAM chip enable held high, which must fail (`runs/bench.rst`) |
 | `make unit` | every unit bench against its reference vectors: capture, estimation, branch metrics and ACS array at N = 2, 4 and 8, survivor memory and control (`tests/Makefile.inc`) |
